@@ -1,0 +1,418 @@
+Simcoe-BF specification
+=======================
+
+Simcoe-BF is a 64-element receive beamformer for forward-looking imaging sonar,
+built in IHP SG13G2 and clocked at 133 MHz. Two 12-bit ADC buses bring in the
+whole array, eight snapshot banks hold the last 32 complex samples of every
+element, ``N_LANES`` hardened beam lanes form 96 fan beams, one complex
+multiply-accumulate correlates each beam with a 16-tap chirp replica, and the
+log envelope leaves on an 8-bit bus with a forwarded clock. The host sets up
+the part over SPI. The ports, registers and host protocol are in
+:doc:`interface`, and the unit boundaries in :doc:`integration`.
+
+The chip has two levels. ``simcoe_bf`` is the pad-ring top and holds the twelve
+SRAMs and all logic but the lanes. ``bf_lane`` is hardened once and placed
+``N_LANES`` times as ``u_lane_0`` to ``u_lane_<N_LANES-1>``. ``N_LANES`` is a
+parameter of ``simcoe_bf`` (3, 4 or 5; the default is set from the first
+synthesis and recorded in the run table).
+
+Data path
+---------
+
+Every number below is bit-exact. The reference model follows this section and
+the RTL must agree with it on every output byte.
+
+Notation: ``>>>`` is an arithmetic shift right (floor division by a power of
+two), ``sat16(x)`` clamps to -32768..32767, and ``mod`` gives a result in
+0..n-1.
+
+Capture
+~~~~~~~
+
+Each bus carries 32 elements in time order, one 12-bit two's complement sample
+per ``adc_clk`` rising edge. Bus A carries elements 0 to 31 and bus B elements
+32 to 63. The frame sync of a bus is high with the sample of the bus's first
+element. A frame is 32 edges, so each element is sampled at 240 kS/s.
+
+The carrier is 180 kHz and the element rate 240 kS/s, so the carrier advances
+by 270 degrees between samples of one element. Four frames form one
+decimation group, with frame phases 0 to 3. For one element, with samples x0
+to x3 in the frames of phases 0 to 3, the complex sample of the group is
+
+* ``I = -2 * x2``
+* ``Q = x1 - x3``
+
+Both are taken at the instant of x2. Q is the mean of the two quadrature
+samples on either side of x2, which removes the skew of a quarter carrier
+cycle between I and Q. x0 is not used. I and Q are 14-bit signed (I reaches
++4096). The group rate is 60 kS/s complex, one third of the carrier, so a
+delay of a whole complex sample adds no carrier phase.
+
+Both buses share one frame phase and one group count, so that all 64 elements
+of a group are sampled in the same four frames:
+
+* After reset, the first bus A frame sync starts frame phase 0 of group 0.
+  Bus A then counts phases and groups on its own frame syncs.
+* Bus B takes its phase and group at each of its own frame syncs from bus A.
+  If bus A's element count is below 16 at that edge, bus B's frame belongs to
+  bus A's current frame; otherwise it belongs to bus A's next frame.
+* Bus B frames that start before bus A's first frame sync after reset are
+  dropped.
+* The two frame syncs may be skewed by up to 15 ``adc_clk`` cycles either
+  way. A larger skew is outside the specification.
+
+A frame sync that arrives when the bus's element count is not 31 (a short or
+long frame) sets that bus's frame fault flag. The element count restarts at 0
+on every frame sync, and samples beyond element 31 (a missing sync) are
+dropped. A group touched by a fault is written from whatever samples arrived,
+so lines that use it are not defined.
+
+Shading and the snapshot banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each complex sample is shaded by its element's 16-bit unsigned weight ``w``
+(coefficient word ``e``, bits 15:0):
+
+* ``I' = (I * w + 32768) >>> 16``, and ``Q'`` alike.
+
+The result fits 14 bits signed. Element ``e`` of group ``g`` is written to
+bank ``e mod 8`` at address ``{e[5:3], m}``, with ``m = g mod 32``, as the
+word ``{sext16(I'), sext16(Q')}``. Each bank therefore holds the last 32
+samples of its eight elements.
+
+Sample ``m`` is complete when elements 31 and 63 of its group have been
+written, which are the last of each bus. The part is *warm* once 32 samples
+have been completed since reset. No range computation starts before that.
+
+Capture, shading and the bank writes run whenever ``adc_clk`` runs, in and out
+of a ping window, so the banks always hold the latest 32 samples. A shading
+weight written by the host takes effect for samples shaded after the write,
+so lines within 32 samples of a change mix old and new weights.
+
+Beam steering
+~~~~~~~~~~~~~
+
+Beam ``b`` (0 to 95) has a signed 16-bit slope ``s`` (coefficient word
+``64 + b``, bits 15:0) in units of 2^-16 samples per element, so slopes range
+from -0.5 to just under +0.5 sample per element. The delay of element ``e`` is
+
+* ``D(e) = 15.5 + s * (e - 31.5)`` samples,
+
+which keeps the array centre at 15.5 samples for every beam, so beams of both
+signs and the broadside beam share one range reference. In fixed point with
+16 fraction bits:
+
+* ``D(0) = 1015808 - ((63 * s) >>> 1)``
+* ``D(e + 1) = D(e) + s``
+
+The lane splits ``D(e)`` into a coarse delay ``d`` and a fraction ``f``:
+
+* ``q = D(e) >>> 16`` and ``f = D(e) mod 65536``.
+* If ``q < 0`` then ``d = 0`` and ``f = 0``. If ``q > 30`` then ``d = 30`` and
+  ``f = 0``. Otherwise ``d = q``.
+
+With the slope range above, ``D`` stays within -0.25 to 31.25, so only the
+outermost elements of the steepest beams saturate. The coarse delay picks the
+snapshot word ``{e[5:3], (m - d) mod 32}`` of bank ``e mod 8``. Delays of 0
+to 30 never reach the slot of sample ``m + 1``, which is written while sample
+``m`` is computed.
+
+The fraction becomes a 9-bit phase:
+
+* ``phi = ((((3 * f) mod 65536) + 64) >>> 7) mod 512``
+
+that is, the rounding of frac(3f) to 1/512 of a turn. The weight is
+``c - j*sn`` with ``c = T_cos[phi]`` and ``sn = T_sin[phi]``, where each table
+entry is ``2047 * cos(2*pi*phi/512)`` (``sin`` for ``T_sin``) rounded to the
+nearest integer, halves away from zero. Entries are 12-bit signed.
+
+With the snapshot word ``{I', Q'}`` as operand, the lane forms
+
+* ``re = I' * c + Q' * sn``
+* ``im = Q' * c - I' * sn``
+
+and accumulates both over elements 0 to 63 in order (32-bit signed; they
+cannot overflow). The beam result is ``X = sat16(acc_re >>> 15) + j*sat16(acc_im >>> 15)``.
+
+Matched filter
+~~~~~~~~~~~~~~
+
+The host loads a 16-tap chirp replica ``r[0..15]`` (12-bit signed I and Q).
+Let ``X_b(m)`` be beam ``b``'s result for sample ``m`` and ``n`` the number of
+range lines already computed in the current ping window (0 for the window's
+first line). The filter output is
+
+* ``Y_b(m) = sum over j = 0..15 of conj(r[15 - j]) * X_b(m - j)``,
+
+where ``X_b(m - j)`` is taken as zero when ``j > n``. ``conj(r) * X`` is
+``(rI*Xre + rQ*Xim) + j*(rI*Xim - rQ*Xre)``, accumulated in 34-bit signed.
+No output therefore depends on an earlier ping or on the filter SRAMs' state
+after reset. The count ``n`` is taken when a line's computation starts and
+travels with that line, so a new window that opens while a line is still in
+the filter does not change that line.
+
+Envelope and line
+~~~~~~~~~~~~~~~~~
+
+With ``a = |Re Y|`` and ``b = |Im Y|``:
+
+* ``mag = max(a, b) + ((3 * min(a, b)) >>> 3)``
+* For ``mag = 0`` the byte is 0. Otherwise ``p = floor(log2(mag))``,
+  ``t`` is the three bits of ``mag`` just below its leading one (zeros fill
+  below bit 0 when ``p < 3``), and the byte is ``min(255, 8 * p + t)``.
+
+One byte per beam, beams 0 to 95 in order, makes one range line. The line of
+sample ``m`` leaves on the output bus as 96 bytes, with ``out_line_start``
+high on beam 0 (framing in :doc:`interface`).
+
+Ping window and range lines
+---------------------------
+
+A ping window opens on a trigger: a rising edge of ``ping_trig`` (when
+``CONTROL.trig_enable`` is 1) or a write of 1 to ``CONTROL.ping``. While the
+window is open, each completed sample ``m`` starts one range computation if
+the part is warm and no computation is in progress. A window computes
+``PING_RANGES`` lines and then closes. ``CONTROL.stop`` closes it at once.
+
+Rules where events meet:
+
+* A trigger while the window is open is ignored and sets
+  ``IRQ_STATUS.trig_ignored``.
+* A trigger while the window is closed but its last line is still in progress
+  opens a new window at once. The line in progress finishes with its own
+  count ``n``. The new window's first line is the next completed sample.
+* A sample completed while a computation is in progress is skipped and sets
+  ``IRQ_STATUS.overrun``. It does not count toward ``PING_RANGES``. With 3 to
+  5 lanes a computation ends before the next sample, so this flags a fault
+  only.
+* ``PING_RANGES = 0`` opens and closes the window at once, with no line.
+* The last line of a window is always completed and output. When the window
+  is closed and that line has left the output registers, ``IRQ_STATUS.done``
+  is set.
+
+The first line of a window is the first sample completed at least 4 core
+cycles after the trigger is seen in the core clock (after the ``ping_trig``
+synchronizer, or the SPI write's handshake). Sample completion times follow
+``adc_clk``, so a host that needs a given first sample triggers away from a
+group's last frame.
+
+Lanes, rounds and throughput
+----------------------------
+
+The lanes work in rounds. A round lasts ``R = max(64, 16 * N_LANES)`` cycles.
+In round ``r`` of a line, lane ``k`` forms beam ``r * N_LANES + k`` (if below
+96). Lane ``k`` starts ``o_k`` cycles after lane 0, with ``o = 0, 2, 4, 6`` and
+a fifth lane at 1, and visits elements 0 to 63 in order, one per cycle. In
+round cycle ``t`` it therefore reads bank ``(t - o_k) mod 8``, so no two lanes
+meet on a bank: the even offsets read banks of the cycle's parity, and the
+fifth lane the other parity.
+
+A write of the capture path waits for a cycle in which its bank is not read:
+at most one cycle with three or four lanes and three with five.
+
+Lane pipeline (edges counted from the lane's address issue, no multicycle
+path):
+
+======  =========================================  ============================
+edge    register                                   place
+======  =========================================  ============================
+0       coarse address and phase issue             ``bf_lane``
+1       bank address register                      bank channel, at SRAM pins
+2       SRAM samples the address                   SRAM (5.19 ns at slow)
+3       bank read register                         bank channel, at DOUT pins
+4       lane operand register (through crossbar)   ``bf_lane`` input pins
+5       partial products                           ``bf_lane``
+6       complex sums                               ``bf_lane``
+7       accumulator update                         ``bf_lane``
+======  =========================================  ============================
+
+Address issue to accumulator update is 7 cycles against the 8 that the bank
+slot schedule allows. The phase passes the cos/sin table at edges 1 and 2 and
+is delayed to meet the operand at edge 4.
+
+Each lane holds its result for a round. The filter takes lane ``k``'s result
+in the ``k``-th 16-cycle slot of the filter round, which trails the lane
+round by 16 cycles, because lane 3's last accumulate lands 13 cycles into the
+next round. A line takes ``ceil(96 / N_LANES)`` rounds plus the filter's last
+round and the envelope pipeline:
+
+=========  ======  =====================  ===================================
+N_LANES    R       rounds x R             with filter tail (about)
+=========  ======  =====================  ===================================
+3          64      32 x 64 = 2,048        2,140
+4          64      24 x 64 = 1,536        1,630
+5          80      20 x 80 = 1,600        1,700 (the last round has one beam)
+=========  ======  =====================  ===================================
+
+All fit the 2,216.7 core cycles between samples (133 MHz / 60 kS/s).
+``PERF_RANGE_CYCLES`` counts from a line's start to its last byte entering the
+output FIFO, so it reads the right-hand column.
+
+Clocks
+------
+
+=============  ==========  ==============================================
+clock          period      source
+=============  ==========  ==============================================
+``core_clk``   7.518 ns    pad, north centre
+``out_clk``    30.072 ns   ``core_clk`` / 4 in ``env_out``, forwarded
+``adc_clk``    130.2 ns    pad, west; asynchronous to ``core_clk``
+``spi_sck``    50.0 ns     pad, north; at most 20 MHz, runs only in a transfer
+=============  ==========  ==============================================
+
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps. Timing is
+closed at the slow corner (1.08 V, 125 C) with maximum RC and 5% derates,
+and hold also at the fast corner with minimum RC.
+
+Clock gating
+~~~~~~~~~~~~
+
+Most registers sit in the lanes and the matched filter, so those branches are
+gated at the clock root. Root gates (``sg13g2_slgcp_1`` behind a wrapper,
+placed together at the top centre) drive one branch each:
+
+* each lane,
+* ``lane_seq``, ``bank_xbar`` and the bank read registers,
+* ``mf_core``,
+* ``env_out``, with the ``out_clk`` divider (``out_clk`` stays low while
+  its branch is closed).
+
+The ping sequencer in ``ctrl`` opens all root gates when a window opens and
+closes them when the window is closed and the last line has left: the
+sequencer, the filter and the output FIFO are empty and ``out_valid`` is low.
+``ctrl``, ``bf_clocks``, the capture path (``adc_front``, the FIFOs,
+``snap_write``) and the bank write port and address registers are always
+clocked. Every other register group uses a clock gate that synthesis infers
+from its enable, with the gate's test enable tied to ``test_mode``.
+
+Idle is a closed window with ``adc_clk`` running and SPI quiet. Idle
+standard-cell power must be at most 15% of full load.
+
+Test
+~~~~
+
+``test_mode`` high makes ``core_clk`` clock the ``adc_clk`` and ``spi_sck``
+domains, opens every clock gate's test enable, and holds the reset
+synchronizers transparent to ``rst_n``. ``scan_en`` high selects shift. Four
+scan chains of equal length enter on ``adc_b_data[3:0]`` and leave on
+``out_data[3:0]`` while ``test_mode`` is 1. Each lane has one chain on its
+ports ``scan_in`` and ``scan_out``, stitched into the chip chains. Shift runs
+at 25 MHz.
+
+Resets
+------
+
+``rst_n`` is the only chip reset. Its effect per domain:
+
+=============  ==============================================================
+domain         reset
+=============  ==============================================================
+``core_clk``   asserted at once, released on the second ``core_clk`` edge
+               after ``rst_n`` rises (two-flop synchronizer)
+``adc_clk``    asserted at once, released on the second ``adc_clk`` edge
+               after ``rst_n`` rises
+``spi_sck``    bit counter and shift register cleared at once while
+               ``rst_n`` is low or ``spi_cs_n`` is high, with no synchronizer
+=============  ==============================================================
+
+A reset clears every control register, both FIFOs' pointers, the ping
+window, the warm count, the CSRs (to their reset values) and the output
+registers (``out_valid``, ``out_line_start``, ``out_data`` and ``out_clk`` low,
+``irq`` low). It does not clear SRAM contents. The coefficient SRAM must be
+loaded again after power-up; the snapshot and filter SRAMs need no clearing
+because of the warm rule and the filter's window count.
+
+Minimum lengths:
+
+* ``rst_n`` low for at least 2 ``adc_clk`` periods (261 ns). Assertion is
+  asynchronous in every domain, so the length only has to cover the adc_clk
+  synchronizer's two stages; no handshake needs clearing clocks.
+* ``spi_cs_n`` falls no earlier than 100 ns after ``rst_n`` rises, so that
+  the core side of the SPI handshake is out of reset.
+* ``spi_cs_n`` high for at least 100 ns between transfers. That high time is
+  the SPI domain's own reset, and a transfer that it cuts short is dropped.
+
+While a domain is in reset, its ports accept nothing: ADC samples are not
+captured, SPI transfers are not decoded and ``ping_trig`` is ignored. The
+first ``adc_clk`` edge after the adc domain's release may carry a frame sync.
+
+Floorplan
+---------
+
+The outline is derived from 52% starting utilization: the standard cells of
+both levels plus the twelve SRAMs over the core area. The SRAMs take
+0.725 mm2 (nine 256x32 at 416.6 x 118.8 um, three 256x64 at 784.5 x
+118.8 um). With the first estimate of 0.70 mm2 of cells the core is about
+2.74 mm2, 1,655 um square. From the die edge inward the ring takes 70 um of
+seal-ring offset, 70 um of bond pad, the 180 um pad cell and a 35 um core
+ring, 355 um a side, so the die is about 2,365 um square. The outline is
+fixed from the synthesized areas at RTL freeze.
+
+=================  =========================================================
+region             place and contents
+=================  =========================================================
+north SRAM row     on the north core edge: filter SRAM 0 (west) and 1 (east),
+                   R0, pins down, 40 um gap at the centre for the north
+                   pads' signals and ``core_clk``
+north channel      about 180 um below that row: ``ctrl`` (west),
+                   ``bf_clocks`` and the ping sequencer (centre), ``mf_core``
+                   datapath (east)
+second SRAM row    below the channel: coefficient SRAM (west) and filter
+                   SRAM 2 (east), MX, pins up into the north channel, the
+                   middle open as a corridor
+bank tower         west: banks 6,7 (MX) / channel S / banks 4,5 (R0), then
+                   banks 2,3 (MX) / channel N / banks 0,1 (R0); each 120 um
+                   channel holds its banks' address and read registers, the
+                   bank write port and reserved room
+crossbar hub       a 120 um column east of the tower: ``bank_xbar`` and
+                   ``lane_seq``
+lane column        east of the hub, 50 um clear of the east core edge: the
+                   lanes stacked, each about 570 x 200 um, R0, pins west
+south band         about 400 um: ``adc_front`` A (south-west), ``adc_front``
+                   B and ``snap_write`` (south), ``env_out`` (south-east)
+=================  =========================================================
+
+SRAMs block Metal1 to Metal4 and are never turned by 90 degrees, because their
+supply pins run upright on Metal4. Channels between facing SRAMs are at least
+100 um. Both bank channels stay at or below 40% utilization and every region
+has spare cells, for the failed-element mask that is planned as a late change
+at the bank write port.
+
+Power grid and IR drop
+----------------------
+
+The core ring is on TopMetal1 and TopMetal2 and joins every core supply pad.
+Standard cells have Metal1 rails, Metal5 straps (horizontal) cross the
+SRAMs' Metal4 supply pins and the rows, TopMetal1 straps run vertical and
+TopMetal2 horizontal. Each lane has Metal1 rails, Metal5 straps and TopMetal1
+straps as its supply pins, joined from the top's TopMetal2. The 3% static
+drop is shared because the drops of the two levels add: 2.0% for
+``simcoe_bf`` (pads to every cell and to the lane pins) and 1.0% for
+``bf_lane`` (its pins to its cells).
+
+Timing budget
+-------------
+
+* SRAM clock to DOUT is 5.19 ns (256x32) and 5.22 ns (256x64) at the slow
+  corner. Of the 7.518 ns period, 0.226 ns is uncertainty, so a read register
+  at the DOUT pins has about 1.5 ns for setup, wire and skew. The SRAM clock
+  pins must not be late against their read registers.
+* Bank read register to a ``bf_lane`` input pin: at most 70% of the period
+  (5.26 ns). The lane's input buffer and operand register get the other 30%.
+* Placed timing at the slow corner, with scan flops, clock gates, derates and
+  uncertainty, must be within 5% of the period (WNS no worse than -0.376 ns)
+  before routing starts.
+* ``out_data``, ``out_line_start`` and ``out_valid`` change one core cycle
+  after the edge that raises ``out_clk``. At the pins the data then changes
+  about 7.5 ns after ``out_clk`` rises, against 2 ns of hold (the -2 ns
+  budget) and about 10 ns of setup margin against the 12 ns budget.
+
+Size
+----
+
+First estimates in logic cells without buffers: ``bf_lane`` 3,750; the top
+without lanes 17,000 (``adc_front`` 4,500, ``snap_write`` 1,000, banks 800,
+crossbar 1,200, sequencer 600, ``mf_core`` 4,000, ``env_out`` 1,500, ``ctrl``
+3,000, clocks 400). With four lanes the chip is about 32,000 cells.
+``N_LANES`` is set from the first synthesis to come nearest 32,000 within 3
+to 5.
