@@ -9,7 +9,7 @@ BUILD := build
 all: place
 
 help:
-	@grep -E '^[a-z_-]+:.*## ' $(MAKEFILE_LIST) | sed 's/:.*## /\t/'
+	@grep -hE '^[a-z_-]+:.*## ' $(MAKEFILE_LIST) | sed 's/:.*## /\t/'
 
 include $(wildcard flow/*/rules.mk)
 include $(wildcard tests/rules.mk)

@@ -31,7 +31,8 @@ Capture
 
 Each bus carries 32 elements in time order, one 12-bit two's complement sample
 per ``adc_clk`` rising edge. Bus A carries elements 0 to 31 and bus B elements
-32 to 63. The frame sync of a bus is high with the sample of the bus's first
+32 to 63. The ADCs hold all elements of a frame at one instant and convert
+them in turn, so the order on the bus adds no phase between elements. The frame sync of a bus is high with the sample of the bus's first
 element. A frame is 32 edges, so each element is sampled at 240 kS/s.
 
 The carrier is 180 kHz and the element rate 240 kS/s, so the carrier advances
