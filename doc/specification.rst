@@ -232,9 +232,12 @@ slot schedule allows. The phase passes the cos/sin table at edges 1 and 2 and
 is delayed to meet the operand at edge 4.
 
 Each lane holds its result for a round. The filter takes lane ``k``'s result
-in the ``k``-th 16-cycle slot of the filter round, which trails the lane
-round by 16 cycles, because lane 3's last accumulate lands 13 cycles into the
-next round. A line takes ``ceil(96 / N_LANES)`` rounds plus the filter's last
+in the ``k``-th 16-cycle slot of a filter round, and slot 0 of the results of
+round ``r`` starts 80 cycles after lane 0 starts round ``r``. A lane's result
+is loaded 72 cycles after its start, so slot ``k`` comes at least 8 cycles
+after lane ``k`` has loaded the result and at least 8 cycles before it loads
+the next one, for every ``N_LANES`` from 3 to 5. With 64-cycle rounds the
+filter round trails the lane round by 16 cycles. A line takes ``ceil(96 / N_LANES)`` rounds plus the filter's last
 round and the envelope pipeline:
 
 =========  ======  =====================  ===================================
