@@ -24,8 +24,9 @@ instance            module                           clock
 ``u_ctrl``          ``ctrl``                         core free, spi
 ==================  ===============================  ===========================
 
-Lanes are instantiated in ``if`` generate blocks, one per possible lane, and
-synthesis names the instances ``u_lane_0`` to ``u_lane_<N_LANES-1>``.
+Lanes are instantiated in ``if`` generate blocks ``g_lane_<k>``, one per
+possible lane, and synthesis names the instances ``u_lane_0`` to
+``u_lane_<N_LANES-1>``. ``N_LANES`` is 3 (see the run table).
 
 Cell wrappers (kit cells and macros are used only through these):
 
@@ -80,18 +81,20 @@ signal                      dir    meaning
 adc_front
 ~~~~~~~~~
 
-Parameter ``PRIMARY`` (1 for bus A). The primary exports its frame state and
-the other instance imports it.
+Parameter ``PRIMARY`` (1 for bus A). Bus A drives its frame state on the
+``frame_*`` outputs, and bus B reads it on its ``frame_*_in`` inputs (bus A's
+are tied low and bus B's outputs are not used).
 
 =============================  =====  ==========================================
 signal                         dir    meaning
 =============================  =====  ==========================================
 ``adc_clk``, ``adc_rst_n``     in
 ``data[11:0]``, ``fsync``      in     from pads
-``frame_started``              out/in primary has seen its first frame sync
-``frame_phase[1:0]``           out/in primary's current frame phase
-``frame_group[4:0]``           out/in primary's current group (mod 32)
-``frame_element[4:0]``         out/in primary's element count
+``frame_started``              out    primary has seen its first frame sync
+``frame_phase[1:0]``           out    primary's current frame phase
+``frame_group[4:0]``           out    primary's current group (mod 32)
+``frame_element[4:0]``         out    primary's element count
+``frame_*_in``                 in     the same four, read by bus B
 ``sample_valid``               out    one complex sample this edge
 ``sample_word[37:0]``          out    {group[4:0], element[4:0], I[13:0], Q[13:0]}
                                       (element within the bus, 0..31)
@@ -174,8 +177,11 @@ signal                             dir    meaning
 ``mf_sample[4:0]``                 out    the line's ``m``, valid with ``mf_first``
 =================================  =====  =======================================
 
-``bank_xbar`` is combinational: bank ``j`` address = ``addr_issue`` of lane
-``bank_lane[j]``; lane ``k`` operand = ``rd_data`` of bank ``lane_bank[k]``.
+``lane_seq`` runs on ``seq_clk`` and resets on ``core_rst_n``.
+``bank_xbar`` is combinational: bank ``j`` reads when ``bank_busy[j]`` is set
+(``bank_rd_en``) at the address ``lane_addr`` of lane ``bank_lane[j]``
+(``bank_rd_addr``), and lane ``k``'s ``lane_operand`` is ``bank_data`` of
+bank ``lane_bank[k]``.
 
 bf_lane
 ~~~~~~~
@@ -272,5 +278,8 @@ two coefficient ports           in/out shading (``snap_write``) and slope
 
 Coefficient port protocol: the requester holds ``coef_req`` and
 ``coef_addr`` until ``coef_ack`` is high for one cycle, with ``coef_rdata``
-valid in that cycle. ``ctrl`` serves the slope port first, then the shading
-port, then SPI.
+valid in that cycle. On ``ctrl`` the two ports are ``slope_coef_*`` and
+``shade_coef_*`` with one shared ``coef_rdata``. ``ctrl`` serves the slope
+port first, then the shading port, then SPI. An access takes three cycles,
+because the SRAM's output is registered beside the macro before the
+acknowledge.

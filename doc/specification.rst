@@ -371,7 +371,7 @@ bank tower         west: banks 6,7 (MX) / channel S / banks 4,5 (R0), then
 crossbar hub       a 120 um column east of the tower: ``bank_xbar`` and
                    ``lane_seq``
 lane column        east of the hub, 50 um clear of the east core edge: the
-                   lanes stacked, each about 570 x 200 um, R0, pins west
+                   lanes stacked, each 570 x 280 um, R0, pins west
 south band         about 400 um: ``adc_front`` A (south-west), ``adc_front``
                    B and ``snap_write`` (south), ``env_out`` (south-east)
 =================  =========================================================
@@ -420,3 +420,11 @@ crossbar 1,200, sequencer 600, ``mf_core`` 4,000, ``env_out`` 1,500, ``ctrl``
 3,000, clocks 400). With four lanes the chip is about 32,000 cells.
 ``N_LANES`` is set from the first synthesis to come nearest 32,000 within 3
 to 5.
+
+The first synthesis gave about 6,000 logic cells a lane (Booth multipliers)
+and about 21,000 for the top without lanes, both well over the estimates.
+Three lanes give the total nearest 32,000, so ``N_LANES`` is 3 and the
+planned sizes are corrected to these counts (figures and runs in the run
+table). A lane's cells then need 570 x 280 um at about 57%, and three such
+lanes fill the lane column. A line takes 2,048 cycles of rounds, which still
+fits the 2,216.7 available.

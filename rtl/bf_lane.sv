@@ -29,13 +29,25 @@ module bf_lane (
   assign scan_out = 1'b0;
 
   // FIRST DELAY
-  logic signed [21:0] start_slope;
-  logic signed [21:0] start_slope_63;
-  logic signed [21:0] first_delay;
+  // D(0) = 1015808 - ((63 s) >>> 1) is rewritten as 1015840 + (~s << 5)
+  // + (s >>> 1) + s[0] and summed through one carry-save stage, because the
+  // slope arrives late from the sequencer and two carry chains in series
+  // missed the period at placement.
+  localparam logic [21:0] START_BASE = 22'd1015840;
+
+  logic [21:0] start_slope;
+  logic [21:0] start_term_a;
+  logic [21:0] start_term_b;
+  logic [21:0] start_sum;
+  logic [21:0] start_carry;
+  logic [21:0] first_delay;
 
   assign start_slope = 22'(signed'(beam_slope));
-  assign start_slope_63 = (start_slope <<< 6) - start_slope;
-  assign first_delay = 22'sd1015808 - (start_slope_63 >>> 1);
+  assign start_term_a = {~start_slope[16:0], 5'b00000};
+  assign start_term_b = {start_slope[21], start_slope[21:1]};
+  assign start_sum = start_term_a ^ start_term_b ^ START_BASE;
+  assign start_carry = {(start_term_a[20:0] & start_term_b[20:0]) | (start_term_a[20:0] & START_BASE[20:0]) | (start_term_b[20:0] & START_BASE[20:0]), 1'b0};
+  assign first_delay = start_sum + start_carry + 22'(beam_slope[0]);
 
   // ELEMENT WALK
   logic        running;

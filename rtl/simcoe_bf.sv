@@ -1,6 +1,6 @@
 // Simcoe-BF chip top: pad ring, clock root, capture, snapshot banks, lanes, filter and control.
 module simcoe_bf #(
-  parameter int N_LANES = 4
+  parameter int N_LANES = 3
 ) (
   input  wire [11:0] adc_a_data,
   input  wire        adc_clk,
@@ -23,27 +23,20 @@ module simcoe_bf #(
   input  wire        ping_trig
 );
 
-  // PAD SUPPLIES
-  // The pad ring joins these nets by abutment, so nothing in the RTL drives them.
-  wire vdd;
-  wire vss;
-  wire iovdd;
-  wire iovss;
-
   // WEST PADS
   logic [11:0] adc_a_data_in;
   logic        adc_clk_in;
   logic        adc_a_fsync_in;
 
   for (genvar k = 0; k < 12; k++) begin : g_pad_adc_a_data
-    pad_in u_pad (.pad(adc_a_data[k]), .p2c (adc_a_data_in[k]), .iovdd(iovdd), .iovss(iovss), .vdd(vdd), .vss(vss));
+    pad_in u_pad (.pad(adc_a_data[k]), .p2c (adc_a_data_in[k]));
   end
-  pad_in u_pad_adc_clk (.pad(adc_clk), .p2c (adc_clk_in), .iovdd(iovdd), .iovss(iovss), .vdd(vdd), .vss(vss));
-  pad_in u_pad_adc_a_fsync (.pad(adc_a_fsync), .p2c (adc_a_fsync_in), .iovdd(iovdd), .iovss(iovss), .vdd(vdd), .vss(vss));
-  (* keep *) pad_supply #(.KIND("vdd")) u_pad_vdd_west (.iovdd(iovdd), .iovss(iovss), .vdd(vdd), .vss(vss));
-  (* keep *) pad_supply #(.KIND("vss")) u_pad_vss_west (.iovdd(iovdd), .iovss(iovss), .vdd(vdd), .vss(vss));
-  (* keep *) pad_supply #(.KIND("iovdd")) u_pad_iovdd_west (.iovdd(iovdd), .iovss(iovss), .vdd(vdd), .vss(vss));
-  (* keep *) pad_supply #(.KIND("iovss")) u_pad_iovss_west (.iovdd(iovdd), .iovss(iovss), .vdd(vdd), .vss(vss));
+  pad_in u_pad_adc_clk (.pad(adc_clk), .p2c (adc_clk_in));
+  pad_in u_pad_adc_a_fsync (.pad(adc_a_fsync), .p2c (adc_a_fsync_in));
+  (* keep *) pad_supply #(.KIND("vdd")) u_pad_vdd_west ();
+  (* keep *) pad_supply #(.KIND("vss")) u_pad_vss_west ();
+  (* keep *) pad_supply #(.KIND("iovdd")) u_pad_iovdd_west ();
+  (* keep *) pad_supply #(.KIND("iovss")) u_pad_iovss_west ();
 
   // SOUTH PADS
   logic [11:0] adc_b_data_in;
@@ -52,15 +45,15 @@ module simcoe_bf #(
   logic        scan_en_in;
 
   for (genvar k = 0; k < 12; k++) begin : g_pad_adc_b_data
-    pad_in u_pad (.pad(adc_b_data[k]), .p2c (adc_b_data_in[k]), .iovdd(iovdd), .iovss(iovss), .vdd(vdd), .vss(vss));
+    pad_in u_pad (.pad(adc_b_data[k]), .p2c (adc_b_data_in[k]));
   end
-  pad_in u_pad_adc_b_fsync (.pad(adc_b_fsync), .p2c (adc_b_fsync_in), .iovdd(iovdd), .iovss(iovss), .vdd(vdd), .vss(vss));
-  pad_in u_pad_test_mode (.pad(test_mode), .p2c (test_mode_in), .iovdd(iovdd), .iovss(iovss), .vdd(vdd), .vss(vss));
-  pad_in u_pad_scan_en (.pad(scan_en), .p2c (scan_en_in), .iovdd(iovdd), .iovss(iovss), .vdd(vdd), .vss(vss));
-  (* keep *) pad_supply #(.KIND("vdd")) u_pad_vdd_south (.iovdd(iovdd), .iovss(iovss), .vdd(vdd), .vss(vss));
-  (* keep *) pad_supply #(.KIND("vss")) u_pad_vss_south (.iovdd(iovdd), .iovss(iovss), .vdd(vdd), .vss(vss));
-  (* keep *) pad_supply #(.KIND("iovdd")) u_pad_iovdd_south (.iovdd(iovdd), .iovss(iovss), .vdd(vdd), .vss(vss));
-  (* keep *) pad_supply #(.KIND("iovss")) u_pad_iovss_south (.iovdd(iovdd), .iovss(iovss), .vdd(vdd), .vss(vss));
+  pad_in u_pad_adc_b_fsync (.pad(adc_b_fsync), .p2c (adc_b_fsync_in));
+  pad_in u_pad_test_mode (.pad(test_mode), .p2c (test_mode_in));
+  pad_in u_pad_scan_en (.pad(scan_en), .p2c (scan_en_in));
+  (* keep *) pad_supply #(.KIND("vdd")) u_pad_vdd_south ();
+  (* keep *) pad_supply #(.KIND("vss")) u_pad_vss_south ();
+  (* keep *) pad_supply #(.KIND("iovdd")) u_pad_iovdd_south ();
+  (* keep *) pad_supply #(.KIND("iovss")) u_pad_iovss_south ();
 
   // EAST PADS
   logic [7:0] out_data_pin;
@@ -70,16 +63,16 @@ module simcoe_bf #(
   logic       irq_pin;
 
   for (genvar k = 0; k < 8; k++) begin : g_pad_out_data
-    pad_out u_pad (.pad(out_data[k]), .c2p (out_data_pin[k]), .iovdd(iovdd), .iovss(iovss), .vdd(vdd), .vss(vss));
+    pad_out u_pad (.pad(out_data[k]), .c2p (out_data_pin[k]));
   end
-  pad_out u_pad_out_clk (.pad(out_clk), .c2p (out_clk_pin), .iovdd(iovdd), .iovss(iovss), .vdd(vdd), .vss(vss));
-  pad_out u_pad_out_line_start (.pad(out_line_start), .c2p (out_line_start_pin), .iovdd(iovdd), .iovss(iovss), .vdd(vdd), .vss(vss));
-  pad_out u_pad_out_valid (.pad(out_valid), .c2p (out_valid_pin), .iovdd(iovdd), .iovss(iovss), .vdd(vdd), .vss(vss));
-  pad_out u_pad_irq (.pad(irq), .c2p (irq_pin), .iovdd(iovdd), .iovss(iovss), .vdd(vdd), .vss(vss));
-  (* keep *) pad_supply #(.KIND("vdd")) u_pad_vdd_east (.iovdd(iovdd), .iovss(iovss), .vdd(vdd), .vss(vss));
-  (* keep *) pad_supply #(.KIND("vss")) u_pad_vss_east (.iovdd(iovdd), .iovss(iovss), .vdd(vdd), .vss(vss));
-  (* keep *) pad_supply #(.KIND("iovdd")) u_pad_iovdd_east (.iovdd(iovdd), .iovss(iovss), .vdd(vdd), .vss(vss));
-  (* keep *) pad_supply #(.KIND("iovss")) u_pad_iovss_east (.iovdd(iovdd), .iovss(iovss), .vdd(vdd), .vss(vss));
+  pad_out u_pad_out_clk (.pad(out_clk), .c2p (out_clk_pin));
+  pad_out u_pad_out_line_start (.pad(out_line_start), .c2p (out_line_start_pin));
+  pad_out u_pad_out_valid (.pad(out_valid), .c2p (out_valid_pin));
+  pad_out u_pad_irq (.pad(irq), .c2p (irq_pin));
+  (* keep *) pad_supply #(.KIND("vdd")) u_pad_vdd_east ();
+  (* keep *) pad_supply #(.KIND("vss")) u_pad_vss_east ();
+  (* keep *) pad_supply #(.KIND("iovdd")) u_pad_iovdd_east ();
+  (* keep *) pad_supply #(.KIND("iovss")) u_pad_iovss_east ();
 
   // NORTH PADS
   logic spi_sck_in;
@@ -90,17 +83,17 @@ module simcoe_bf #(
   logic rst_pad_n;
   logic ping_trig_in;
 
-  pad_in u_pad_spi_sck (.pad(spi_sck), .p2c (spi_sck_in), .iovdd(iovdd), .iovss(iovss), .vdd(vdd), .vss(vss));
-  pad_in u_pad_spi_cs_n (.pad(spi_cs_n), .p2c (spi_cs_n_in), .iovdd(iovdd), .iovss(iovss), .vdd(vdd), .vss(vss));
-  pad_in u_pad_spi_mosi (.pad(spi_mosi), .p2c (spi_mosi_in), .iovdd(iovdd), .iovss(iovss), .vdd(vdd), .vss(vss));
-  pad_out u_pad_spi_miso (.pad(spi_miso), .c2p (spi_miso_pin), .iovdd(iovdd), .iovss(iovss), .vdd(vdd), .vss(vss));
-  pad_in u_pad_core_clk (.pad(core_clk), .p2c (core_clk_in), .iovdd(iovdd), .iovss(iovss), .vdd(vdd), .vss(vss));
-  pad_in u_pad_rst_n (.pad(rst_n), .p2c (rst_pad_n), .iovdd(iovdd), .iovss(iovss), .vdd(vdd), .vss(vss));
-  pad_in u_pad_ping_trig (.pad(ping_trig), .p2c (ping_trig_in), .iovdd(iovdd), .iovss(iovss), .vdd(vdd), .vss(vss));
-  (* keep *) pad_supply #(.KIND("vdd")) u_pad_vdd_north (.iovdd(iovdd), .iovss(iovss), .vdd(vdd), .vss(vss));
-  (* keep *) pad_supply #(.KIND("vss")) u_pad_vss_north (.iovdd(iovdd), .iovss(iovss), .vdd(vdd), .vss(vss));
-  (* keep *) pad_supply #(.KIND("iovdd")) u_pad_iovdd_north (.iovdd(iovdd), .iovss(iovss), .vdd(vdd), .vss(vss));
-  (* keep *) pad_supply #(.KIND("iovss")) u_pad_iovss_north (.iovdd(iovdd), .iovss(iovss), .vdd(vdd), .vss(vss));
+  pad_in u_pad_spi_sck (.pad(spi_sck), .p2c (spi_sck_in));
+  pad_in u_pad_spi_cs_n (.pad(spi_cs_n), .p2c (spi_cs_n_in));
+  pad_in u_pad_spi_mosi (.pad(spi_mosi), .p2c (spi_mosi_in));
+  pad_out u_pad_spi_miso (.pad(spi_miso), .c2p (spi_miso_pin));
+  pad_in u_pad_core_clk (.pad(core_clk), .p2c (core_clk_in));
+  pad_in u_pad_rst_n (.pad(rst_n), .p2c (rst_pad_n));
+  pad_in u_pad_ping_trig (.pad(ping_trig), .p2c (ping_trig_in));
+  (* keep *) pad_supply #(.KIND("vdd")) u_pad_vdd_north ();
+  (* keep *) pad_supply #(.KIND("vss")) u_pad_vss_north ();
+  (* keep *) pad_supply #(.KIND("iovdd")) u_pad_iovdd_north ();
+  (* keep *) pad_supply #(.KIND("iovss")) u_pad_iovss_north ();
 
   // CLOCKS AND RESETS
   logic               core_clk_root;
