@@ -46,6 +46,7 @@ export MAX_ROUTING_LAYER = Metal4
 # PLACEMENT
 export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LANE_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/connect_supplies.tcl
 
 # CLOCK TREE
 # The kit's Liberty limits every net to a fanout of 8, clock nets included.
