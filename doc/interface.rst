@@ -60,7 +60,11 @@ previous rising edge. The host samples the output bus on the rising edge of
 ``out_clk``. ``out_data``, ``out_line_start`` and ``out_valid`` change about
 7.5 ns after ``out_clk`` rises and stay for one ``out_clk`` period.
 ``rst_n`` and ``ping_trig`` are asynchronous; ``ping_trig`` must stay high and
-then low for at least 2 ``core_clk`` periods each. ``irq`` comes straight
+then low for at least 2 ``core_clk`` periods each. After ``rst_n`` rises, a
+rising edge of ``ping_trig`` counts from 4 ``core_clk`` periods (30.1 ns)
+on. The synchronizer must first see the pin low after reset, so a pin that
+is high when the core reset ends (or rises earlier than that) is not a
+trigger until it has been low again. ``irq`` comes straight
 from a ``core_clk`` register and is asynchronous to the host.
 
 Output lines

@@ -189,7 +189,8 @@ Rules where events meet:
 * ``PING_RANGES = 0`` opens and closes the window at once, with no line.
 * The last line of a window is always completed and output. When the window
   is closed and that line has left the output registers, ``IRQ_STATUS.done``
-  is set.
+  is set. Every window ends with done, also one closed by ``stop`` or by
+  ``PING_RANGES = 0`` before any line, where it is set once the part is idle.
 
 The first line of a window is the first sample completed at least 4 core
 cycles after the trigger is seen in the core clock (after the ``ping_trig``

@@ -2,6 +2,7 @@
 module env_out (
   input  logic        env_clk,
   input  logic        core_rst_n,
+  input  logic        run,           // window open or a line upstream
 
   input  logic        y_valid,
   input  logic [33:0] y_re,
@@ -166,15 +167,16 @@ module env_out (
   end
 
   // OUT_CLK DIVIDER
-  // out_clk is the high half of the phase count. The count runs while a byte
-  // waits or is shown, and for one more period after the last byte so that
-  // the host samples out_valid low once. It then parks at phase 0, so the
-  // clock is low whenever env_busy is low and the branch can be gated.
+  // out_clk is the high half of the phase count. The count runs while the
+  // window is open or a line is on its way, while a byte waits or is shown,
+  // and for one more period after the last byte so that the host samples
+  // out_valid low once. It then parks at phase 0, so the clock is low
+  // whenever env_busy is low and the branch can be gated.
   logic [1:0] phase;
   logic       shown_valid;  // out_valid_o at the last out_clk rise
   logic       divider_run;
 
-  assign divider_run = phase != 2'd0 || fifo_ready || out_valid_o || shown_valid;
+  assign divider_run = run || phase != 2'd0 || fifo_ready || out_valid_o || shown_valid;
   assign update = phase == 2'd2;
   assign out_clk_o = phase[1];
 

@@ -207,9 +207,9 @@ module mf_core #(
   end
 
   // TERM PIPELINE
-  // Stage 0 is set up in the step, stage 1 asks for the tap, stage 2 picks
-  // the operands, and stages 3 to 6 travel with the products, sums and
-  // accumulator.
+  // Stage 0 is set up in the step, stage 1 asks for the tap and stage 2
+  // picks the operands. Stages 3 to 6 go with the operand, product, sum and
+  // accumulator registers.
   logic [3:0]      lag;
   term_t [6:0]     term;
   pick_t [2:0]     pick;
@@ -264,24 +264,26 @@ module mf_core #(
     end
   end
 
-  // Three products instead of four (Gauss), with the pre-sums taken here:
-  //   k1 = rI(Xre + Xim), k2 = Xre(-rI - rQ), k3 = Xim(rI - rQ)
-  //   Re = k1 - k3 and Im = k1 + k2
+  // The MAC uses three products instead of four, which saves about 600
+  // cells. The pre-sums are formed here and tap_sum is 13 bits because
+  // rI + rQ reaches -4096.
+  //   k1 = rI(Xre + Xim), k2 = Xre(rI + rQ), k3 = Xim(rI - rQ)
+  //   Re = k1 - k3, Im = k1 - k2
   logic signed [15:0] sample_re;
   logic signed [15:0] sample_im;
-  logic signed [11:0] sample_tap_i;
-  logic signed [11:0] sample_tap_q;
+  logic signed [11:0] tap_value_i;
+  logic signed [11:0] tap_value_q;
 
   assign sample_re = sample[31:16];
   assign sample_im = sample[15:0];
-  assign sample_tap_i = tap_value[23:12];
-  assign sample_tap_q = tap_value[11:0];
+  assign tap_value_i = tap_value[23:12];
+  assign tap_value_q = tap_value[11:0];
 
   logic signed [15:0] operand_re;
   logic signed [15:0] operand_im;
   logic signed [16:0] operand_sum;  // Xre + Xim
   logic signed [11:0] tap_i;
-  logic signed [12:0] tap_neg_sum;  // -rI - rQ
+  logic signed [12:0] tap_sum;      // rI + rQ
   logic signed [12:0] tap_diff;     // rI - rQ
 
   always_ff @(posedge mf_clk) begin
@@ -289,9 +291,9 @@ module mf_core #(
       operand_re <= sample_re;
       operand_im <= sample_im;
       operand_sum <= sample_re + sample_im;
-      tap_i <= sample_tap_i;
-      tap_neg_sum <= -sample_tap_i - sample_tap_q;
-      tap_diff <= sample_tap_i - sample_tap_q;
+      tap_i <= tap_value_i;
+      tap_sum <= tap_value_i + tap_value_q;
+      tap_diff <= tap_value_i - tap_value_q;
     end
   end
 
@@ -307,7 +309,7 @@ module mf_core #(
   always_ff @(posedge mf_clk) begin
     if (term[3].valid) begin
       product_1 <= tap_i * operand_sum;
-      product_2 <= tap_neg_sum * operand_re;
+      product_2 <= tap_sum * operand_re;
       product_3 <= tap_diff * operand_im;
     end
   end
@@ -315,7 +317,7 @@ module mf_core #(
   always_ff @(posedge mf_clk) begin
     if (term[4].valid) begin
       sum_re <= product_1 - product_3;
-      sum_im <= product_1 + product_2;
+      sum_im <= product_1 - product_2;
     end
   end
 

@@ -20,6 +20,7 @@ module ping_seq #(
   output logic               seq_clk_en,
   output logic               mf_clk_en,
   output logic               env_clk_en,
+  output logic               env_run,
   output logic               window_open,
   output logic               line_busy,
   output logic               warm,
@@ -53,8 +54,11 @@ module ping_seq #(
   logic       quiet;
 
   assign computing = launch != 2'd0 || seq_busy;
-  assign line_busy = in_flight != 2'd0 || computing || mf_busy || env_busy;
-  assign quiet     = !window_open && !line_busy;
+  // env_busy also covers the divider, which runs for as long as env_run
+  // is high, so it is left out of the line status.
+  assign line_busy = in_flight != 2'd0 || computing || mf_busy;
+  assign quiet     = !window_open && !line_busy && !env_busy;
+  assign env_run   = window_open || line_busy;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

@@ -448,6 +448,7 @@ module simcoe_bf #(
   // ENVELOPE AND OUTPUT
   logic [7:0] env_data;
   logic       env_busy;
+  logic       env_run;
   logic       line_written;
   logic       line_sent;
   logic [3:0] scan_tail;
@@ -455,6 +456,7 @@ module simcoe_bf #(
   env_out u_env (
     .env_clk          (env_clk),
     .core_rst_n       (core_rst_n),
+    .run              (env_run),
     .y_valid          (y_valid),
     .y_re             (y_re),
     .y_im             (y_im),
@@ -489,6 +491,7 @@ module simcoe_bf #(
     .seq_clk_en      (seq_clk_en),
     .mf_clk_en       (mf_clk_en),
     .env_clk_en      (env_clk_en),
+    .env_run         (env_run),
     .sample_done     (sample_done),
     .sample_index    (sample_index),
     .range_start     (range_start),
