@@ -19,6 +19,7 @@ module simcoe_bf_tb;
   localparam logic [31:0] ID_VALUE = 32'h5BF0_0001;
 
   localparam logic [31:0] DONE         = 32'h01;  // IRQ_STATUS and IRQ_ENABLE bits
+  localparam logic [31:0] OVERRUN      = 32'h02;
   localparam logic [31:0] FAULT_A      = 32'h04;
   localparam logic [31:0] FAULT_B      = 32'h08;
   localparam logic [31:0] OVERFLOWS    = 32'h30;
@@ -325,6 +326,11 @@ module simcoe_bf_tb;
     u_spi.expect_read(CHIRP_TAP + 10'd15, taps[15], 32'h0FFF_0FFF, "CHIRP_TAP 15");
   endtask
 
+  task automatic check_all_taps();
+    for (int k = 0; k < 16; k++)
+      u_spi.expect_read(CHIRP_TAP + 10'(k), taps[k], 32'h0FFF_0FFF, $sformatf("CHIRP_TAP %0d", k));
+  endtask
+
   // With a negative skew bus B's first sync is sampled in reset and bus A's
   // on the first edge after it, so the reset is released between the two.
   task automatic reset_for_stream();
@@ -490,6 +496,7 @@ module simcoe_bf_tb;
   task automatic run_workload();
     run_case();
     read_figures();
+    check_all_taps();
   endtask
 
   // The slopes are written from the case's load frame on and the taps after
@@ -854,6 +861,35 @@ module simcoe_bf_tb;
     pulse_ping();
     u_spi.expect_read(STATUS, 32'h0, 32'h1, "STATUS after the pin with trig_enable 0");
     u_spi.expect_read(CONTROL, 32'h0, '1, "CONTROL with trig_enable 0");
+
+    // Overrun: with adc_clk 10% fast a sample completes every 1,995 core
+    // cycles, before a three-lane line of about 2,140 has finished, so the
+    // second sample of a window is skipped and flagged.
+    u_spi.write(CONTROL, 32'h4);
+    u_spi.write(IRQ_STATUS, ALL_EVENTS);
+    @(posedge adc_clk);
+    #(2.0);
+    adc_period = 0.9 * ADC_PERIOD;
+    wait_warm(40 * 4 * 32 * adc_period);
+    u_spi.write(PING_RANGES, 32'd3);
+    u_spi.write(CONTROL, PING);
+    #(6.0 * 4.0 * 32.0 * adc_period);
+    expect_irq_status(OVERRUN, OVERRUN, "after a window with adc_clk 10% fast");
+    u_spi.write(CONTROL, STOP);
+    @(posedge adc_clk);
+    adc_period = ADC_PERIOD;
+  endtask
+
+  task automatic wait_warm(realtime timeout);
+    logic [31:0] value;
+    realtime start;
+    start = $realtime;
+    do begin
+      #(20000.0);
+      u_spi.read(STATUS, value);
+    end while (!value[2] && $realtime - start < timeout);
+    if (!value[2])
+      note("the part did not become warm");
   endtask
 
   // Two windows: a trigger inside the first is ignored, and one while its

@@ -264,7 +264,7 @@ def lane_case(seed):
 
 # CASE LIST
 def main():
-    chip_case("workload", 101, 164, 0, [(130, 8)], workload_sources)
+    chip_case("workload", 101, 180, 0, [(130, 12)], workload_sources)
     chip_case("steer_edges", 202, 148, 0, [(130, 4)], edge_sources,
               weights=edge_weights(random.Random(203)), slopes=edge_slopes(), gains=edge_gains())
     chip_case("load_idle", 303, 180, 0, [(146, 8)], workload_sources, trigger_source=1,
