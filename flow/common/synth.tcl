@@ -75,7 +75,7 @@ check -assert -mapped
 
 proc count_cells {selection} {
   global lib_args top
-  set text [tee -q -s result.string stat {*}$lib_args -top $top {*}$selection]
+  set text [tee -q -s result.string stat {*}$lib_args {*}$selection]
   set cells 0
   set area 0.0
   foreach line [split $text "\n"] {
@@ -85,6 +85,11 @@ proc count_cells {selection} {
   return [list $cells $area]
 }
 
+# The counts come from a flattened copy, because stat -top throws in this
+# Yosys when the selection leaves out the top, and the kept wrappers would
+# otherwise be counted once each instead of once per instance.
+design -push-copy
+flatten
 set buffers {t:sg13g2_buf_* t:sg13g2_dlygate* %u}
 set report [open $::env(REPORTS_DIR)/synth_cells.txt w]
 foreach {label selection} [list \
@@ -98,6 +103,7 @@ foreach {label selection} [list \
   puts $report [format "%-30s %8d %12.1f um2" $label $cells $area]
 }
 close $report
+design -pop
 puts [exec cat $::env(REPORTS_DIR)/synth_cells.txt]
 
 write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v

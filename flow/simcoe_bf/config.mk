@@ -1,0 +1,75 @@
+export DESIGN_NAME = simcoe_bf
+export PLATFORM = ihp-sg13g2
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW := $(PROJECT_ROOT)/flow/simcoe_bf
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+include $(PROJECT_ROOT)/flow/common/synth.mk
+
+# LANE ABSTRACT
+LANE_ABSTRACT ?= $(PROJECT_ROOT)/build/bf_lane/abstract
+LANE_LEF ?= $(LANE_ABSTRACT)/bf_lane.lef
+LANE_SLOW_LIB ?= $(LANE_ABSTRACT)/bf_lane_slow.lib
+LANE_FAST_LIB ?= $(LANE_ABSTRACT)/bf_lane_fast.lib
+
+# SYNTHESIS
+# The lanes are black boxes here, read from the lane's Liberty, so their RTL is left out.
+LANE_RTL := rtl/bf_lane.sv rtl/bf_lane_trig.sv
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(filter-out $(LANE_RTL),$(shell sed -e 's/\#.*//' -e 's/\/\/.*//' $(PROJECT_ROOT)/rtl/files.f)))
+export VERILOG_TOP_PARAMS = N_LANES 3
+export SDC_FILE = $(TOP_FLOW)/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 7518
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) $(LANE_SLOW_LIB)
+export SYNTH_HIER_SEPARATOR = .
+# A buffer between a pad cell and its port would leave the port without its pad.
+export SYNTH_INSBUF = 0
+
+# CORNERS
+export CORNERS = slow fast
+export ADDITIONAL_SLOW_LIBS = $(ADDITIONAL_LIBS)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) $(LANE_FAST_LIB)
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(LANE_LEF)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+
+# FLOORPLAN
+# The ring takes about 355 um a side: 70 seal-ring offset, 70 bond pad, 180 pad cell, 35 core
+# ring. The core corner sits on the site (0.48 um) and row (3.78 um) grid nearest 355 um, and
+# CORE_SIDE is a whole number of 30.24 um steps, so the core holds whole rows and sites.
+# At 52% the cells of both levels and the SRAMs (437,800 um2 at the top, 3 x 76,400 um2 in
+# the lanes, 724,900 um2 of SRAM) need 2.677 mm2, a 1,636 um square, so the core is 54 steps
+# (1,632.96 um). Three lanes of 279.72 um, the north rows with their channel and a 250 um
+# south band take 1,507 um of its height.
+export CORE_SIDE ?= 1632.96
+DIE_SIDE := $(shell awk 'BEGIN { printf "%.2f", $(CORE_SIDE) + 710.4 }')
+CORE_END_X := $(shell awk 'BEGIN { printf "%.2f", $(CORE_SIDE) + 355.2 }')
+CORE_END_Y := $(shell awk 'BEGIN { printf "%.2f", $(CORE_SIDE) + 355.32 }')
+export DIE_AREA = 0 0 $(DIE_SIDE) $(DIE_SIDE)
+export CORE_AREA = 355.2 355.32 $(CORE_END_X) $(CORE_END_Y)
+export FOOTPRINT_TCL = $(TOP_FLOW)/pad_ring.tcl
+export MAKE_TRACKS = $(TOP_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export DONT_BUFFER_PORTS = 1
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/lane_names.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/place_setup.tcl
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# The kit's Liberty limits every net to a fanout of 8, clock nets included.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.05
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/groute_setup.tcl

@@ -1,0 +1,4 @@
+# Metal2 and Metal3 are kept sparse for the detailed router, which spends most of its time there.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
