@@ -9,8 +9,10 @@ format. The data path that produces the output bytes is defined in
 Pads
 ----
 
-64 pads, 16 a side. Each side has one ``sg13g2_IOPadVdd``, ``IOPadVss``,
-``IOPadIOVdd`` and ``IOPadIOVss`` at its middle. Inputs use
+64 pads: 18 on the west side, 19 on the south, 16 on the east and 11 on the
+north, which keeps the previous part's board pinout. Each side has one
+``sg13g2_IOPadVdd``, ``IOPadVss``, ``IOPadIOVdd`` and ``IOPadIOVss`` at its
+middle, and the signal pads follow the table's order. Inputs use
 ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``.
 
 ======  ==================  =====  ====================================================
