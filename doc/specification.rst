@@ -242,16 +242,25 @@ filter round trails the lane round by 16 cycles. A line takes ``ceil(96 / N_LANE
 round and the envelope pipeline:
 
 =========  ======  =====================  ===================================
-N_LANES    R       rounds x R             with filter tail (about)
+N_LANES    R       rounds x R             PERF_RANGE
 =========  ======  =====================  ===================================
-3          64      32 x 64 = 2,048        2,140
-4          64      24 x 64 = 1,536        1,630
-5          80      20 x 80 = 1,600        1,700 (the last round has one beam)
+3          64      32 x 64 = 2,048        2,138
+4          64      24 x 64 = 1,536        1,645
+5          80      20 x 80 = 1,600        1,648 (the last round has one beam)
 =========  ======  =====================  ===================================
 
 All fit the 2,216.7 core cycles between samples (133 MHz / 60 kS/s).
-``PERF_RANGE_CYCLES`` counts from a line's start to its last byte entering the
-output FIFO, so it reads the right-hand column.
+``PERF_RANGE`` counts from a line's start to its last byte entering the
+output FIFO. The schedule fixes it: the slopes of round 0 take 3 cycles
+each to fetch, the filter's last slot starts ``80 + R * (rounds - 1) + 16 *
+k`` cycles after lane 0's start (``k`` is the lane of beam 95), the filter
+output follows 24 cycles after its slot starts, and the start and the
+envelope add 9 cycles. So
+
+* ``PERF_RANGE = 3 * N_LANES + 9 + 80 + R * (rounds - 1) + 16 * k + 24``,
+
+which gives the right-hand column. A shading read that holds the
+coefficient SRAM when the line starts can add up to 6 cycles.
 
 Clocks
 ------

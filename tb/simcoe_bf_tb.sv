@@ -482,10 +482,21 @@ module simcoe_bf_tb;
 
   task automatic read_figures();
     logic [31:0] value;
+    int lanes;
+    int rounds;
+    int round_cycles;
+    int expected;
+
+    // expected line time from the schedule, for the N_LANES that STATUS reports
+    u_spi.read(STATUS, value);
+    lanes = int'(value[6:4]);
+    rounds = (96 + lanes - 1) / lanes;
+    round_cycles = (16 * lanes > 64) ? 16 * lanes : 64;
+    expected = 3 * lanes + 9 + 80 + round_cycles * (rounds - 1) + 16 * (95 % lanes) + 24;
     u_spi.read(PERF_RANGE, value);
     $display("FIGURE range_cycles %0d", value[15:0]);
-    if (value[15:0] == 0)
-      note("PERF_RANGE reads 0");
+    if (int'(value[15:0]) < expected || int'(value[15:0]) > expected + 6)
+      note($sformatf("PERF_RANGE reads %0d, expected %0d to %0d for %0d lanes", value[15:0], expected, expected + 6, lanes));
     u_spi.read(PERF_LATENCY, value);
     $display("FIGURE lane_latency %0d", value[7:0]);
     if (value[7:0] == 0)
