@@ -8,21 +8,21 @@ Clocks and resets are in :doc:`specification`; only the boundaries are here.
 Hierarchy
 ---------
 
-==================  ===============================  ===========================
-instance            module                           clock
-==================  ===============================  ===========================
-``u_clocks``        ``bf_clocks``                    root
-``u_adc_a``         ``adc_front`` (bus A, primary)   adc
-``u_adc_b``         ``adc_front`` (bus B)            adc
-``u_snap_write``    ``snap_write`` (two FIFOs)       adc / core free
-``g_bank[j].u_bank`` ``snap_bank``, j = 0..7          core free / seq branch
-``u_lane_seq``      ``lane_seq``                     seq branch
-``u_xbar``          ``bank_xbar`` (no registers)     --
-``u_lane_<k>``      ``bf_lane``, k = 0..N_LANES-1    lane k branch
-``u_mf``            ``mf_core``                      mf branch
-``u_env``           ``env_out``                      env branch
-``u_ctrl``          ``ctrl``                         core free, spi
-==================  ===============================  ===========================
+====================  ===============================  ===========================
+instance              module                           clock
+====================  ===============================  ===========================
+``u_clocks``          ``bf_clocks``                    root
+``u_adc_a``           ``adc_front`` (bus A, primary)   adc
+``u_adc_b``           ``adc_front`` (bus B)            adc
+``u_snap_write``      ``snap_write`` (two FIFOs)       adc / core free
+``g_bank[j].u_bank``  ``snap_bank``, j = 0..7          core free / seq branch
+``u_lane_seq``        ``lane_seq``                     seq branch
+``u_xbar``            ``bank_xbar`` (no registers)     --
+``u_lane_<k>``        ``bf_lane``, k = 0..N_LANES-1    lane k branch
+``u_mf``              ``mf_core``                      mf branch
+``u_env``             ``env_out``                      env branch
+``u_ctrl``            ``ctrl``                         core free, spi
+====================  ===============================  ===========================
 
 Lanes are instantiated in ``if`` generate blocks ``g_lane_<k>``, one per
 possible lane, and synthesis names the instances ``u_lane_0`` to
@@ -30,9 +30,9 @@ possible lane, and synthesis names the instances ``u_lane_0`` to
 
 Cell wrappers (kit cells and macros are used only through these):
 
-===================  ==========================================================
+===================  ============================================================
 module               wraps
-===================  ==========================================================
+===================  ============================================================
 ``cell_clock_gate``  ``sg13g2_slgcp_1`` (root gates; dont_use for the tools, so
                      it is instantiated)
 ``cell_clock_mux``   ``sg13g2_mux2_2`` (test clock selection)
@@ -43,7 +43,7 @@ module               wraps
 ``sram_256x64``      ``RM_IHPSG13_1P_256x64_c2_bm_bist``, ``A_DLY`` = 1, BIST off
 ``pad_in``           ``sg13g2_IOPadIn``
 ``pad_out``          ``sg13g2_IOPadOut16mA``
-===================  ==========================================================
+===================  ============================================================
 
 Unit boundaries
 ---------------
@@ -85,9 +85,9 @@ Parameter ``PRIMARY`` (1 for bus A). Bus A drives its frame state on the
 ``frame_*`` outputs, and bus B reads it on its ``frame_*_in`` inputs (bus A's
 are tied low and bus B's outputs are not used).
 
-=============================  =====  ==========================================
+=============================  =====  ============================================
 signal                         dir    meaning
-=============================  =====  ==========================================
+=============================  =====  ============================================
 ``adc_clk``, ``adc_rst_n``     in
 ``data[11:0]``, ``fsync``      in     from pads
 ``frame_started``              out    primary has seen its first frame sync
@@ -99,7 +99,7 @@ signal                         dir    meaning
 ``sample_word[37:0]``          out    {group[4:0], element[4:0], I[13:0], Q[13:0]}
                                       (element within the bus, 0..31)
 ``fault_toggle``               out    toggles on each frame fault
-=============================  =====  ==========================================
+=============================  =====  ============================================
 
 snap_write
 ~~~~~~~~~~
@@ -107,41 +107,41 @@ snap_write
 Holds the two adc to core FIFOs (``async_fifo``, Gray pointers, depth 8), the
 shading multiply and the bank write port.
 
-==========================  =====  ===============================================
-signal                      dir    meaning
-==========================  =====  ===============================================
-``adc_clk``, ``adc_rst_n``  in     FIFO write side
-``core_clk``, ``core_rst_n`` in    free core clock
-``a_valid``, ``a_word``     in     from ``u_adc_a``
-``b_valid``, ``b_word``     in     from ``u_adc_b``
-``overflow_toggle[1:0]``    out    adc domain; toggles when a FIFO drops a word
-``coef_req``                out    shading read request, held until ack
-``coef_addr[7:0]``          out    element number
-``coef_ack``                in     one cycle; ``coef_rdata`` valid with it
-``coef_rdata[31:0]``        in
-``bank_busy[7:0]``          in     from ``lane_seq``: bank j takes a lane read at
-                                   the next edge
-``bank_wr_en[7:0]``         out    one-hot, never with ``bank_busy``
-``bank_wr_addr[7:0]``       out
-``bank_wr_data[31:0]``      out
-``sample_done``             out    one cycle: sample ``sample_index`` complete
-``sample_index[4:0]``       out
-==========================  =====  ===============================================
+============================  =====  ===============================================
+signal                        dir    meaning
+============================  =====  ===============================================
+``adc_clk``, ``adc_rst_n``    in     FIFO write side
+``core_clk``, ``core_rst_n``  in     free core clock
+``a_valid``, ``a_word``       in     from ``u_adc_a``
+``b_valid``, ``b_word``       in     from ``u_adc_b``
+``overflow_toggle[1:0]``      out    adc domain; toggles when a FIFO drops a word
+``coef_req``                  out    shading read request, held until ack
+``coef_addr[7:0]``            out    element number
+``coef_ack``                  in     one cycle; ``coef_rdata`` valid with it
+``coef_rdata[31:0]``          in
+``bank_busy[7:0]``            in     from ``lane_seq``: bank j takes a lane read at
+                                     the next edge
+``bank_wr_en[7:0]``           out    one-hot, never with ``bank_busy``
+``bank_wr_addr[7:0]``         out
+``bank_wr_data[31:0]``        out
+``sample_done``               out    one cycle: sample ``sample_index`` complete
+``sample_index[4:0]``         out
+============================  =====  ===============================================
 
 snap_bank
 ~~~~~~~~~
 
-==========================  =====  ===============================================
-signal                      dir    meaning
-==========================  =====  ===============================================
-``core_clk``                in     free clock: address register and SRAM
-``seq_clk``                 in     gated clock: bank read register
-``core_rst_n``              in
-``rd_en``, ``rd_addr[7:0]`` in     lane read for the next edge (from xbar)
-``wr_en``, ``wr_addr[7:0]``, in    capture write for the next edge
+============================  =====  ===============================================
+signal                        dir    meaning
+============================  =====  ===============================================
+``core_clk``                  in     free clock: address register and SRAM
+``seq_clk``                   in     gated clock: bank read register
+``core_rst_n``                in
+``rd_en``, ``rd_addr[7:0]``   in     lane read for the next edge (from xbar)
+``wr_en``, ``wr_addr[7:0]``,  in     capture write for the next edge
 ``wr_data[31:0]``
-``rd_data[31:0]``           out    bank read register (edge 3 of the pipeline)
-==========================  =====  ===============================================
+``rd_data[31:0]``             out    bank read register (edge 3 of the pipeline)
+============================  =====  ===============================================
 
 The bank address register is edge 1, the SRAM samples it at edge 2, and the
 read register captures DOUT at edge 3 when the read was issued two edges
@@ -150,32 +150,32 @@ before.
 lane_seq and bank_xbar
 ~~~~~~~~~~~~~~~~~~~~~~
 
-=================================  =====  =======================================
-signal                             dir    meaning
-=================================  =====  =======================================
-``range_start``                    in     one cycle, from ``ctrl``: compute sample
-                                          ``range_sample``
+=================================  ======  =========================================
+signal                             dir     meaning
+=================================  ======  =========================================
+``range_start``                    in      one cycle, from ``ctrl``: compute sample
+                                           ``range_sample``
 ``range_sample[4:0]``              in
-``range_count[3:0]``               in     window line count ``n``, held at 15
-``seq_busy``                       out    a line is in the lanes or not yet
-                                          handed to the filter
-``coef_req``, ``coef_addr[7:0]``,  out/in slope fetch, same protocol as
-``coef_ack``, ``coef_rdata``              ``snap_write``'s
-``beam_start[N-1:0]``              out    to each lane
-``beam_slope[15:0]``               out    shared, valid with a lane's start
-``beam_sample[4:0]``               out    shared, valid with a lane's start
-``bank_busy[7:0]``                 out    read enables of the bank address
-                                          registers for the next edge
-``bank_lane[8][2:0]``              out    which lane's address each bank takes
-``lane_bank[N][2:0]``              out    which bank each lane's operand takes
-``mf_slot``                        out    one cycle at the start of a filter slot
-``mf_lane[2:0]``                   out    lane whose result the slot takes; the
-                                          result is stable at the end of that cycle
-``mf_beam[6:0]``                   out    beam of the slot
-``mf_first``, ``mf_last``          out    slot holds beam 0 / beam 95
-``mf_count[3:0]``                  out    the line's ``n``, valid with ``mf_first``
-``mf_sample[4:0]``                 out    the line's ``m``, valid with ``mf_first``
-=================================  =====  =======================================
+``range_count[3:0]``               in      window line count ``n``, held at 15
+``seq_busy``                       out     a line is in the lanes or not yet
+                                           handed to the filter
+``coef_req``, ``coef_addr[7:0]``,  out/in  slope fetch, same protocol as
+``coef_ack``, ``coef_rdata``               ``snap_write``'s
+``beam_start[N-1:0]``              out     to each lane
+``beam_slope[15:0]``               out     shared, valid with a lane's start
+``beam_sample[4:0]``               out     shared, valid with a lane's start
+``bank_busy[7:0]``                 out     read enables of the bank address
+                                           registers for the next edge
+``bank_lane[8][2:0]``              out     which lane's address each bank takes
+``lane_bank[N][2:0]``              out     which bank each lane's operand takes
+``mf_slot``                        out     one cycle at the start of a filter slot
+``mf_lane[2:0]``                   out     lane whose result the slot takes; the
+                                           result is stable at the end of that cycle
+``mf_beam[6:0]``                   out     beam of the slot
+``mf_first``, ``mf_last``          out     slot holds beam 0 / beam 95
+``mf_count[3:0]``                  out     the line's ``n``, valid with ``mf_first``
+``mf_sample[4:0]``                 out     the line's ``m``, valid with ``mf_first``
+=================================  ======  =========================================
 
 ``lane_seq`` runs on ``seq_clk`` and resets on ``core_rst_n``.
 ``bank_xbar`` is combinational: bank ``j`` reads when ``bank_busy[j]`` is set
@@ -188,25 +188,25 @@ bf_lane
 
 Every pin is on the west edge of the hardened block.
 
-==========================  =====  ===============================================
-signal                      dir    meaning
-==========================  =====  ===============================================
-``core_clk``, ``rst_n``     in     lane branch clock, core reset
-``test_mode``, ``scan_en``, in/out scan, stitched after synthesis
+===========================  ======  ===============================================
+signal                       dir     meaning
+===========================  ======  ===============================================
+``core_clk``, ``rst_n``      in      lane branch clock, core reset
+``test_mode``, ``scan_en``,  in/out  scan, stitched after synthesis
 ``scan_in``, ``scan_out``
-``beam_start``              in     sampled at edge S: load ``D(0)``
-``beam_slope[15:0]``        in     valid with ``beam_start``
-``beam_sample[4:0]``        in     ``m``, valid with ``beam_start``
-``addr_issue[7:0]``         out    {e[5:3], (m-d)[4:0]} of element e, issued at
-                                   edge S+1+e (edge 0 of its pipeline)
-``issue_valid``             out    high while ``addr_issue`` holds an element
-``operand[31:0]``           in     bank word of element e, registered at edge
-                                   S+5+e
-``acc_valid``               out    high in the cycle after the accumulator took
-                                   an element
-``result_re[15:0]``,        out    beam result, loaded at edge S+72 and held
-``result_im[15:0]``                until the next beam's S+72
-==========================  =====  ===============================================
+``beam_start``               in      sampled at edge S: load ``D(0)``
+``beam_slope[15:0]``         in      valid with ``beam_start``
+``beam_sample[4:0]``         in      ``m``, valid with ``beam_start``
+``addr_issue[7:0]``          out     {e[5:3], (m-d)[4:0]} of element e, issued at
+                                     edge S+1+e (edge 0 of its pipeline)
+``issue_valid``              out     high while ``addr_issue`` holds an element
+``operand[31:0]``            in      bank word of element e, registered at edge
+                                     S+5+e
+``acc_valid``                out     high in the cycle after the accumulator took
+                                     an element
+``result_re[15:0]``,         out     beam result, loaded at edge S+72 and held
+``result_im[15:0]``                  until the next beam's S+72
+===========================  ======  ===============================================
 
 mf_core
 ~~~~~~~
@@ -232,49 +232,49 @@ The three ``sram_256x64`` history SRAMs are inside ``mf_core``.
 env_out
 ~~~~~~~
 
-==================================  =====  ========================================
-signal                              dir    meaning
-==================================  =====  ========================================
-``env_clk``, ``core_rst_n``         in
-``y_valid``, ``y_re``, ``y_im``,    in     from ``mf_core``
+===================================  =====  ==========================================
+signal                               dir    meaning
+===================================  =====  ==========================================
+``env_clk``, ``core_rst_n``          in
+``y_valid``, ``y_re``, ``y_im``,     in     from ``mf_core``
 ``y_first``, ``y_last``
-``out_clk_o``, ``out_data_o[7:0]``, out    to the output pads (through the scan
-``out_line_start_o``,                      mux in the top)
+``out_clk_o``, ``out_data_o[7:0]``,  out    to the output pads (through the scan
+``out_line_start_o``,                       mux in the top)
 ``out_valid_o``
-``env_busy``                        out    FIFO not empty or ``out_valid_o`` high
-``line_written``                    out    one cycle: beam 95's byte entered the FIFO
-``line_sent``                       out    one cycle: beam 95's byte left on the bus
-==================================  =====  ========================================
+``env_busy``                         out    FIFO not empty or ``out_valid_o`` high
+``line_written``                     out    one cycle: beam 95's byte entered the FIFO
+``line_sent``                        out    one cycle: beam 95's byte left on the bus
+===================================  =====  ==========================================
 
 ctrl
 ~~~~
 
-==============================  =====  ============================================
-signal                          dir    meaning
-==============================  =====  ============================================
-``core_clk``, ``core_rst_n``    in
-``spi_sck``, ``rst_pad_n``,     in     SPI domain clock and its clears
+==================================  ======  ============================================
+signal                              dir     meaning
+==================================  ======  ============================================
+``core_clk``, ``core_rst_n``        in
+``spi_sck``, ``rst_pad_n``,         in      SPI domain clock and its clears
 ``test_mode``
-``spi_cs_n``, ``spi_mosi``      in     from pads
-``spi_miso``                    out
-``ping_trig``                   in     raw pad, synchronized here
-``irq``                         out
-``lane_clk_en``, ``seq_clk_en``, out   root gate enables
+``spi_cs_n``, ``spi_mosi``          in      from pads
+``spi_miso``                        out
+``ping_trig``                       in      raw pad, synchronized here
+``irq``                             out
+``lane_clk_en``, ``seq_clk_en``,    out     root gate enables
 ``mf_clk_en``, ``env_clk_en``
-``sample_done``, ``sample_index`` in   from ``snap_write``
-``range_start``, ``range_sample``, out to ``lane_seq``
+``sample_done``, ``sample_index``   in      from ``snap_write``
+``range_start``, ``range_sample``,  out     to ``lane_seq``
 ``range_count``
-``seq_busy``, ``mf_busy``,      in
+``seq_busy``, ``mf_busy``,          in
 ``env_busy``
-``line_written``, ``line_sent`` in     from ``env_out``
-``lane0_issue``, ``lane0_acc``  in     ``issue_valid`` and ``acc_valid`` of lane 0
-``fault_toggle[1:0]``           in     adc domain, from the fronts
-``overflow_toggle[1:0]``        in     adc domain, from ``snap_write``
-two coefficient ports           in/out shading (``snap_write``) and slope
-                                       (``lane_seq``) reads; the coefficient SRAM
-                                       is inside ``ctrl``
-``tap_index``, ``tap_value``    in/out chirp taps for ``mf_core``
-==============================  =====  ============================================
+``line_written``, ``line_sent``     in      from ``env_out``
+``lane0_issue``, ``lane0_acc``      in      ``issue_valid`` and ``acc_valid`` of lane 0
+``fault_toggle[1:0]``               in      adc domain, from the fronts
+``overflow_toggle[1:0]``            in      adc domain, from ``snap_write``
+two coefficient ports               in/out  shading (``snap_write``) and slope
+                                            (``lane_seq``) reads; the coefficient SRAM
+                                            is inside ``ctrl``
+``tap_index``, ``tap_value``        in/out  chirp taps for ``mf_core``
+==================================  ======  ============================================
 
 Coefficient port protocol: the requester holds ``coef_req`` and
 ``coef_addr`` until ``coef_ack`` is high for one cycle, with ``coef_rdata``

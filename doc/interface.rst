@@ -15,46 +15,46 @@ north, which keeps the previous part's board pinout. Each side has one
 middle, and the signal pads follow the table's order. Inputs use
 ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``.
 
-======  ==================  =====  ====================================================
-side    port                dir    function
-======  ==================  =====  ====================================================
-west    ``adc_a_data[11:0]``  in   bus A sample, elements 0 to 31, two's complement
-west    ``adc_clk``         in     ADC clock, 7.68 MHz
-west    ``adc_a_fsync``     in     high with element 0's sample on bus A
-south   ``adc_b_data[11:0]``  in   bus B sample, elements 32 to 63; bits 3:0 are the
-                                   scan inputs of chains 0 to 3 in test mode
-south   ``adc_b_fsync``     in     high with element 32's sample on bus B
-south   ``test_mode``       in     0 in operation; 1 for scan test
-south   ``scan_en``         in     scan shift enable, read only when ``test_mode`` is 1
-east    ``out_data[7:0]``   out    log envelope byte; bits 3:0 are the scan outputs of
-                                   chains 0 to 3 in test mode
-east    ``out_clk``         out    ``core_clk`` / 4, runs while a window is open or
-                                   its last line drains
-east    ``out_line_start``  out    high with beam 0's byte of a line
-east    ``out_valid``       out    high when ``out_data`` holds a byte
-east    ``irq``             out    interrupt, active high, level
-north   ``spi_sck``         in     SPI clock, at most 20 MHz, low when idle
-north   ``spi_cs_n``        in     SPI select, active low
-north   ``spi_mosi``        in     SPI data in
-north   ``spi_miso``        out    SPI data out
-north   ``core_clk``        in     core clock, 133 MHz
-north   ``rst_n``           in     chip reset, active low, asynchronous
-north   ``ping_trig``       in     ping trigger, rising edge, asynchronous
-======  ==================  =====  ====================================================
+======  ====================  =====  ====================================================
+side    port                  dir    function
+======  ====================  =====  ====================================================
+west    ``adc_a_data[11:0]``  in     bus A sample, elements 0 to 31, two's complement
+west    ``adc_clk``           in     ADC clock, 7.68 MHz
+west    ``adc_a_fsync``       in     high with element 0's sample on bus A
+south   ``adc_b_data[11:0]``  in     bus B sample, elements 32 to 63; bits 3:0 are the
+                                     scan inputs of chains 0 to 3 in test mode
+south   ``adc_b_fsync``       in     high with element 32's sample on bus B
+south   ``test_mode``         in     0 in operation; 1 for scan test
+south   ``scan_en``           in     scan shift enable, read only when ``test_mode`` is 1
+east    ``out_data[7:0]``     out    log envelope byte; bits 3:0 are the scan outputs of
+                                     chains 0 to 3 in test mode
+east    ``out_clk``           out    ``core_clk`` / 4, runs while a window is open or
+                                     its last line drains
+east    ``out_line_start``    out    high with beam 0's byte of a line
+east    ``out_valid``         out    high when ``out_data`` holds a byte
+east    ``irq``               out    interrupt, active high, level
+north   ``spi_sck``           in     SPI clock, at most 20 MHz, low when idle
+north   ``spi_cs_n``          in     SPI select, active low
+north   ``spi_mosi``          in     SPI data in
+north   ``spi_miso``          out    SPI data out
+north   ``core_clk``          in     core clock, 133 MHz
+north   ``rst_n``             in     chip reset, active low, asynchronous
+north   ``ping_trig``         in     ping trigger, rising edge, asynchronous
+======  ====================  =====  ====================================================
 
 Pad timing
 ----------
 
 All budgets are at the pads, in functional mode, with 10 pF on every output.
 
-============================  ================  =========  =========
-ports                         reference         min        max
-============================  ================  =========  =========
-``adc_a_*``, ``adc_b_*``      ``adc_clk`` rise  5 ns       55 ns
-``spi_cs_n``, ``spi_mosi``    ``spi_sck`` rise  0 ns       22 ns
-``spi_miso``                  ``spi_sck`` rise  0 ns       20 ns
-``out_data``, ``out_line_start``, ``out_valid``  ``out_clk`` rise  -2 ns  12 ns
-============================  ================  =========  =========
+=================================  ================  ===========  ==================
+ports                              reference         min          max
+=================================  ================  ===========  ==================
+``adc_a_*``, ``adc_b_*``           ``adc_clk`` rise  5 ns         55 ns
+``spi_cs_n``, ``spi_mosi``         ``spi_sck`` rise  0 ns         22 ns
+``spi_miso``                       ``spi_sck`` rise  0 ns         20 ns
+``out_data``, ``out_line_start``,  ``out_valid``     ``out_clk``  rise  -2 ns  12 ns
+=================================  ================  ===========  ==================
 
 The chip samples ADC data and frame syncs on the rising edge of ``adc_clk``;
 the input budget means the ADC changes them between 5 and 55 ns after the
@@ -114,33 +114,33 @@ Registers
 
 Word addresses; unlisted addresses read 0 and ignore writes.
 
-=================  ===========  =====  =========  ====================================
-address            name         type   reset      fields
-=================  ===========  =====  =========  ====================================
-0x000              ID           RO     0x5BF00001 part and revision
-0x001              CONTROL      RW     0x00000004 [0] ping (write 1 opens a window,
-                                                  reads 0); [1] stop (write 1 closes
-                                                  the window, reads 0); [2] trig_enable
-0x002              PING_RANGES  RW     0x00000040 [15:0] lines per window
-0x003              STATUS       RO     0          [0] window open; [1] line in progress
-                                                  or draining; [2] warm; [3] idle (root
-                                                  gates closed); [6:4] ``N_LANES``
-0x004              IRQ_STATUS   W1C    0          [0] done; [1] overrun;
-                                                  [2] frame fault A; [3] frame fault B;
-                                                  [4] FIFO overflow A; [5] FIFO overflow B;
-                                                  [6] trig_ignored
-0x005              IRQ_ENABLE   RW     0          same bits as IRQ_STATUS
-0x006              PERF_RANGE   RO     0          [15:0] cycles of the last line, from its
-                                                  start to its last byte in the output FIFO
-0x007              PERF_LATENCY RO     0          [7:0] cycles from lane 0's first address
-                                                  issue to its first accumulator update,
-                                                  in the last line
-0x008              LINE_COUNT   RO     0          [15:0] lines output since reset (wraps)
-0x010 to 0x01F     CHIRP_TAP    RW     0          tap ``k`` at 0x010 + k: [27:16] I,
-                                                  [11:0] Q, 12-bit signed
-0x100 to 0x1FF     COEF         RW     (SRAM)     coefficient SRAM word ``w`` = address
-                                                  - 0x100
-=================  ===========  =====  =========  ====================================
+=================  ============  =====  ==========  =========================================
+address            name          type   reset       fields
+=================  ============  =====  ==========  =========================================
+0x000              ID            RO     0x5BF00001  part and revision
+0x001              CONTROL       RW     0x00000004  [0] ping (write 1 opens a window,
+                                                    reads 0); [1] stop (write 1 closes
+                                                    the window, reads 0); [2] trig_enable
+0x002              PING_RANGES   RW     0x00000040  [15:0] lines per window
+0x003              STATUS        RO     0           [0] window open; [1] line in progress
+                                                    or draining; [2] warm; [3] idle (root
+                                                    gates closed); [6:4] ``N_LANES``
+0x004              IRQ_STATUS    W1C    0           [0] done; [1] overrun;
+                                                    [2] frame fault A; [3] frame fault B;
+                                                    [4] FIFO overflow A; [5] FIFO overflow B;
+                                                    [6] trig_ignored
+0x005              IRQ_ENABLE    RW     0           same bits as IRQ_STATUS
+0x006              PERF_RANGE    RO     0           [15:0] cycles of the last line, from its
+                                                    start to its last byte in the output FIFO
+0x007              PERF_LATENCY  RO     0           [7:0] cycles from lane 0's first address
+                                                    issue to its first accumulator update,
+                                                    in the last line
+0x008              LINE_COUNT    RO     0           [15:0] lines output since reset (wraps)
+0x010 to 0x01F     CHIRP_TAP     RW     0           tap ``k`` at 0x010 + k: [27:16] I,
+                                                    [11:0] Q, 12-bit signed
+0x100 to 0x1FF     COEF          RW     (SRAM)      coefficient SRAM word ``w`` = address
+                                                    - 0x100
+=================  ============  =====  ==========  =========================================
 
 ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. A write of 1 to
 an ``IRQ_STATUS`` bit clears it; if the same cycle sets it again, it stays

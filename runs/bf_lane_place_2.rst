@@ -32,17 +32,17 @@ the grid. Placement now ends with ``global_connect``
     check_floorplan: pass  every signal pin on the west edge (0 elsewhere)
     check_floorplan: pass  1 chain(s) hold all 468 scan flops once (lengths 468)
 
-============================  ==============  ==============
-figure                        run 1           run 2
-============================  ==============  ==============
-outline (um)                  760.32 x 200.34 570.24 x 279.72
-logic cells without buffers   6,047           6,077
-placed cell area (um2)        91,270          90,495
-utilization after placement   63%             59%
-setup WNS, func, slow (ns)    -0.296          +0.151
-setup TNS, func, slow (ns)    -1.122          0.000
-setup WNS, shift, slow (ns)   +10.113         +10.027
-============================  ==============  ==============
+============================  ===============  ===============
+figure                        run 1            run 2
+============================  ===============  ===============
+outline (um)                  760.32 x 200.34  570.24 x 279.72
+logic cells without buffers   6,047            6,077
+placed cell area (um2)        91,270           90,495
+utilization after placement   63%              59%
+setup WNS, func, slow (ns)    -0.296           +0.151
+setup TNS, func, slow (ns)    -1.122           0.000
+setup WNS, shift, slow (ns)   +10.113          +10.027
+============================  ===============  ===============
 
 Not checked in this run: hold was not read at placement (ideal clocks), the
 grid's drop was not computed, and the timing views written from this

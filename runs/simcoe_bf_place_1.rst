@@ -91,18 +91,18 @@ Run 1d is the one recorded here and in the picture. It differs from 1c only
 in the constraints: board drivers (``sg13g2_buf_4`` on every input) and the
 shift mode's port bounds.
 
-======================================  =========  =========  =========  =========
-figure                                  run 1a     run 1b     run 1c     run 1d
-======================================  =========  =========  =========  =========
-channel limit                           partial    partial    edge bands edge bands
-out bus multicycle                      no         yes        yes        yes
-board drivers                           no         no         no         yes
-setup WNS, func, slow (ns)              -10.728    +0.380     +0.340     +0.541
-setup TNS, func, slow (ns)              -104.91    0.000      0.000      0.000
-hold WNS, fast, ideal clocks (ns)       -0.62      -0.61      -0.621     -0.617
-placed standard cells                                         24,848     24,860
-standard cell area (um2)                                      491,849    491,773
-======================================  =========  =========  =========  =========
+======================================  =========  =========  ==========  ==========
+figure                                  run 1a     run 1b     run 1c      run 1d
+======================================  =========  =========  ==========  ==========
+channel limit                           partial    partial    edge bands  edge bands
+out bus multicycle                      no         yes        yes         yes
+board drivers                           no         no         no          yes
+setup WNS, func, slow (ns)              -10.728    +0.380     +0.340      +0.541
+setup TNS, func, slow (ns)              -104.91    0.000      0.000       0.000
+hold WNS, fast, ideal clocks (ns)       -0.62      -0.61      -0.621      -0.617
+placed standard cells                                         24,848      24,860
+standard cell area (um2)                                      491,849     491,773
+======================================  =========  =========  ==========  ==========
 
 Run 1d meets the specification's placed limit of -0.376 ns with 0.54 ns to
 spare::
