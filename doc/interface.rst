@@ -47,14 +47,14 @@ Pad timing
 
 All budgets are at the pads, in functional mode, with 10 pF on every output.
 
-=================================  ================  ===========  ==================
-ports                              reference         min          max
-=================================  ================  ===========  ==================
-``adc_a_*``, ``adc_b_*``           ``adc_clk`` rise  5 ns         55 ns
-``spi_cs_n``, ``spi_mosi``         ``spi_sck`` rise  0 ns         22 ns
-``spi_miso``                       ``spi_sck`` rise  0 ns         20 ns
-``out_data``, ``out_line_start``,  ``out_valid``     ``out_clk``  rise  -2 ns  12 ns
-=================================  ================  ===========  ==================
+====================================================  ================  ======  ======
+ports                                                 reference         min     max
+====================================================  ================  ======  ======
+``adc_a_*``, ``adc_b_*``                              ``adc_clk`` rise  5 ns    55 ns
+``spi_cs_n``, ``spi_mosi``                            ``spi_sck`` rise  0 ns    22 ns
+``spi_miso``                                          ``spi_sck`` rise  0 ns    20 ns
+``out_data``, ``out_line_start``, ``out_valid``       ``out_clk`` rise  -2 ns   12 ns
+====================================================  ================  ======  ======
 
 The chip samples ADC data and frame syncs on the rising edge of ``adc_clk``;
 the input budget means the ADC changes them between 5 and 55 ns after the
