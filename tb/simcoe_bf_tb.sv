@@ -499,8 +499,8 @@ module simcoe_bf_tb;
       note($sformatf("PERF_RANGE reads %0d, expected %0d to %0d for %0d lanes", value[15:0], expected, expected + 6, lanes));
     u_spi.read(PERF_LATENCY, value);
     $display("FIGURE lane_latency %0d", value[7:0]);
-    if (value[7:0] == 0)
-      note("PERF_LATENCY reads 0");
+    if (value[7:0] != 8'd7)
+      note($sformatf("PERF_LATENCY reads %0d, the lane pipeline gives 7", value[7:0]));
   endtask
 
   // RUNS
