@@ -13,6 +13,7 @@ help:
 
 include $(wildcard flow/*/rules.mk)
 include $(wildcard tests/rules.mk)
+include tests/checks.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -187,15 +187,20 @@ module lane_seq #(
   end
 
   // BANK SCHEDULE
-  logic [7:0]      bank_claim;
-  logic [7:0][2:0] bank_owner;
+  logic [N_LANES-1:0][2:0] element_bank;          // bank of each lane's current element
+  logic [7:0]              bank_claim;
+  logic [7:0][2:0]         bank_owner;
+
+  for (genvar lane = 0; lane < N_LANES; lane++) begin : g_element_bank
+    assign element_bank[lane] = lane_element[lane][2:0];
+  end
 
   always_comb begin
     bank_claim = '0;
     bank_owner = bank_lane;
     for (int bank = 0; bank < 8; bank++) begin
       for (int lane = 0; lane < N_LANES; lane++) begin
-        if (lane_issuing[lane] && lane_element[lane][2:0] == 3'(bank)) begin
+        if (lane_issuing[lane] && element_bank[lane] == 3'(bank)) begin
           bank_claim[bank] = 1'b1;
           bank_owner[bank] = 3'(lane);
         end
@@ -214,7 +219,7 @@ module lane_seq #(
       bank_busy <= bank_claim;
       bank_lane <= bank_owner;
       for (int lane = 0; lane < N_LANES; lane++) begin
-        lane_bank[lane] <= lane_element[lane][2:0] - 3'd3;
+        lane_bank[lane] <= element_bank[lane] - 3'd3;
       end
     end
   end

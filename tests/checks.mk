@@ -1,0 +1,32 @@
+# PROJECT CHECKS
+CHECKS := build/checks
+POWER_NETLIST ?= build/simcoe_bf/results/1_synth.v
+
+.PHONY: fourstate fourstate-bad idle-power idle-power-bad
+
+fourstate: ## four-state simulation: no control output unknown after reset
+	tests/fourstate.sh
+
+# The check must fail when the reset of out_valid_o in env_out is removed.
+fourstate-bad: ## the four-state check fails on an output register without reset
+	mkdir -p $(CHECKS)/fourstate_bad
+	sed "0,/out_valid_o <= 1'b0;/{//d}" rtl/env_out.sv > $(CHECKS)/fourstate_bad/env_out.sv
+	test $$(diff rtl/env_out.sv $(CHECKS)/fourstate_bad/env_out.sv | grep -c '^<') -eq 1
+	! tests/fourstate.sh fourstate_bad $(CHECKS)/fourstate_bad/env_out.sv > $(CHECKS)/fourstate_bad.log
+	grep -q "FAIL unknown output, first at .*out_valid=x" $(CHECKS)/fourstate_bad.log
+	cat $(CHECKS)/fourstate_bad.log
+
+idle-power: ## idle against full-load standard-cell power from the idle and workload runs
+	tests/idle_power.sh --netlist $(POWER_NETLIST)
+
+# The check must fail when every root clock gate is held open in idle.
+idle-power-bad: ## the idle power check fails with the root gate enables tied high
+	mkdir -p $(CHECKS)/idle_power_bad
+	sed "/^module .cell_clock_gate/,/^endmodule/ s/\.GATE(enable)/.GATE(1'b1)/" $(POWER_NETLIST) \
+	  > $(CHECKS)/idle_power_bad/1_synth.v
+	test $$(grep -c "\.GATE(1'b1)" $(CHECKS)/idle_power_bad/1_synth.v) -eq \
+	  $$(grep -c "^module .cell_clock_gate" $(POWER_NETLIST))
+	! tests/idle_power.sh --name idle_power_bad --netlist $(CHECKS)/idle_power_bad/1_synth.v \
+	  > $(CHECKS)/idle_power_bad.log
+	grep -q "idle_power: FAIL idle_ratio_pct" $(CHECKS)/idle_power_bad.log
+	cat $(CHECKS)/idle_power_bad.log
