@@ -54,7 +54,22 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.05
 
+# Setup reads worse at global route than after the tree, and repair there is
+# slow, so the tree stage repairs to a small margin.
+export SETUP_SLACK_MARGIN = 0.05
+
 # Repair waits until the port budgets have been read again against the
 # built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANE_FLOW)/post_cts.tcl
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(LANE_FLOW)/decap.tcl
+
+# The kit's decap cells are left out of the fill (see decap.tcl).
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# FINISH
+# Metal fill is drawn over the whole chip at the top, so the lane has none.
+export USE_FILL = 0

@@ -16,8 +16,8 @@ placed.read(layout, options)
 lane = placed.top_cell()
 
 # PICTURE LAYOUT
-# Cells are drawn as filled outlines, with the supply straps and pins on
-# top, because the full cell views turn into noise at this size.
+# Cells are drawn as filled outlines, with signal wires, the supply straps
+# and pins on top, because the full cell views turn into noise at this size.
 picture_layout = pya.Layout()
 picture_layout.dbu = placed.dbu
 top = picture_layout.create_cell("bf_lane")
@@ -27,7 +27,7 @@ for instance in lane.each_inst():
 drawn = {}
 for index in placed.layer_indexes():
     info = placed.get_info(index)
-    if info.name in ("Metal5", "TopMetal1", "Metal3.PIN"):
+    if info.name in ("Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "Metal3.PIN"):
         drawn.setdefault(info.name, picture_layout.layer(len(drawn) + 1, 0, info.name))
         top.shapes(drawn[info.name]).insert(lane.shapes(index))
 outline = picture_layout.layer(999, 0, "outline")
@@ -37,8 +37,18 @@ view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.show_layout(picture_layout, False)
 view.clear_layers()
-colours = {"cells": 0x8fa8c8, "outline": 0x000000, "Metal5": 0xd8a000, "TopMetal1": 0xc02020}
-for layer in [cells, outline] + list(drawn.values()):
+colours = {
+    "cells": 0x8fa8c8,
+    "outline": 0x000000,
+    "Metal2": 0xb0d8b0,
+    "Metal3": 0xe0b8b8,
+    "Metal4": 0xb8b8e0,
+    "Metal5": 0xd8a000,
+    "TopMetal1": 0xc02020,
+}
+order = ["Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "Metal3.PIN"]
+layers = [cells, outline] + [drawn[name] for name in order if name in drawn]
+for layer in layers:
     info = picture_layout.get_info(layer)
     properties = pya.LayerPropertiesNode()
     properties.source = f"{info.layer}/0@1"

@@ -16,8 +16,8 @@ LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   REPORTS_DIR=$(LANE_BUILD)/reports OBJECTS_DIR=$(LANE_BUILD)/objects \
   NUM_CORES=$(LANE_CORES) LANE_SDC=$(LANE_SDC)
 
-.PHONY: bf_lane-synth bf_lane-floorplan bf_lane-place bf_lane-cts bf_lane-route bf_lane-abstract \
-  bf_lane-picture bf_lane-place-timing
+.PHONY: bf_lane-synth bf_lane-floorplan bf_lane-place bf_lane-cts bf_lane-route bf_lane-final \
+  bf_lane-abstract bf_lane-picture bf_lane-final-picture bf_lane-place-timing
 
 bf_lane-synth: ## bf_lane: synthesis
 	@$(LANE_STAGE) synth "" $(LANE_BUILD)/synth.log -- \
@@ -39,12 +39,14 @@ bf_lane-place: bf_lane-floorplan ## bf_lane: scan stitching and placement
 	  $(LANE_CONFIG)@PLACEMENT $(LANE_FLOW)/scan_stitch.tcl -- \
 	  $(LANE_ORFS) clean_place do-place
 
-bf_lane-abstract: bf_lane-place ## bf_lane: LEF and slow and fast Liberty of the placed lane
-	@$(LANE_STAGE) abstract place $(LANE_BUILD)/abstract.log -- \
+# One session a view, because a Liberty view written with several corners
+# loaded takes the slow corner's clock-to-output.
+bf_lane-abstract: bf_lane-final ## bf_lane: LEF and slow, fast and typical Liberty of the routed lane
+	@$(LANE_STAGE) abstract final $(LANE_BUILD)/abstract.log -- \
 	  $(LANE_FLOW)/abstract.tcl -- \
-	  bash -c 'set -e; for view in lef slow fast; do \
-	    LANE_VIEW=$$view LANE_ODB=$(LANE_RESULTS)/3_place.odb LANE_SDC=$(LANE_SDC) \
-	    LANE_ABSTRACT_DIR=$(LANE_BUILD)/abstract \
+	  bash -c 'set -e; for view in lef slow fast typ; do \
+	    LANE_VIEW=$$view LANE_ODB=$(LANE_RESULTS)/6_final.odb LANE_SDC=$(LANE_SDC) \
+	    LANE_ABSTRACT_DIR=$(LANE_BUILD)/abstract LANE_SCRATCH=$(LANE_BUILD)/objects \
 	    openroad -exit -no_init -no_splash -threads $(LANE_CORES) $(LANE_FLOW)/abstract.tcl; done'
 
 bf_lane-cts: bf_lane-place ## bf_lane: clock tree
@@ -52,10 +54,16 @@ bf_lane-cts: bf_lane-place ## bf_lane: clock tree
 	  $(LANE_CONFIG)@CLOCK\ TREE $(LANE_FLOW)/post_cts.tcl $(LANE_FLOW)/bf_lane.sdc -- \
 	  $(LANE_ORFS) clean_cts do-cts
 
-bf_lane-route: bf_lane-cts ## bf_lane: global and detailed routing
+bf_lane-route: bf_lane-cts ## bf_lane: global and detailed routing, decap and fill cells
 	@$(LANE_STAGE) route cts $(LANE_BUILD)/route.log -- \
-	  $(LANE_FLOW)/fastroute.tcl -- \
+	  $(LANE_CONFIG)@ROUTING $(LANE_FLOW)/fastroute.tcl $(LANE_FLOW)/global_route.tcl \
+	  $(LANE_FLOW)/decap.tcl -- \
 	  $(LANE_ORFS) clean_route do-route
+
+bf_lane-final: bf_lane-route ## bf_lane: final database, parasitics and GDS
+	@$(LANE_STAGE) final route $(LANE_BUILD)/final.log -- \
+	  $(LANE_CONFIG)@FINISH -- \
+	  bash -c 'set -e; rm -f $(LANE_RESULTS)/6_*; $(LANE_ORFS) do-finish; $(LANE_ORFS) do-gds'
 
 bf_lane-picture: bf_lane-place ## bf_lane: picture of the placed lane
 	mkdir -p $(LANE_BUILD)/picture
@@ -63,6 +71,11 @@ bf_lane-picture: bf_lane-place ## bf_lane: picture of the placed lane
 	  openroad -exit -no_init -no_splash > $(LANE_BUILD)/picture/write_def.log
 	klayout -zz -rd layout=$(LANE_BUILD)/picture/3_place.def \
 	  -rd picture=$(LANE_BUILD)/picture/bf_lane_place.png -r $(LANE_FLOW)/picture.py
+
+bf_lane-final-picture: bf_lane-final ## bf_lane: picture of the routed lane
+	mkdir -p $(LANE_BUILD)/picture
+	klayout -zz -rd layout=$(LANE_RESULTS)/6_final.def \
+	  -rd picture=$(LANE_BUILD)/picture/bf_lane_final.png -r $(LANE_FLOW)/picture.py
 
 bf_lane-place-timing: bf_lane-place ## bf_lane: slow-corner timing of the placed lane in func and shift
 	for mode in func shift; do \
