@@ -6,14 +6,15 @@ func mode (hold at the fast corner), in ns; area is the placed
 standard-cell area in um2. A dash means the stage did not produce the
 figure.
 
-=====================  =========  ============  ========  =======  ========  ========  =====  =========  ======================================
+=====================  =========  ============  ========  =======  ========  ========  =====  =========  =======================================
 run                    level      stage         WNS       TNS      hold      overflow  DRC    area       record
-=====================  =========  ============  ========  =======  ========  ========  =====  =========  ======================================
+=====================  =========  ============  ========  =======  ========  ========  =====  =========  =======================================
 synth_1                both       synthesis     --        --       --        --        --     --         N_LANES 3 from the counts
 bf_lane_place_1        bf_lane    placement     -0.296    -1.122   +0.28     --        --     91,270     760 um outline, start-delay path
 bf_lane_place_2        bf_lane    placement     +0.151    0.000    --        --        --     90,495     570 x 280 um, carry-save start delay
+bf_lane_route_1        bf_lane    sign-off      +0.279    0.000    +0.059    0         0      95,913     routed, GDS, signoff OPEN (record only)
 simcoe_bf_place_1      simcoe_bf  global route  +0.541    0.000    -0.617    0         --     491,773    four lanes, 1,845 um core
-=====================  =========  ============  ========  =======  ========  ========  =====  =========  ======================================
+=====================  =========  ============  ========  =======  ========  ========  =====  =========  =======================================
 
 For simcoe_bf_place_1 the slack is at placement and the hold figure is
 before the clock tree; after the tree and global route the flow's own report
