@@ -39,7 +39,9 @@ ci-function: ## signoff lock, design, bench and mutants at both levels
 	signoff run signoff/bf_lane.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_bf_lane
 	signoff run signoff/simcoe_bf.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_simcoe_bf
 
-ci-early: bf_lane-place simcoe_bf-synth ## signoff --early on the placed lane and the synthesized top
+# The top is synthesized against the routed lane's timing views, so CI takes the lane
+# through routing before the top's synthesis.
+ci-early: bf_lane-place bf_lane-abstract simcoe_bf-synth ## signoff --early on the placed lane and the synthesized top
 	signoff run signoff/bf_lane.toml --early build/bf_lane/results/3_place.odb -j $(THREADS) --out $(SIGNOFF_OUT)/early_bf_lane
 	signoff run signoff/simcoe_bf.toml --early build/simcoe_bf/results/1_synth.v -j $(THREADS) --out $(SIGNOFF_OUT)/early_simcoe_bf
 
