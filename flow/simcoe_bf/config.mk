@@ -13,6 +13,8 @@ LANE_ABSTRACT ?= $(PROJECT_ROOT)/build/bf_lane/abstract
 LANE_LEF ?= $(LANE_ABSTRACT)/bf_lane.lef
 LANE_SLOW_LIB ?= $(LANE_ABSTRACT)/bf_lane_slow.lib
 LANE_FAST_LIB ?= $(LANE_ABSTRACT)/bf_lane_fast.lib
+# The lane's netlist gives the length of its scan chain.
+export LANE_NETLIST ?= $(LANE_ABSTRACT)/../results/1_synth.v
 
 # SYNTHESIS
 # The lanes are black boxes here, read from the lane's Liberty, so their RTL is left out.
@@ -20,6 +22,8 @@ LANE_RTL := rtl/bf_lane.sv rtl/bf_lane_trig.sv
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(filter-out $(LANE_RTL),$(shell sed -e 's/\#.*//' -e 's/\/\/.*//' $(PROJECT_ROOT)/rtl/files.f)))
 export VERILOG_TOP_PARAMS = N_LANES 3
 export SDC_FILE = $(TOP_FLOW)/func.sdc
+# Mode flow of func.sdc leaves test_mode and scan_en free (see there).
+export SIMCOE_BF_MODE = flow
 export ABC_CLOCK_PERIOD_IN_PS = 7518
 export LIB_FILES = $(SLOW_LIB_FILES)
 export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) $(LANE_SLOW_LIB)
@@ -38,10 +42,11 @@ export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 # The ring takes about 355 um a side: 70 seal-ring offset, 70 bond pad, 180 pad cell, 35 core
 # ring. The core corner sits on the site (0.48 um) and row (3.78 um) grid nearest 355 um, and
 # CORE_SIDE is a whole number of 30.24 um steps, so the core holds whole rows and sites.
-# At 52% the cells of both levels and the SRAMs (437,800 um2 at the top, 3 x 76,400 um2 in
-# the lanes, 724,900 um2 of SRAM) need 2.677 mm2, a 1,636 um square, so the core is 54 steps
-# (1,632.96 um). Three lanes of 279.72 um, the north rows with their channel and a 250 um
-# south band take 1,507 um of its height.
+# Cells count as synthesized logic cells without buffers or ties, with scan flops: 430,300 um2
+# at the top and 3 x 83,200 um2 in the lanes. With 724,900 um2 of SRAM, 52% needs 2.702 mm2,
+# a 1,644 um square, so the core is 54 steps (1,632.96 um), which starts at 52.7%. Three lanes
+# of 279.72 um, the north rows with their channel and a 250 um south band take 1,507 um of
+# its height.
 export CORE_SIDE ?= 1632.96
 DIE_SIDE := $(shell awk 'BEGIN { printf "%.2f", $(CORE_SIDE) + 710.4 }')
 CORE_END_X := $(shell awk 'BEGIN { printf "%.2f", $(CORE_SIDE) + 355.2 }')
@@ -61,6 +66,10 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/place_setup.tcl
+# Chains are stitched from the global placement, and spares go in after it.
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(TOP_FLOW)/spare_cells.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/connect_supplies.tcl
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1

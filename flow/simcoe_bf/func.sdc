@@ -1,5 +1,19 @@
 source /opt/signoff/sdc.tcl
 
+# MODE
+# Sign-off reads this file as mode func. The flow sets SIMCOE_BF_MODE to flow, which is func
+# with test_mode and scan_en left free, so that repair buffers both nets and the scan shift
+# paths get hold repair in the same runs.
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::env(SIMCOE_BF_MODE)]} {
+  set mode $::env(SIMCOE_BF_MODE)
+}
+if {$mode ni {func flow}} {
+  error "func.sdc: unknown mode $mode"
+}
+
 # CORE CLOCK
 create_clock -name core_clk -period 7.518 [get_ports core_clk]
 set_clock_uncertainty -setup 0.226 [get_clocks core_clk]
@@ -13,21 +27,53 @@ set_clock_uncertainty -setup 0.903 [get_clocks out_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks out_clk]
 
 # ADC CLOCK
-create_clock -name adc_clk -period 130.2 [get_ports adc_clk]
+# In mode flow the scan chains join the adc_clk and spi_sck domains to core_clk, and those hops
+# are real paths only in shift, where every domain runs on core_clk. Both clocks then get a
+# whole number of core_clk periods (17 and 6), so each hop is timed as one core_clk cycle with
+# an ordinary hold check. Both periods are shorter than the specification's.
+set adc_period 130.2
+set spi_period 50.0
+if {$mode eq "flow"} {
+  set adc_period [expr {17 * 7.518}]
+  set spi_period [expr {6 * 7.518}]
+}
+create_clock -name adc_clk -period $adc_period [get_ports adc_clk]
 set_clock_uncertainty -setup 3.906 [get_clocks adc_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks adc_clk]
 
 # SPI CLOCK
-create_clock -name spi_sck -period 50.0 [get_ports spi_sck]
+create_clock -name spi_sck -period $spi_period [get_ports spi_sck]
 set_clock_uncertainty -setup 1.5 [get_clocks spi_sck]
 set_clock_uncertainty -hold 0.05 [get_clocks spi_sck]
 
 # TEST CONTROLS
-# Both pads are held low in operation. test_mode low selects the adc_clk and spi_sck pads in
-# the test clock muxes and keeps the reset synchronizers in use.
-set_case_analysis 0 [get_ports test_mode]
-# scan_en is read only when test_mode is high, so it is low in this mode as well.
-set_case_analysis 0 [get_ports scan_en]
+if {$mode eq "func"} {
+  # Both pads are held low in operation. test_mode low selects the adc_clk and spi_sck pads in
+  # the test clock muxes and keeps the reset synchronizers in use.
+  set_case_analysis 0 [get_ports test_mode]
+  # scan_en is read only when test_mode is high, so it is low in this mode as well.
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Only the test clock muxes are held on the functional clocks, so that the adc_clk and
+  # spi_sck domains keep their own clocks while the test_mode net itself is timed.
+  set_case_analysis 0 [get_pins {u_clocks.u_adc_mux/u_cell/S u_clocks.u_spi_mux/u_cell/S}]
+}
+
+# SCAN DATA
+if {$mode eq "func"} {
+  # scan_en is held low, so every scan flop takes D and no SCD pin is ever captured. The kit's
+  # Liberty puts no SCE condition on the SCD checks, so the timer still times the chain's hops,
+  # also those between adc_clk, spi_sck and core_clk, which share no period. Each hop is held to
+  # one core_clk period instead, and its hold check, which only shift makes real, is left to
+  # the shift mode. The chain heads keep their ADC input budget, so only hops from registers
+  # are bounded. The guard keeps the netlist before scan insertion, which has no SCD pins,
+  # free of an empty match.
+  set scan_data [get_pins -quiet -hierarchical */SCD]
+  if {[llength $scan_data]} {
+    set_max_delay 7.518 -ignore_clock_latency -from [all_registers -clock_pins] -to $scan_data
+    set_false_path -hold -to $scan_data
+  }
+}
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95
@@ -56,6 +102,13 @@ set_output_delay -clock out_clk -max 12.0 $out_outputs
 # period after the rise before it, which the hold multiplier of 3 core_clk periods puts in place.
 set_multicycle_path -setup -start 3 -from [get_clocks core_clk] -to $out_outputs
 set_multicycle_path -hold -start 3 -from [get_clocks core_clk] -to $out_outputs
+
+# TEST INPUTS
+# In mode flow the tester's controls are core_clk inputs, so that their nets are buffered for
+# one core_clk cycle.
+if {$mode eq "flow"} {
+  set_input_delay -clock core_clk 0.0 [get_ports {test_mode scan_en}]
+}
 
 # SPI
 set_input_delay -clock spi_sck -min 0.0 [get_ports {spi_cs_n spi_mosi}]

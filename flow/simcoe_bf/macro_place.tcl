@@ -11,12 +11,15 @@ set ::macro_grid [list [ord::microns_to_dbu 0.48] [ord::microns_to_dbu 3.78]]
 # Planned gaps in um, from the floorplan table of the specification.
 set north_gap [ord::microns_to_dbu 40.0]       ;# centre gap in the north row
 set north_channel [ord::microns_to_dbu 180.0]  ;# between the north row and the second row
-set tower_west [ord::microns_to_dbu 60.0]      ;# corridor west of the bank tower
+# The west corridor is 39 um rather than the plan's 60, because at three lanes the 1,633 um core
+# has room for a 120 um hub only that way. It still carries the west pads' few signals south.
+set tower_west [ord::microns_to_dbu 39.0]      ;# corridor west of the bank tower
 set south_least [ord::microns_to_dbu 250.0]    ;# south band below the tower and the lanes
 set lane_gap [ord::microns_to_dbu 7.56]        ;# two rows between lanes
 set bank_gap [ord::microns_to_dbu 20.0]        ;# between the two banks of a row
 set bank_channel [ord::microns_to_dbu 120.0]   ;# channels N and S
 set lane_east [ord::microns_to_dbu 50.0]       ;# lanes clear of the east core edge
+set hub_least [ord::microns_to_dbu 120.0]      ;# crossbar hub column
 
 # MACROS BY QUERY
 set banks [dict create]
@@ -115,5 +118,5 @@ set tower_east [expr {$tower_west + 2 * $bank_width + $bank_gap}]
 set tower_north [expr {$tower_south + 4 * $bank_height + 2 * $bank_channel}]
 if {$tower_north > $second_y} { utl::error FLW 203 "the bank tower runs into the second SRAM row" }
 set hub_width [expr {$lane_x - $tower_east}]
-if {$hub_width < [ord::microns_to_dbu 100.0]} { utl::error FLW 205 "the crossbar hub is [ord::dbu_to_microns $hub_width] um wide" }
+if {$hub_width < $hub_least} { utl::error FLW 205 "the crossbar hub is [ord::dbu_to_microns $hub_width] um wide" }
 utl::info FLW 206 "south band [ord::dbu_to_microns $tower_south] um, crossbar hub [ord::dbu_to_microns $hub_width] um"

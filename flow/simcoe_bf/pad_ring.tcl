@@ -73,9 +73,11 @@ set middle [expr {$die_side / 2.0}]
 set ::pad_width $::env(IO_WIDTH)
 set group_pitch [expr {$::pad_width + 10.0}]
 
+# Pads may stand 2 um apart (one Filler400). The south side's eight pads east of the supplies
+# need 83.3 um of pitch on the 2,343 um die.
 proc pad_spread {side names start end} {
   set pitch [expr {($end - $start) / [llength $names]}]
-  if {$pitch < $::pad_width + 5.0} { utl::error FLW 103 "$side: [llength $names] pads do not fit in [expr {$end - $start}] um" }
+  if {$pitch < $::pad_width + 2.0} { utl::error FLW 103 "$side: [llength $names] pads do not fit in [expr {$end - $start}] um" }
   set index 0
   foreach name $names {
     pad_place $side $name [expr {$start + ($index + 0.5) * $pitch}]

@@ -18,7 +18,8 @@ SIMCOE_BF_SYNTH_INPUTS = rtl/files.f \
   $(SIMCOE_BF_LANE)/bf_lane_slow.lib $(SIMCOE_BF_LANE)/bf_lane_fast.lib
 SIMCOE_BF_FLOORPLAN_INPUTS = $(addprefix $(SIMCOE_BF_FLOW)/,pad_ring.tcl tracks.tcl fastroute.tcl \
   lane_names.tcl macro_place.tcl pdn.tcl) $(SIMCOE_BF_LANE)/bf_lane.lef
-SIMCOE_BF_PLACE_INPUTS = $(SIMCOE_BF_FLOW)/place_setup.tcl
+SIMCOE_BF_PLACE_INPUTS = $(addprefix $(SIMCOE_BF_FLOW)/,place_setup.tcl scan_stitch.tcl spare_cells.tcl) \
+  $(dir $(SIMCOE_BF_LANE))results/1_synth.v
 SIMCOE_BF_GROUTE_INPUTS = $(SIMCOE_BF_FLOW)/groute_setup.tcl
 
 # $(1) stage, $(2) stage before it, $(3) inputs, $(4) ORFS steps in order, $(5) a last command
@@ -54,9 +55,12 @@ $(eval $(call simcoe_bf_stage,groute,cts,$(SIMCOE_BF_GROUTE_INPUTS),do-grt))
 # PLACED TIMING AND PICTURE
 .PHONY: simcoe_bf-place-timing simcoe_bf-picture
 simcoe_bf-place-timing: simcoe_bf-place
-	$(SIMCOE_BF_ORFS) run RUN_SCRIPT=$(abspath $(SIMCOE_BF_FLOW)/place_timing.tcl) \
-	  > $(SIMCOE_BF_WORK)/place_timing.log 2>&1
-	grep -E '^(worst slack|tns|Design area)' $(SIMCOE_BF_WORK)/place_timing.log
+	for mode in func shift capture; do \
+	  $(SIMCOE_BF_ORFS) run RUN_SCRIPT=$(abspath $(SIMCOE_BF_FLOW)/place_timing.tcl) \
+	    SIMCOE_BF_TIMING_MODE=$$mode SIMCOE_BF_TIMING_SDC=$(abspath $(SIMCOE_BF_FLOW))/$$mode.sdc \
+	    > $(SIMCOE_BF_WORK)/place_timing_$$mode.log 2>&1 || exit 1; \
+	  grep -E '^(mode|worst slack|tns|Design area|channel)' $(SIMCOE_BF_WORK)/place_timing_$$mode.log; \
+	done
 
 simcoe_bf-picture: simcoe_bf-place
 	mkdir -p $(SIMCOE_BF_WORK)/picture

@@ -26,11 +26,10 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [get_ports {out_data[*] out_clk out_line_start out_valid irq spi_miso}]
 
 # PORTS
-# The tester drives every input and strobes every output on core_clk. The zero delays start
-# and end the board paths, and each is held to half a shift period, so a chain bit is set up
-# well before the next shift edge. Hold is checked as usual.
+# The tester drives every input and strobes every output on core_clk, and each board path gets
+# half a shift period, so a chain bit is set up well before the next shift edge.
 set shift_inputs [get_ports {adc_a_data[*] adc_clk adc_a_fsync adc_b_data[*] adc_b_fsync spi_sck spi_cs_n spi_mosi rst_n ping_trig}]
-set_input_delay -clock core_clk 0.0 $shift_inputs
-set_output_delay -clock core_clk 0.0 [all_outputs]
-set_max_delay 20.0 -ignore_clock_latency -from $shift_inputs
-set_max_delay 20.0 -ignore_clock_latency -to [all_outputs]
+set_input_delay -clock core_clk -max 20.0 $shift_inputs
+set_input_delay -clock core_clk -min 0.0 $shift_inputs
+set_output_delay -clock core_clk -max 20.0 [all_outputs]
+set_output_delay -clock core_clk -min 0.0 [all_outputs]

@@ -1,0 +1,36 @@
+source /opt/signoff/sdc.tcl
+
+# CORE CLOCK
+# In scan capture every domain runs on the core_clk pad through the test clock muxes, at the
+# shift rate.
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+set_clock_uncertainty -setup 1.2 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# TEST CONTROLS
+# test_mode high selects core_clk in the test clock muxes, opens every clock gate and bypasses
+# the reset synchronizers.
+set_case_analysis 1 [get_ports test_mode]
+# scan_en low makes every scan flop take its functional input for the capture edge.
+set_case_analysis 0 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# BOARD DRIVERS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+# BOARD LOADS
+set_load 10.0 [get_ports {out_data[*] out_clk out_line_start out_valid irq spi_miso}]
+
+# PORTS
+# The tester drives every input and strobes every output on core_clk, and each board path gets
+# half a capture period.
+set capture_inputs [get_ports {adc_a_data[*] adc_clk adc_a_fsync adc_b_data[*] adc_b_fsync spi_sck spi_cs_n spi_mosi rst_n ping_trig}]
+set_input_delay -clock core_clk -max 20.0 $capture_inputs
+set_input_delay -clock core_clk -min 0.0 $capture_inputs
+set_output_delay -clock core_clk -max 20.0 [all_outputs]
+set_output_delay -clock core_clk -min 0.0 [all_outputs]
