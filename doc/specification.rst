@@ -244,9 +244,9 @@ round and the envelope pipeline:
 =========  ======  =====================  ===================================
 N_LANES    R       rounds x R             PERF_RANGE
 =========  ======  =====================  ===================================
-3          64      32 x 64 = 2,048        2,138
-4          64      24 x 64 = 1,536        1,645
-5          80      20 x 80 = 1,600        1,648 (the last round has one beam)
+3          64      32 x 64 = 2,048        2,139
+4          64      24 x 64 = 1,536        1,646
+5          80      20 x 80 = 1,600        1,649 (the last round has one beam)
 =========  ======  =====================  ===================================
 
 All fit the 2,216.7 core cycles between samples (133 MHz / 60 kS/s).
@@ -255,9 +255,9 @@ output FIFO. The schedule fixes it: the slopes of round 0 take 3 cycles
 each to fetch, the filter's last slot starts ``80 + R * (rounds - 1) + 16 *
 k`` cycles after lane 0's start (``k`` is the lane of beam 95), the filter
 output follows 24 cycles after its slot starts, and the start and the
-envelope add 9 cycles. So
+envelope add 10 cycles. So
 
-* ``PERF_RANGE = 3 * N_LANES + 9 + 80 + R * (rounds - 1) + 16 * k + 24``,
+* ``PERF_RANGE = 3 * N_LANES + 10 + 80 + R * (rounds - 1) + 16 * k + 24``,
 
 which gives the right-hand column. A shading read that holds the
 coefficient SRAM when the line starts can add up to 6 cycles.

@@ -20,6 +20,35 @@ module env_out (
   output logic        line_sent
 );
 
+  // INPUT REGISTERS
+  // The filter's result is registered here before the absolute values,
+  // because the wire from the filter across the chip and a 34-bit negation
+  // in one cycle missed the period at placement.
+  logic        input_valid;
+  logic        input_first;
+  logic        input_last;
+  logic [33:0] input_re;
+  logic [33:0] input_im;
+
+  always_ff @(posedge env_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      input_valid <= 1'b0;
+      input_first <= 1'b0;
+      input_last <= 1'b0;
+    end else begin
+      input_valid <= y_valid;
+      input_first <= y_first;
+      input_last <= y_last;
+    end
+  end
+
+  always_ff @(posedge env_clk) begin
+    if (y_valid) begin
+      input_re <= y_re;
+      input_im <= y_im;
+    end
+  end
+
   // STAGE FLAGS
   // Index 0 goes with the absolute values, 1 with max and min, 2 with the
   // magnitude and 3 with the coarse normalization.
@@ -33,9 +62,9 @@ module env_out (
       stage_first <= '0;
       stage_last <= '0;
     end else begin
-      stage_valid <= {stage_valid[2:0], y_valid};
-      stage_first <= {stage_first[2:0], y_first};
-      stage_last <= {stage_last[2:0], y_last};
+      stage_valid <= {stage_valid[2:0], input_valid};
+      stage_first <= {stage_first[2:0], input_first};
+      stage_last <= {stage_last[2:0], input_last};
     end
   end
 
@@ -44,9 +73,9 @@ module env_out (
   logic [33:0] abs_im;
 
   always_ff @(posedge env_clk) begin
-    if (y_valid) begin
-      abs_re <= y_re[33] ? 34'd0 - y_re : y_re;
-      abs_im <= y_im[33] ? 34'd0 - y_im : y_im;
+    if (input_valid) begin
+      abs_re <= input_re[33] ? 34'd0 - input_re : input_re;
+      abs_im <= input_im[33] ? 34'd0 - input_im : input_im;
     end
   end
 
@@ -216,6 +245,6 @@ module env_out (
     end
   end
 
-  assign env_busy = divider_run || stage_valid != '0;
+  assign env_busy = divider_run || input_valid || stage_valid != '0;
 
 endmodule

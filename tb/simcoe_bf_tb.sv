@@ -492,7 +492,7 @@ module simcoe_bf_tb;
     lanes = int'(value[6:4]);
     rounds = (96 + lanes - 1) / lanes;
     round_cycles = (16 * lanes > 64) ? 16 * lanes : 64;
-    expected = 3 * lanes + 9 + 80 + round_cycles * (rounds - 1) + 16 * (95 % lanes) + 24;
+    expected = 3 * lanes + 10 + 80 + round_cycles * (rounds - 1) + 16 * (95 % lanes) + 24;
     u_spi.read(PERF_RANGE, value);
     $display("FIGURE range_cycles %0d", value[15:0]);
     if (int'(value[15:0]) < expected || int'(value[15:0]) > expected + 6)
