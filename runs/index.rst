@@ -14,6 +14,8 @@ bf_lane_place_1        bf_lane    placement     -0.296    -1.122   +0.28     -- 
 bf_lane_place_2        bf_lane    placement     +0.151    0.000    --        --        --     90,495     570 x 280 um, carry-save start delay
 bf_lane_route_1        bf_lane    sign-off      +0.279    0.000    +0.059    0         0      95,913     routed, GDS, signoff OPEN (record only)
 simcoe_bf_place_1      simcoe_bf  global route  +0.541    0.000    -0.617    0         --     491,773    four lanes, 1,845 um core
+simcoe_bf_place_2      simcoe_bf  placement     -0.391    -1.903   -0.568    --        --     496,097    three lanes, 52% outline, scan, spares
+simcoe_bf_place_3      simcoe_bf  placement     -1.251    -12.116  -0.566    --        --     --         env_out input stage; shading multiply
 =====================  =========  ============  ========  =======  ========  ========  =====  =========  =======================================
 
 For simcoe_bf_place_1 the slack is at placement and the hold figure is
