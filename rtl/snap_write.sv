@@ -80,18 +80,20 @@ module snap_write (
   logic               word_b;
   logic [4:0]         word_group;
   logic [4:0]         word_element;
-  logic signed [13:0] word_i;
+  logic signed [13:0] factor;    // I, then Q
   logic signed [13:0] word_q;
   logic [15:0]        weight;
-  logic signed [13:0] factor;
-  logic signed [30:0] product;
+  logic signed [22:0] partial_high;
+  logic signed [22:0] partial_low;
   logic signed [30:0] rounded;
   logic [13:0]        shaded_i;
   logic [13:0]        shaded_q;
   logic [2:0]         bank;
 
-  assign factor  = state == SHADE_I ? word_i : word_q;
-  assign rounded = product + 31'sd32768;
+  // The 14 x 16 multiply is split at bit 8 of the weight and summed with the
+  // rounding constant in the next cycle, because one full multiply missed
+  // the core period after placement.
+  assign rounded = (31'(partial_high) <<< 8) + 31'(partial_low) + 31'sd32768;
   assign bank    = word_element[2:0];
 
   assign written = state == WRITE && !bank_busy[bank];
@@ -107,10 +109,11 @@ module snap_write (
       word_b       <= 1'b0;
       word_group   <= '0;
       word_element <= '0;
-      word_i       <= '0;
+      factor       <= '0;
       word_q       <= '0;
       weight       <= '0;
-      product      <= '0;
+      partial_high <= '0;
+      partial_low  <= '0;
       shaded_i     <= '0;
       shaded_q     <= '0;
     end else begin
@@ -120,7 +123,7 @@ module snap_write (
         word_b       <= b_pop;
         word_group   <= b_pop ? b_head[37:33] : a_head[37:33];
         word_element <= b_pop ? b_head[32:28] : a_head[32:28];
-        word_i       <= b_pop ? b_head[27:14] : a_head[27:14];
+        factor       <= b_pop ? b_head[27:14] : a_head[27:14];
         word_q       <= b_pop ? b_head[13:0] : a_head[13:0];
       end else if (written) begin
         state <= IDLE;
@@ -132,11 +135,13 @@ module snap_write (
       end
 
       if (state == SHADE_I || state == SHADE_Q) begin
-        product <= factor * $signed({1'b0, weight});
+        partial_high <= factor * $signed({1'b0, weight[15:8]});
+        partial_low  <= factor * $signed({1'b0, weight[7:0]});
       end
 
       if (state == SHADE_I) begin
-        state <= SHADE_Q;
+        state  <= SHADE_Q;
+        factor <= word_q;
       end
 
       if (state == SHADE_Q) begin
