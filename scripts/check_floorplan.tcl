@@ -64,8 +64,9 @@ set max_layer [setting MAX_ROUTING_LAYER]
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
 report [expr {[[$tech findLayer $max_layer] getRoutingLevel] <= $top_level}] \
   "MAX_ROUTING_LAYER $max_layer is at or below $top_layer"
+# At the chip the ports are the bond pads on TopMetal2, so only a block's pins are held here.
 set high_pins {}
-foreach bterm [$block getBTerms] {
+foreach bterm [expr {$pin_side eq "pads" ? {} : [$block getBTerms]}] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [$box getTechLayer]
@@ -94,6 +95,30 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
     incr unplaced
   }
+}
+# At the chip, a lane counts by its own standard cells rather than its outline, read from the
+# lane's database.
+set lane_cells 0.0
+set lane_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "bf_lane"} {
+    set master [$inst getMaster]
+    set macro_area [expr {$macro_area - [um [$master getWidth]] * [um [$master getHeight]]}]
+    incr lane_count
+  }
+}
+if {$lane_count} {
+  set lane_db [odb::dbDatabase_create]
+  odb::read_db $lane_db $::env(CHECK_LANE_ODB)
+  set lane_block [[$lane_db getChip] getBlock]
+  set lane_dbu [$lane_block getDbUnitsPerMicron]
+  foreach inst [$lane_block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isCore] && ![string match *fill* [$master getName]]} {
+      set lane_cells [expr {$lane_cells + double([$master getWidth]) * [$master getHeight] / $lane_dbu / $lane_dbu}]
+    }
+  }
+  set cell_area [expr {$cell_area + $lane_count * $lane_cells}]
 }
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 lassign $utilization_range low high
@@ -133,6 +158,144 @@ if {$pin_side eq "west"} {
   report [expr {![llength $off_side]}] "every signal pin on the west edge ([llength $off_side] elsewhere[expr {[llength $off_side] ? ", first [lindex $off_side 0]" : ""}])"
 }
 
+# PAD SIDES
+# Each signal port's pad must be on the side that the board's pinout gives it.
+if {$pin_side eq "pads"} {
+  set sides {
+    west  {adc_clk adc_a_data* adc_a_fsync}
+    south {adc_b_data* adc_b_fsync test_mode scan_en}
+    east  {out_clk out_data* out_line_start out_valid irq}
+    north {core_clk rst_n spi_* ping_trig}
+  }
+  set die [$block getDieArea]
+  set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+  set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+  set wrong {}
+  set counted 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    set want ""
+    dict for {side patterns} $sides {
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} { set want $side }
+      }
+    }
+    set pad ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} { set pad [$iterm getInst] }
+    }
+    if {$want eq "" || $pad eq ""} {
+      lappend wrong "$name (no side or no pad)"
+      continue
+    }
+    set box [$pad getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2 - $centre_x}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2 - $centre_y}]
+    if {abs($dx) > abs($dy)} {
+      set side [expr {$dx > 0 ? "east" : "west"}]
+    } else {
+      set side [expr {$dy > 0 ? "north" : "south"}]
+    }
+    if {$side ne $want} { lappend wrong "$name ($side)" }
+    incr counted
+  }
+  report [expr {![llength $wrong]}] "every signal pad on its side of the pinout ($counted pads, [llength $wrong] wrong[expr {[llength $wrong] ? ", first [lindex $wrong 0]" : ""}])"
+
+  # Supply pads, one of each kind on every side.
+  set missing {}
+  foreach side {west south east north} {
+    foreach kind {vdd vss iovdd iovss} {
+      if {[$block findInst u_pad_${kind}_$side.g_$kind.u_cell] eq "NULL"} { lappend missing u_pad_${kind}_$side }
+    }
+  }
+  report [expr {![llength $missing]}] "a core and an I/O supply pad pair on every side ([llength $missing] missing)"
+  set per_side [dict create west 0 south 0 east 0 north 0]
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2 - $centre_x}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2 - $centre_y}]
+    if {abs($dx) > abs($dy)} {
+      dict incr per_side [expr {$dx > 0 ? "east" : "west"}]
+    } else {
+      dict incr per_side [expr {$dy > 0 ? "north" : "south"}]
+    }
+  }
+  set most [tcl::mathfunc::max {*}[dict values $per_side]]
+  set total [tcl::mathop::+ {*}[dict values $per_side]]
+  report [expr {$total == 64 && $most <= 19}] "64 pads, at most 19 a side ($per_side)"
+}
+
+# MACRO ORIENTATION
+# SRAM pins face the channel or the logic that reads them, and the lanes' pins face west.
+if {$level eq "simcoe_bf"} {
+  set orients {
+    {g_bank\\?\[[0145]\\?\][./]u_bank[./]u_sram[./]u_macro$} R0
+    {g_bank\\?\[[2367]\\?\][./]u_bank[./]u_sram[./]u_macro$} MX
+    {u_mf[./]u_history_[01][./]u_macro$} R0
+    {u_mf[./]u_history_2[./]u_macro$} MX
+    {u_ctrl[./]u_coef[./]u_macro$} MX
+    {^u_lane_\d+$} R0
+  }
+  set checked 0
+  set turned {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set want ""
+    foreach {pattern orient} $orients {
+      if {[regexp $pattern [$inst getName]]} { set want $orient }
+    }
+    incr checked
+    if {$want ne [$inst getOrient]} { lappend turned "[$inst getName] [$inst getOrient]" }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { lappend turned "[$inst getName] not fixed" }
+  }
+  report [expr {$checked == 12 + $lane_count && ![llength $turned]}] \
+    "$checked macros fixed in their planned orientation ([llength $turned] wrong[expr {[llength $turned] ? ", first [lindex $turned 0]" : ""}])"
+}
+
+# KEEP-OUTS
+# No standard cell overlaps a macro, and the middle of each bank channel, kept for the bank
+# write port's late logic, holds no cell.
+if {$level eq "simcoe_bf"} {
+  set macro_boxes {}
+  set banks [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+    if {[regexp {g_bank\\?\[(\d+)\\?\][./]u_bank[./]u_sram[./]u_macro$} [$inst getName] -> index]} {
+      dict set banks $index [$inst getBBox]
+    }
+  }
+  set bands {}
+  foreach {south north} {6 4 2 0} {
+    set y1 [[dict get $banks $south] yMax]
+    set y2 [[dict get $banks $north] yMin]
+    set margin [expr {($y2 - $y1) / 5 + [ord::microns_to_dbu 4.0]}]
+    lappend bands [list [[dict get $banks $south] xMin] [expr {$y1 + $margin}] \
+      [[dict get $banks [expr {$south + 1}]] xMax] [expr {$y2 - $margin}]]
+  }
+  set over_macro 0
+  set in_channel 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [string match *fill* [$master getName]] || [string match *decap* [$master getName]]} continue
+    set box [$inst getBBox]
+    foreach macro $macro_boxes {
+      if {[$box xMin] < [$macro xMax] && [$box xMax] > [$macro xMin] && [$box yMin] < [$macro yMax] && [$box yMax] > [$macro yMin]} {
+        incr over_macro
+      }
+    }
+    foreach band $bands {
+      lassign $band x1 y1 x2 y2
+      if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+        incr in_channel
+      }
+    }
+  }
+  report [expr {$over_macro == 0}] "no standard cell over a macro ($over_macro)"
+  report [expr {$in_channel == 0}] "bank channel middles kept free ($in_channel cells inside)"
+}
+
 # SCAN CHAINS
 # A chain is followed from each scan input through the flops' SCD and Q pins
 # until it reaches a port; every scan flop must be on exactly one chain.
@@ -155,7 +318,7 @@ proc next_flop {net} {
     foreach current $frontier {
       foreach iterm [$current getITerms] {
         set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SCD"} {
+        if {$pin eq "SCD" || ($pin eq "scan_in" && [[[$iterm getInst] getMaster] getName] eq "bf_lane")} {
           return [$iterm getInst]
         }
         if {$pin eq "A" && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
@@ -193,33 +356,58 @@ proc follow_chain {block start_net} {
   while {1} {
     set inst [next_flop $net]
     if {$inst eq ""} break
-    lappend members [$inst getName]
-    set out [$inst findITerm Q]
+    if {[[$inst getMaster] getName] eq "bf_lane"} {
+      # A lane's own chain runs from scan_in to scan_out, and counts with its flop count.
+      for {set index 0} {$index < $::lane_length} {incr index} {
+        lappend members "[$inst getName]/$index"
+      }
+      set out [$inst findITerm scan_out]
+    } else {
+      lappend members [$inst getName]
+      set out [$inst findITerm Q]
+    }
     if {$out eq "NULL" || [$out getNet] eq "NULL"} break
     set net [$out getNet]
     if {[llength $members] > 100000} {
       error "check_floorplan: scan chain loop"
     }
   }
-  return [list $members [chain_net_end $net]]
+  return [list $members [chain_net_end $net] $net]
 }
 
 set flops [scan_flops $block]
+set ::lane_length 0
 if {$level eq "bf_lane"} {
   set starts [list [[$block findBTerm scan_in] getNet]]
   set ends [list scan_out]
 } else {
+  # Chain k enters at the adc_b_data[k] pad and leaves through scan_tail_mux_k to out_data[k].
+  set ::lane_length [llength [scan_flops $lane_block]]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "bf_lane"} {
+      for {set index 0} {$index < $::lane_length} {incr index} {
+        lappend flops "[$inst getName]/$index"
+      }
+    }
+  }
   set starts {}
   set ends {}
   for {set chain 0} {$chain < $chains} {incr chain} {
-    lappend starts [lindex [dict get $::chain_inputs $chain] 0]
-    lappend ends [lindex [dict get $::chain_inputs $chain] 1]
+    set start ""
+    foreach iterm [[[$block findBTerm "adc_b_data\[$chain\]"] getNet] getITerms] {
+      if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+        set start [[[$iterm getInst] findITerm p2c] getNet]
+      }
+    }
+    if {$start eq ""} { error "check_floorplan: adc_b_data\[$chain\] has no pad" }
+    lappend starts $start
+    lappend ends scan_tail_mux_$chain
   }
 }
 set on_chains {}
 set lengths {}
 foreach start $starts end $ends {
-  lassign [follow_chain $block $start] members last_net
+  lassign [follow_chain $block $start] members last_net raw_net
   lappend lengths [llength $members]
   set on_chains [concat $on_chains $members]
   set reaches 0
@@ -228,15 +416,38 @@ foreach start $starts end $ends {
       set reaches 1
     }
   }
-  foreach iterm [$last_net getITerms] {
-    if {[string match "*$end*" [[$iterm getInst] getName]]} {
-      set reaches 1
+  # The chain's last net may also feed functional logic through buffers, so the mux input is
+  # looked for on the net itself and behind its buffers.
+  set frontier [list $raw_net]
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    set buffered {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getName] eq $end && [[$iterm getMTerm] getName] eq "A1"} {
+          set reaches 1
+        }
+        if {[[$iterm getMTerm] getName] eq "A" && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+          lappend buffered [[[$iterm getInst] findITerm X] getNet]
+        }
+      }
     }
+    set frontier $buffered
   }
   report $reaches "chain from [$start getName] ends at $end after [llength $members] flops"
 }
 report [expr {[llength [lsort -unique $on_chains]] == [llength $flops] && [llength $on_chains] == [llength $flops]}] \
   "$chains chain(s) hold all [llength $flops] scan flops once (lengths $lengths)"
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+report [expr {$longest - $shortest <= 1}] "chains of equal length within one flop ($shortest to $longest)"
+
+# No chain may end on the first stage of a synchronizer.
+set bad_tails {}
+foreach start $starts {
+  lassign [follow_chain $block $start] members
+  if {[string match */stage1* [lindex $members end]]} { lappend bad_tails [lindex $members end] }
+}
+report [expr {![llength $bad_tails]}] "no chain ends on a synchronizer's first stage ([llength $bad_tails])"
 
 if {$misses} {
   puts "check_floorplan: $level FAIL, $misses miss(es)"

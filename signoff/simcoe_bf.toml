@@ -112,14 +112,6 @@ name = [
 reason = "the board loads every output with 10 pF, above the 16 mA pad's Liberty max_capacitance but inside its delay tables"
 
 # CROSSINGS
-# Test modes run every domain on core_clk and bypass the reset synchronizers, so rst_n reaches
-# the flops straight from its pad there.
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift", "capture"]
-reason = "test_mode bypasses the reset synchronizers; the tester holds rst_n steady through shift and capture"
-
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]

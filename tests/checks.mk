@@ -2,7 +2,7 @@
 CHECKS := build/checks
 POWER_NETLIST ?= build/simcoe_bf/results/1_synth.v
 
-.PHONY: fourstate fourstate-bad idle-power idle-power-bad
+.PHONY: fourstate fourstate-bad idle-power idle-power-final idle-power-bad
 
 fourstate: ## four-state simulation: no control output unknown after reset
 	tests/fourstate.sh
@@ -18,6 +18,11 @@ fourstate-bad: ## the four-state check fails on an output register without reset
 
 idle-power: ## idle against full-load standard-cell power from the idle and workload runs
 	tests/idle_power.sh --netlist $(POWER_NETLIST)
+
+idle-power-final: ## idle against full-load power on both levels' routed netlists with parasitics
+	tests/idle_power.sh --name idle_power_final \
+	  --netlist build/simcoe_bf/results/6_final.v --spef build/simcoe_bf/results/6_final.spef \
+	  --lane-netlist build/bf_lane/results/6_final.v --lane-spef build/bf_lane/results/6_final.spef
 
 # The check must fail when every root clock gate is held open in idle.
 idle-power-bad: ## the idle power check fails with the root gate enables tied high

@@ -8,7 +8,7 @@ LANE_FLOW := flow/bf_lane
 LANE_CONFIG := $(LANE_FLOW)/config.mk
 LANE_SDC := $(abspath $(LANE_FLOW)/bf_lane.sdc)
 LANE_RTL := rtl/bf_lane.sv rtl/bf_lane_trig.sv
-LANE_CORES ?= 4
+LANE_CORES ?= 8
 LANE_STAGE := flow/common/stage.sh $(LANE_STAMPS)
 LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath $(LANE_CONFIG)) WORK_HOME=$(LANE_BUILD) \

@@ -58,6 +58,12 @@ opt
 setundef -zero
 
 # LOGIC MAPPING
+# Without a required time, abc's area recovery relaxes every path to the slowest one in its
+# own wireless model, which turned the top's 34-bit adders into ripple chains. A level can name
+# a script that gives map a required time. Yosys does not put -D into such a script.
+if {[env_var_exists_and_non_empty SYNTH_ABC_SCRIPT]} {
+  lset abc_args 1 $::env(SYNTH_ABC_SCRIPT)
+}
 log_cmd abc {*}$abc_args
 splitnets
 opt_clean -purge

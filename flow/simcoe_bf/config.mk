@@ -21,10 +21,15 @@ export LANE_NETLIST ?= $(LANE_ABSTRACT)/../results/1_synth.v
 LANE_RTL := rtl/bf_lane.sv rtl/bf_lane_trig.sv
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(filter-out $(LANE_RTL),$(shell sed -e 's/\#.*//' -e 's/\/\/.*//' $(PROJECT_ROOT)/rtl/files.f)))
 export VERILOG_TOP_PARAMS = N_LANES 3
+# The inferred clock gates take their test enable from the core side of the test_mode pad.
+export SYNTH_TEST_MODE_NET = test_mode_in
 export SDC_FILE = $(TOP_FLOW)/func.sdc
 # Mode flow of func.sdc leaves test_mode and scan_en free (see there).
 export SIMCOE_BF_MODE = flow
 export ABC_CLOCK_PERIOD_IN_PS = 7518
+# abc_delay.script maps to a required time of 5,000 ps, two thirds of the period, which leaves
+# the rest for wires, clock-to-output, setup, uncertainty and derates (see flow/common/synth.tcl).
+export SYNTH_ABC_SCRIPT = $(PROJECT_ROOT)/flow/common/abc_delay.script
 export LIB_FILES = $(SLOW_LIB_FILES)
 export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) $(LANE_SLOW_LIB)
 export SYNTH_HIER_SEPARATOR = .
@@ -42,12 +47,13 @@ export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 # The ring takes about 355 um a side: 70 seal-ring offset, 70 bond pad, 180 pad cell, 35 core
 # ring. The core corner sits on the site (0.48 um) and row (3.78 um) grid nearest 355 um, and
 # CORE_SIDE is a whole number of 30.24 um steps, so the core holds whole rows and sites.
-# Cells count as synthesized logic cells without buffers or ties, with scan flops: 430,300 um2
-# at the top and 3 x 83,200 um2 in the lanes. With 724,900 um2 of SRAM, 52% needs 2.702 mm2,
-# a 1,644 um square, so the core is 54 steps (1,632.96 um), which starts at 52.7%. Three lanes
-# of 279.72 um, the north rows with their channel and a 250 um south band take 1,507 um of
-# its height.
-export CORE_SIDE ?= 1632.96
+# Cells count as every standard cell of both levels' synthesized netlists, with scan flops,
+# clock gates and the synthesized buffers and ties, as make utilization reads them from the
+# floorplan databases: 472,800 um2 at the top and 3 x 86,100 um2 in the lanes. With 724,900 um2
+# of SRAM, 52% needs 2.800 mm2, a 1,673 um square, so the core is 55 steps (1,663.20 um), which
+# starts at 52.6%. Three lanes of 279.72 um, the north rows with their channel and a 250 um
+# south band take about 1,510 um of its height.
+export CORE_SIDE ?= 1663.20
 DIE_SIDE := $(shell awk 'BEGIN { printf "%.2f", $(CORE_SIDE) + 710.4 }')
 CORE_END_X := $(shell awk 'BEGIN { printf "%.2f", $(CORE_SIDE) + 355.2 }')
 CORE_END_Y := $(shell awk 'BEGIN { printf "%.2f", $(CORE_SIDE) + 355.32 }')
@@ -79,6 +85,22 @@ export SKIP_REPORT_METRICS = 1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.05
+
+# Repair waits until the port budgets have been read again against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export SIMCOE_BF_SDC = $(TOP_FLOW)/func.sdc
+export SIMCOE_BF_SHIFT_SDC = $(TOP_FLOW)/shift.sdc
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/groute_setup.tcl
+
+# DETAILED ROUTE
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/decap.tcl
+# The kit's decap cells are left out of the fill (see decap.tcl).
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# FINISH
+# Metal and active fill are drawn on the chip GDS with the seal ring, after the merge.
+export USE_FILL = 0

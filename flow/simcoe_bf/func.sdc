@@ -66,9 +66,10 @@ if {$mode eq "func"} {
   # also those between adc_clk, spi_sck and core_clk, which share no period. Each hop is held to
   # one core_clk period instead, and its hold check, which only shift makes real, is left to
   # the shift mode. The chain heads keep their ADC input budget, so only hops from registers
-  # are bounded. The guard keeps the netlist before scan insertion, which has no SCD pins,
-  # free of an empty match.
-  set scan_data [get_pins -quiet -hierarchical */SCD]
+  # are bounded. A lane's scan_in is such a hop too, since the lane's view checks it against
+  # core_clk. The guard keeps the netlist before scan insertion, which has no SCD pins, free
+  # of an empty match.
+  set scan_data [concat [get_pins -quiet -hierarchical */SCD] [get_pins -quiet u_lane_*/scan_in]]
   if {[llength $scan_data]} {
     set_max_delay 7.518 -ignore_clock_latency -from [all_registers -clock_pins] -to $scan_data
     set_false_path -hold -to $scan_data
@@ -105,9 +106,12 @@ set_multicycle_path -hold -start 3 -from [get_clocks core_clk] -to $out_outputs
 
 # TEST INPUTS
 # In mode flow the tester's controls are core_clk inputs, so that their nets are buffered for
-# one core_clk cycle.
+# one core_clk cycle. Neither changes within a sign-off mode (func, shift and capture each hold
+# both by case analysis), so their hold checks, which against clock gates deep in the tree read
+# up to 3.4 ns short, would only draw hold buffers that no mode needs.
 if {$mode eq "flow"} {
   set_input_delay -clock core_clk 0.0 [get_ports {test_mode scan_en}]
+  set_false_path -hold -from [get_ports {test_mode scan_en}]
 }
 
 # SPI

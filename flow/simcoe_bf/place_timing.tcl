@@ -4,14 +4,26 @@
 set mode $::env(SIMCOE_BF_TIMING_MODE)
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+set stage $::env(SIMCOE_BF_TIMING_STAGE)
+read_db $::env(RESULTS_DIR)/$stage.odb
 set ::env(SIMCOE_BF_MODE) $mode
+# After the tree the port budgets follow the clock arrivals, as in sign-off.
+if {$stage ne "3_place"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SIMCOE_BF_TIMING_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$stage ne "3_place"} {
+  set_propagated_clock [all_clocks]
+}
+if {[string match 5_* $stage]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 set reports $::env(REPORTS_DIR)
 
-puts "mode $mode"
+puts "mode $mode, stage $stage"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
@@ -19,22 +31,22 @@ report_tns -min -digits 3
 report_design_area
 
 # WORST PATHS
-report_checks -path_delay max -corner slow -group_path_count 20 -format end > $reports/place_${mode}_setup_ends.txt
+report_checks -path_delay max -corner slow -group_path_count 20 -format end > $reports/${stage}_${mode}_setup_ends.txt
 report_checks -path_delay max -corner slow -group_path_count 3 -fields {cap slew fanout} -digits 3 \
-  > $reports/place_${mode}_setup_paths.txt
-report_checks -path_delay min -corner fast -group_path_count 20 -format end > $reports/place_${mode}_hold_ends.txt
+  > $reports/${stage}_${mode}_setup_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 20 -format end > $reports/${stage}_${mode}_hold_ends.txt
 report_checks -path_delay min -corner fast -group_path_count 3 -fields {cap slew fanout} -digits 3 \
-  > $reports/place_${mode}_hold_paths.txt
+  > $reports/${stage}_${mode}_hold_paths.txt
 
 # CROSSBAR
 # Bank read register to lane operand pin, held by the specification to 70% of the period.
 if {$mode eq "func"} {
   report_checks -path_delay max -corner slow -to [get_pins u_lane_*/operand*] -group_path_count 5 \
-    -fields {cap slew fanout} -digits 3 > $reports/place_crossbar.txt
+    -fields {cap slew fanout} -digits 3 > $reports/${stage}_crossbar.txt
 }
 
 # ELECTRICAL
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_${mode}_checks.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_${mode}_checks.txt
 
 # BANK CHANNELS
 # Cell area inside each channel between two bank rows, against the channel's area.

@@ -11,55 +11,77 @@ SIMCOE_BF_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   REPORTS_DIR=$(SIMCOE_BF_WORK)/reports OBJECTS_DIR=$(SIMCOE_BF_WORK)/objects \
   LANE_ABSTRACT=$(abspath $(SIMCOE_BF_LANE)) NUM_CORES=$(THREADS)
 
+SIMCOE_BF_CONFIG := $(SIMCOE_BF_FLOW)/config.mk
+SIMCOE_BF_STAGE := flow/common/stage.sh $(SIMCOE_BF_STAMPS)
+
 SIMCOE_BF_SYNTH_INPUTS = rtl/files.f \
   $(filter-out rtl/bf_lane.sv rtl/bf_lane_trig.sv,$(shell sed -e 's/\#.*//' -e 's/\/\/.*//' rtl/files.f 2>/dev/null)) \
-  $(wildcard flow/common/*) $(SIMCOE_BF_FLOW)/config.mk $(SIMCOE_BF_FLOW)/func.sdc \
-  $(SIMCOE_BF_FLOW)/scan_replace.tcl \
+  flow/common/synth.mk flow/common/synth.tcl \
+  $(SIMCOE_BF_CONFIG)@LANE\ ABSTRACT $(SIMCOE_BF_CONFIG)@SYNTHESIS $(SIMCOE_BF_CONFIG)@CORNERS \
+  $(SIMCOE_BF_FLOW)/func.sdc $(SIMCOE_BF_FLOW)/scan_replace.tcl \
   $(SIMCOE_BF_LANE)/bf_lane_slow.lib $(SIMCOE_BF_LANE)/bf_lane_fast.lib
-SIMCOE_BF_FLOORPLAN_INPUTS = $(addprefix $(SIMCOE_BF_FLOW)/,pad_ring.tcl tracks.tcl fastroute.tcl \
-  lane_names.tcl macro_place.tcl pdn.tcl) $(SIMCOE_BF_LANE)/bf_lane.lef
-SIMCOE_BF_PLACE_INPUTS = $(addprefix $(SIMCOE_BF_FLOW)/,place_setup.tcl scan_stitch.tcl spare_cells.tcl) \
+SIMCOE_BF_FLOORPLAN_INPUTS = $(SIMCOE_BF_CONFIG)@FLOORPLAN \
+  $(addprefix $(SIMCOE_BF_FLOW)/,pad_ring.tcl tracks.tcl fastroute.tcl lane_names.tcl macro_place.tcl pdn.tcl) \
+  $(SIMCOE_BF_LANE)/bf_lane.lef
+SIMCOE_BF_PLACE_INPUTS = $(SIMCOE_BF_CONFIG)@PLACEMENT flow/common/connect_supplies.tcl \
+  $(addprefix $(SIMCOE_BF_FLOW)/,place_setup.tcl scan_stitch.tcl spare_cells.tcl) \
   $(dir $(SIMCOE_BF_LANE))results/1_synth.v
-SIMCOE_BF_GROUTE_INPUTS = $(SIMCOE_BF_FLOW)/groute_setup.tcl
+SIMCOE_BF_CTS_INPUTS = $(SIMCOE_BF_CONFIG)@CLOCK\ TREE $(SIMCOE_BF_FLOW)/post_cts.tcl \
+  $(SIMCOE_BF_FLOW)/shift_hold.tcl $(SIMCOE_BF_FLOW)/shift.sdc
+SIMCOE_BF_GROUTE_INPUTS = $(SIMCOE_BF_CONFIG)@GLOBAL\ ROUTE $(SIMCOE_BF_FLOW)/groute_setup.tcl \
+  $(SIMCOE_BF_FLOW)/lane_antennas.tcl
+SIMCOE_BF_ROUTE_INPUTS = $(SIMCOE_BF_CONFIG)@DETAILED\ ROUTE $(SIMCOE_BF_FLOW)/decap.tcl
+SIMCOE_BF_FINAL_INPUTS = $(SIMCOE_BF_CONFIG)@FINISH $(SIMCOE_BF_LANE)/../results/6_final.gds
 
-# $(1) stage, $(2) stage before it, $(3) inputs, $(4) ORFS steps in order, $(5) a last command
-define simcoe_bf_stage
-.PHONY: simcoe_bf-$(1)
-simcoe_bf-$(1): $(if $(2),simcoe_bf-$(2))
-	@mkdir -p $(SIMCOE_BF_STAMPS)
-	@set -o pipefail; \
-	inputs=$$$$(sha256sum $(3) | sha256sum | cut -c1-16) || exit 1; \
-	hash=$$$$(echo "$$$$inputs $(if $(2),$$$$(cat $(SIMCOE_BF_STAMPS)/$(2)))" | sha256sum | cut -c1-16); \
-	if [ "$$$$hash" = "$$$$(cat $(SIMCOE_BF_STAMPS)/$(1) 2>/dev/null)" ]; then \
-	  echo "simcoe_bf-$(1): inputs unchanged ($$$$hash)"; exit 0; \
-	fi; \
-	rm -f $(SIMCOE_BF_STAMPS)/$(1); \
-	echo "simcoe_bf-$(1): running, log in $(SIMCOE_BF_WORK)/$(1).log"; \
-	: > $(SIMCOE_BF_WORK)/$(1).log; \
-	for step in $(4); do \
-	  $(SIMCOE_BF_ORFS) $$$$step >> $(SIMCOE_BF_WORK)/$(1).log 2>&1 || { tail -20 $(SIMCOE_BF_WORK)/$(1).log; exit 1; }; \
-	done; \
-	$(if $(5),$(5) || exit 1;) \
-	echo $$$$hash > $(SIMCOE_BF_STAMPS)/$(1)
-endef
+# A section of config.mk counts as an input of its own stage only.
+.PHONY: simcoe_bf-synth simcoe_bf-floorplan simcoe_bf-place simcoe_bf-cts simcoe_bf-groute \
+  simcoe_bf-route simcoe_bf-final
 
-SIMCOE_BF_SCAN = $(SIMCOE_BF_ORFS) run RUN_SCRIPT=$(abspath $(SIMCOE_BF_FLOW)/scan_replace.tcl) \
-  >> $(SIMCOE_BF_WORK)/synth.log 2>&1 && cp $(SIMCOE_BF_WORK)/results/1_2_yosys.v $(SIMCOE_BF_WORK)/results/1_synth.v
+simcoe_bf-synth: ## simcoe_bf: synthesis with scan flops and clock gates
+	@$(SIMCOE_BF_STAGE) synth "" $(SIMCOE_BF_WORK)/synth.log -- $(SIMCOE_BF_SYNTH_INPUTS) -- \
+	  bash -c 'set -e; $(SIMCOE_BF_ORFS) clean_synth do-yosys-canonicalize do-yosys do-1_synth; \
+	    $(SIMCOE_BF_ORFS) run RUN_SCRIPT=$(abspath $(SIMCOE_BF_FLOW)/scan_replace.tcl); \
+	    cp $(SIMCOE_BF_WORK)/results/1_2_yosys.v $(SIMCOE_BF_WORK)/results/1_synth.v'
 
-$(eval $(call simcoe_bf_stage,synth,,$(SIMCOE_BF_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,$(SIMCOE_BF_SCAN)))
-$(eval $(call simcoe_bf_stage,floorplan,synth,$(SIMCOE_BF_FLOORPLAN_INPUTS),do-floorplan))
-$(eval $(call simcoe_bf_stage,place,floorplan,$(SIMCOE_BF_PLACE_INPUTS),do-place))
-$(eval $(call simcoe_bf_stage,cts,place,$(SIMCOE_BF_FLOW)/config.mk,do-cts))
-$(eval $(call simcoe_bf_stage,groute,cts,$(SIMCOE_BF_GROUTE_INPUTS),do-grt))
+simcoe_bf-floorplan: simcoe_bf-synth ## simcoe_bf: pad ring, macros, power grid
+	@$(SIMCOE_BF_STAGE) floorplan synth $(SIMCOE_BF_WORK)/floorplan.log -- $(SIMCOE_BF_FLOORPLAN_INPUTS) -- \
+	  $(SIMCOE_BF_ORFS) do-floorplan
+
+simcoe_bf-place: simcoe_bf-floorplan ## simcoe_bf: root gates, placement, scan chains, spares
+	@$(SIMCOE_BF_STAGE) place floorplan $(SIMCOE_BF_WORK)/place.log -- $(SIMCOE_BF_PLACE_INPUTS) -- \
+	  $(SIMCOE_BF_ORFS) do-place
+
+simcoe_bf-cts: simcoe_bf-place ## simcoe_bf: clock tree and repair against the built tree
+	@$(SIMCOE_BF_STAGE) cts place $(SIMCOE_BF_WORK)/cts.log -- $(SIMCOE_BF_CTS_INPUTS) -- \
+	  bash -c 'set -e; $(SIMCOE_BF_ORFS) do-cts; \
+	    $(SIMCOE_BF_ORFS) run RUN_SCRIPT=$(abspath $(SIMCOE_BF_FLOW)/shift_hold.tcl)' 
+
+simcoe_bf-groute: simcoe_bf-cts ## simcoe_bf: lane antenna diodes and global route
+	@$(SIMCOE_BF_STAGE) groute cts $(SIMCOE_BF_WORK)/groute.log -- $(SIMCOE_BF_GROUTE_INPUTS) -- \
+	  $(SIMCOE_BF_ORFS) do-5_1_grt
+
+simcoe_bf-route: simcoe_bf-groute ## simcoe_bf: decap, detailed route and fill cells
+	@$(SIMCOE_BF_STAGE) route groute $(SIMCOE_BF_WORK)/route.log -- $(SIMCOE_BF_ROUTE_INPUTS) -- \
+	  $(SIMCOE_BF_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+simcoe_bf-final: simcoe_bf-route ## simcoe_bf: final database, parasitics and merged GDS
+	@$(SIMCOE_BF_STAGE) final route $(SIMCOE_BF_WORK)/final.log -- $(SIMCOE_BF_FINAL_INPUTS) -- \
+	  bash -c 'set -e; rm -f $(SIMCOE_BF_WORK)/results/6_*; $(SIMCOE_BF_ORFS) do-finish; $(SIMCOE_BF_ORFS) do-gds'
 
 # PLACED TIMING AND PICTURE
-.PHONY: simcoe_bf-place-timing simcoe_bf-picture
-simcoe_bf-place-timing: simcoe_bf-place
+.PHONY: simcoe_bf-place-timing simcoe_bf-timing simcoe_bf-picture
+simcoe_bf-place-timing: simcoe_bf-place ## simcoe_bf: placed timing in func, shift and capture
+	$(MAKE) --no-print-directory simcoe_bf-timing TIMING_STAGE=3_place
+
+# The stage's database is read as it stands, without rebuilding it.
+TIMING_STAGE ?= 4_cts
+simcoe_bf-timing: ## simcoe_bf: timing of the database TIMING_STAGE (3_place, 4_cts, 5_1_grt, ...) in every mode
 	for mode in func shift capture; do \
 	  $(SIMCOE_BF_ORFS) run RUN_SCRIPT=$(abspath $(SIMCOE_BF_FLOW)/place_timing.tcl) \
 	    SIMCOE_BF_TIMING_MODE=$$mode SIMCOE_BF_TIMING_SDC=$(abspath $(SIMCOE_BF_FLOW))/$$mode.sdc \
-	    > $(SIMCOE_BF_WORK)/place_timing_$$mode.log 2>&1 || exit 1; \
-	  grep -E '^(mode|worst slack|tns|Design area|channel)' $(SIMCOE_BF_WORK)/place_timing_$$mode.log; \
+	    SIMCOE_BF_TIMING_STAGE=$(TIMING_STAGE) \
+	    > $(SIMCOE_BF_WORK)/timing_$(TIMING_STAGE)_$$mode.log 2>&1 || exit 1; \
+	  grep -E '^(mode|worst slack|tns|Design area|channel)' $(SIMCOE_BF_WORK)/timing_$(TIMING_STAGE)_$$mode.log; \
 	done
 
 simcoe_bf-picture: simcoe_bf-place

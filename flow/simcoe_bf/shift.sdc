@@ -7,6 +7,10 @@ set_clock_uncertainty -setup 1.2 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 # TEST CONTROLS
+# The tester holds rst_n high through shift, and the reset synchronizers pass it straight in
+# test mode, so its removal checks against the late gated branches would only draw delay onto the
+# reset tree that func then pays for in recovery.
+set_case_analysis 1 [get_ports rst_n]
 # test_mode high selects core_clk in the test clock muxes, opens every clock gate and bypasses
 # the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
@@ -28,7 +32,7 @@ set_load 10.0 [get_ports {out_data[*] out_clk out_line_start out_valid irq spi_m
 # PORTS
 # The tester drives every input and strobes every output on core_clk, and each board path gets
 # half a shift period, so a chain bit is set up well before the next shift edge.
-set shift_inputs [get_ports {adc_a_data[*] adc_clk adc_a_fsync adc_b_data[*] adc_b_fsync spi_sck spi_cs_n spi_mosi rst_n ping_trig}]
+set shift_inputs [get_ports {adc_a_data[*] adc_clk adc_a_fsync adc_b_data[*] adc_b_fsync spi_sck spi_cs_n spi_mosi ping_trig}]
 set_input_delay -clock core_clk -max 20.0 $shift_inputs
 set_input_delay -clock core_clk -min 0.0 $shift_inputs
 set_output_delay -clock core_clk -max 20.0 [all_outputs]

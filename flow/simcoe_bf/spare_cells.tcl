@@ -79,6 +79,7 @@ set group {
 }
 set low_pins {D A B A0 A1 S}
 set spares 0
+set untouched {}
 foreach {region x y} $regions {
   set cells {}
   foreach {master kind count} $group {
@@ -121,11 +122,16 @@ foreach {region x y} $regions {
     $inst setPlacementStatus PLACED
     incr offset [[$inst getMaster] getWidth]
     if {![string match sg13g2_dfrbpq* [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
+      lappend untouched $inst
     }
     incr spares
   }
 }
+
+# global_connect passes over dont_touch cells, so the supplies are joined first.
 global_connect
+foreach inst $untouched {
+  $inst setDoNotTouch 1
+}
 
 utl::info FLW 502 "$spares spare cells in [expr {[llength $regions] / 3}] regions"

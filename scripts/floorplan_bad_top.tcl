@@ -1,0 +1,29 @@
+# A copy of the placed chip with chain 2 cut after its first flop and bank 0 mirrored, as a bad
+# input that check_floorplan.tcl must reject.
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+
+set start ""
+foreach iterm [[[$block findBTerm "adc_b_data\[2\]"] getNet] getITerms] {
+  if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+    set start [[[$iterm getInst] findITerm p2c] getNet]
+  }
+}
+set first ""
+foreach iterm [$start getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SCD"} { set first [$iterm getInst] }
+}
+set cut [odb::dbNet_create $block check_cut_chain]
+foreach iterm [[[$first findITerm Q] getNet] getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SCD"} {
+    $iterm disconnect
+    $iterm connect $cut
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[regexp {g_bank\\?\[0\\?\][./]u_bank[./]u_sram[./]u_macro$} [$inst getName]]} {
+    $inst setOrient MX
+  }
+}
+write_db $::env(CHECK_BAD_ODB)
