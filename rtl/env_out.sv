@@ -79,30 +79,34 @@ module env_out (
     end
   end
 
+  // (8*max + 3*min) >> 3 equals max + floor(3*min/8). The three-operand sum
+  // in one cycle missed the period after the clock tree, so 3*min/8 is formed
+  // for both candidates beside the compare and the magnitude is a plain sum.
+  logic [35:0] triple_re;
+  logic [35:0] triple_im;
   logic [33:0] larger;
-  logic [33:0] smaller;
+  logic [32:0] smaller_part;  // floor(3 * min / 8)
+
+  assign triple_re = {2'b00, abs_re} + {1'b0, abs_re, 1'b0};
+  assign triple_im = {2'b00, abs_im} + {1'b0, abs_im, 1'b0};
 
   always_ff @(posedge env_clk) begin
     if (stage_valid[0]) begin
       if (abs_re >= abs_im) begin
         larger <= abs_re;
-        smaller <= abs_im;
+        smaller_part <= triple_im[35:3];
       end else begin
         larger <= abs_im;
-        smaller <= abs_re;
+        smaller_part <= triple_re[35:3];
       end
     end
   end
 
-  // (8*max + 3*min) >> 3 keeps the floor of 3*min/8 exact in a single sum.
-  logic [36:0] scaled_sum;
   logic [33:0] magnitude;
-
-  assign scaled_sum = {larger, 3'b000} + {2'b00, smaller, 1'b0} + {3'b000, smaller};
 
   always_ff @(posedge env_clk) begin
     if (stage_valid[1]) begin
-      magnitude <= 34'(scaled_sum >> 3);
+      magnitude <= larger + 34'(smaller_part);
     end
   end
 

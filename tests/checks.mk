@@ -2,7 +2,7 @@
 CHECKS := build/checks
 POWER_NETLIST ?= build/simcoe_bf/results/1_synth.v
 
-.PHONY: fourstate fourstate-bad idle-power idle-power-final idle-power-bad
+.PHONY: fourstate fourstate-bad idle-power idle-power-final idle-power-bad clock-report clock-report-bad
 
 fourstate: ## four-state simulation: no control output unknown after reset
 	tests/fourstate.sh
@@ -35,3 +35,20 @@ idle-power-bad: ## the idle power check fails with the root gate enables tied hi
 	  > $(CHECKS)/idle_power_bad.log
 	grep -q "idle_power: FAIL idle_ratio_pct" $(CHECKS)/idle_power_bad.log
 	cat $(CHECKS)/idle_power_bad.log
+
+CLOCK_ODB ?= build/simcoe_bf/results/6_final.odb
+CLOCK_SPEF ?= build/simcoe_bf/results/6_final.spef
+
+clock-report: ## insertion delay and skew per clock branch, and SRAM clocks against their read registers
+	mkdir -p $(CHECKS)
+	CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) openroad -exit -no_init -no_splash -threads 2 \
+	  scripts/clock_report.tcl > $(CHECKS)/clock_report.log 2>&1; status=$$?; \
+	  grep clock_report $(CHECKS)/clock_report.log; exit $$status
+
+# The check must fail when every SRAM clock is required 5 ns ahead of its read registers.
+clock-report-bad: ## the clock report fails with an SRAM margin that no tree meets
+	mkdir -p $(CHECKS)
+	! CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SRAM_MARGIN=-5.0 openroad -exit -no_init \
+	  -no_splash -threads 2 scripts/clock_report.tcl > $(CHECKS)/clock_report_bad.log 2>&1
+	grep -q "clock_report: FAIL 12 SRAM clock pins more than -5.0 ns after" $(CHECKS)/clock_report_bad.log
+	grep "clock_report: FAIL" $(CHECKS)/clock_report_bad.log

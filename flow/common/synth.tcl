@@ -29,8 +29,17 @@ opt -purge
 # The gate cell is dont_use for abc and the resizer, so it is named here.
 # Its test enable is tied low by clockgate and then joined to the test mode
 # net, because clockgate has no option for a live test enable.
+# A level can keep some registers off inferred gates (SYNTH_CLOCK_GATE_EXCLUDE, cell name
+# patterns), so that they hang straight on their branch of the tree.
+set gated $top
+if {[env_var_exists_and_non_empty SYNTH_CLOCK_GATE_EXCLUDE]} {
+  set gated "$top/c:*"
+  foreach pattern $::env(SYNTH_CLOCK_GATE_EXCLUDE) {
+    append gated " $top/c:$pattern %d"
+  }
+}
 clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE \
-  -min_net_size $::env(SYNTH_CLOCK_GATE_MIN_FLOPS) $top
+  -min_net_size $::env(SYNTH_CLOCK_GATE_MIN_FLOPS) {*}$gated
 
 set inferred_gates {}
 foreach path [split [string trim [tee -q -s result.string select -list $top/t:sg13g2_slgcp_1]] "\n"] {
@@ -58,12 +67,6 @@ opt
 setundef -zero
 
 # LOGIC MAPPING
-# Without a required time, abc's area recovery relaxes every path to the slowest one in its
-# own wireless model, which turned the top's 34-bit adders into ripple chains. A level can name
-# a script that gives map a required time. Yosys does not put -D into such a script.
-if {[env_var_exists_and_non_empty SYNTH_ABC_SCRIPT]} {
-  lset abc_args 1 $::env(SYNTH_ABC_SCRIPT)
-}
 log_cmd abc {*}$abc_args
 splitnets
 opt_clean -purge

@@ -23,13 +23,14 @@ export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(filter-out $(LANE_RTL),$(s
 export VERILOG_TOP_PARAMS = N_LANES 3
 # The inferred clock gates take their test enable from the core side of the test_mode pad.
 export SYNTH_TEST_MODE_NET = test_mode_in
+# env_out's registers hang straight on the env_out branch. Its inferred gates spread that
+# branch's insertion delay over 2.2 ns (scripts/clock_report.tcl), and the envelope's one-cycle
+# adders missed by 0.65 ns with the skew. The branch is closed by its root gate in idle.
+export SYNTH_CLOCK_GATE_EXCLUDE = u_env.*
 export SDC_FILE = $(TOP_FLOW)/func.sdc
 # Mode flow of func.sdc leaves test_mode and scan_en free (see there).
 export SIMCOE_BF_MODE = flow
 export ABC_CLOCK_PERIOD_IN_PS = 7518
-# abc_delay.script maps to a required time of 5,000 ps, two thirds of the period, which leaves
-# the rest for wires, clock-to-output, setup, uncertainty and derates (see flow/common/synth.tcl).
-export SYNTH_ABC_SCRIPT = $(PROJECT_ROOT)/flow/common/abc_delay.script
 export LIB_FILES = $(SLOW_LIB_FILES)
 export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) $(LANE_SLOW_LIB)
 export SYNTH_HIER_SEPARATOR = .
@@ -84,6 +85,11 @@ export SKIP_REPORT_METRICS = 1
 # The kit's Liberty limits every net to a fanout of 8, clock nets included.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# Every branch below a root gate holds a dozen inferred gates, and without level balancing the
+# env_out branch spread over 2.2 ns (scripts/clock_report.tcl). CTS_ARGS replaces the settings
+# above, so they are repeated.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+  -sink_clustering_size 8 -balance_levels
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.05
 

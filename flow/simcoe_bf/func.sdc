@@ -103,6 +103,13 @@ set_output_delay -clock out_clk -max 12.0 $out_outputs
 # period after the rise before it, which the hold multiplier of 3 core_clk periods puts in place.
 set_multicycle_path -setup -start 3 -from [get_clocks core_clk] -to $out_outputs
 set_multicycle_path -hold -start 3 -from [get_clocks core_clk] -to $out_outputs
+# With both corners in one session, out_clk takes the slow corner's latency up to its divider
+# at the fast corner too, so the flow read up to 1.9 ns of hold misses on the bus that a
+# fast-corner session alone reads as +4.7 ns. Sign-off times each corner alone, so only the
+# flow's mode leaves the bus hold out.
+if {$mode eq "flow"} {
+  set_false_path -hold -to $out_outputs
+}
 
 # TEST INPUTS
 # In mode flow the tester's controls are core_clk inputs, so that their nets are buffered for
