@@ -57,7 +57,7 @@ which was worked through the floorplan in the same way.
      - East of the bank tower a 2 x 2 lane block with its crossbar does not fit.
      - blocks a target
      - MF SRAMs on the north edge and in a second row, bank tower west, hub column, lanes stacked east.
-     - Trial placement: global route without overflow at four lanes (placement run 1); the three-lane outline is being placed.
+     - Global route of the three-lane outline: no overflow once Metal2 and Metal3 keep 80% of their tracks (runs/simcoe_bf_groute_1.rst).
    * - R9
      - In a 2 x 2 lane block two lanes face neither the crossbar nor the filter.
      - blocks a target
@@ -67,7 +67,7 @@ which was worked through the floorplan in the same way.
      - A 2,300 um die leaves a 1,655 um core no room for the 355 um ring.
      - blocks a target
      - Die = core + 2 x 355 um, outline fixed at RTL freeze from 52%.
-     - Outline 1,632.96 um core from 52% (top flow settings); utilization script at RTL freeze: not run yet.
+     - ``make utilization`` on both levels' floorplan databases at RTL freeze: 52% gives a 1,663.20 um core and a 2,373.60 um die (runs/simcoe_bf_route_1.rst).
    * - C1
      - Each front decimates on its own frame count, so with reset released between the two syncs half the array is rotated 90 degrees.
      - breaks function

@@ -5,7 +5,7 @@ patience = 4
 [files]
 synth = "build/simcoe_bf/results/1_synth.v"
 odb = "build/simcoe_bf/results/6_final.odb"
-gds = "build/simcoe_bf/results/6_final.gds"
+gds = "build/simcoe_bf/results/7_chip.gds"
 
 # PAD VIEWS
 [[corner]]

@@ -29,17 +29,16 @@ opt -purge
 # The gate cell is dont_use for abc and the resizer, so it is named here.
 # Its test enable is tied low by clockgate and then joined to the test mode
 # net, because clockgate has no option for a live test enable.
-# A level can keep some registers off inferred gates (SYNTH_CLOCK_GATE_EXCLUDE, cell name
-# patterns), so that they hang straight on their branch of the tree.
-set gated $top
+# A level can keep some registers off inferred gates (SYNTH_CLOCK_GATE_EXCLUDE, patterns of
+# the register names). clockgate works on whole modules only, so those registers lose their
+# enables to a mux first and hang straight on their branch of the tree.
 if {[env_var_exists_and_non_empty SYNTH_CLOCK_GATE_EXCLUDE]} {
-  set gated "$top/c:*"
   foreach pattern $::env(SYNTH_CLOCK_GATE_EXCLUDE) {
-    append gated " $top/c:$pattern %d"
+    dffunmap -ce-only $top/w:$pattern %ci1 $top/t:\$_*DFFE* %i
   }
 }
 clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE \
-  -min_net_size $::env(SYNTH_CLOCK_GATE_MIN_FLOPS) {*}$gated
+  -min_net_size $::env(SYNTH_CLOCK_GATE_MIN_FLOPS) $top
 
 set inferred_gates {}
 foreach path [split [string trim [tee -q -s result.string select -list $top/t:sg13g2_slgcp_1]] "\n"] {

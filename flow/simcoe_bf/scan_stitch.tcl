@@ -216,32 +216,30 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # OUTPUT MUXES
-# Synthesis folded the RTL's tied scan_tail into one gate a bit (env_data and not test_mode).
-# Each such gate becomes a mux, scan_tail_mux_<k>, whose test input takes the chain's end.
+# A mux, scan_tail_mux_<k>, goes in front of each out_data[k] pad. Its data input keeps the
+# synthesized output logic, which already forces the bit low in test mode, and its test input
+# takes the chain's end.
 set mux_master [$db findMaster sg13g2_mux2_1]
+set test_mode [pad_net test_mode p2c]
 set muxes {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set pad_input [pad_net "out_data\[$chain\]" c2p]
-  set gate ""
-  for {set depth 0} {$depth < 4} {incr depth} {
-    set gate ""
-    foreach iterm [$pad_input getITerms] {
-      if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
-    }
-    if {$gate eq "" || ![string match sg13g2_buf_* [[$gate getMaster] getName]]} break
-    set pad_input [[$gate findITerm A] getNet]
+  set pad_pin ""
+  foreach iterm [$pad_input getITerms] {
+    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} { set pad_pin $iterm }
   }
-  if {$gate eq "" || [[$gate getMaster] getName] ne "sg13g2_nor2b_1"} {
-    utl::error FLW 408 "out_data\[$chain\] is not driven by the folded test mux"
-  }
-  set test_net [[$gate findITerm A] getNet]
-  set data_net [[$gate findITerm B_N] getNet]
-  lassign [$gate getLocation] x y
-  odb::dbInst_destroy $gate
+  if {$pad_pin eq ""} { utl::error FLW 408 "out_data\[$chain\] has no pad input" }
+  set tail_net [odb::dbNet_create $block "scan_tail_$chain"]
+  $pad_pin disconnect
+  $pad_pin connect $tail_net
   set mux [odb::dbInst_create $block $mux_master "scan_tail_mux_$chain"]
-  [$mux findITerm A0] connect $data_net
-  [$mux findITerm S] connect $test_net
-  [$mux findITerm X] connect $pad_input
+  [$mux findITerm A0] connect $pad_input
+  [$mux findITerm S] connect $test_mode
+  [$mux findITerm X] connect $tail_net
+  lassign [[$pad_pin getInst] getLocation] x y
+  set core_box [$block getCoreArea]
+  set x [expr {min(max($x, [$core_box xMin]), [$core_box xMax] - [$mux_master getWidth])}]
+  set y [expr {min(max($y, [$core_box yMin]), [$core_box yMax] - [$mux_master getHeight])}]
   $mux setLocation $x $y
   $mux setPlacementStatus PLACED
   lappend muxes $mux
