@@ -65,7 +65,7 @@ ci-early: bf_lane-place bf_lane-abstract simcoe_bf-synth ## signoff --early on t
 # Every level is built to GDS, both sign-off runs and the project's own checks all run, and the
 # target fails at the end if any of them failed.
 SIGNOFF_CHECKS := fourstate fourstate-bad clock-report clock-report-bad floorplan-check-top floorplan-check-top-bad scan-shift scan-shift-bad \
-  flat-timing flat-timing-bad utilization utilization-bad idle-power-final idle-power-bad
+  flat-timing flat-timing-bad utilization utilization-bad idle-power-final idle-power-bad ir-sum ir-sum-bad
 
 signoff: ## every level to GDS, signoff at both levels and the project's own checks
 	$(MAKE) bf_lane-abstract simcoe_bf-chip-gds

@@ -360,7 +360,10 @@ both levels plus the twelve SRAMs over the core area. The SRAMs take
 2.74 mm2, 1,655 um square. From the die edge inward the ring takes 70 um of
 seal-ring offset, 70 um of bond pad, the 180 um pad cell and a 35 um core
 ring, 355 um a side, so the die is about 2,365 um square. The outline is
-fixed from the synthesized areas at RTL freeze.
+fixed from the synthesized areas at RTL freeze: 0.473 mm2 of cells at the top
+and 3 x 0.086 mm2 in the lanes give 1.456 mm2, which at 52% is a 1,673 um
+square. The core is rounded to 55 steps of 30.24 um (the site and row pitch
+together), 1,663.20 um square at 52.6%, and the die is 2,373.60 um square.
 
 =================  =========================================================
 region             place and contents

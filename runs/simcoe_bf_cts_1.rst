@@ -1,4 +1,4 @@
-simcoe_bf clock tree, runs 1 to 5
+simcoe_bf clock tree, runs 1 to 6
 =================================
 
 These runs took the three-lane top from placement through ``make simcoe_bf-cts`` and read
@@ -56,13 +56,37 @@ registers sit behind a dozen inferred gates, each with a tree of its own. The ma
 now formed from two-operand sums (``max + floor(3*min/8)``), and env_out's registers hang
 straight on their root branch, so synthesis keeps them off inferred gates.
 
-===================================  ========  ========  ========  ========  ========
-figure                               run 1     run 2     run 3     run 4     run 5
-===================================  ========  ========  ========  ========  ========
-setup WNS func, slow (ns)            -0.629    -0.679    -1.598    -0.805    -0.646
-hold WNS shift, fast (ns)            --        -3.104    +0.045    +0.051    --
-hold buffers inserted                870       927       927+216   1318+242  143+207
-===================================  ========  ========  ========  ========  ========
+Run 6: the frozen netlist
+-------------------------
 
-Runs 1 to 3 are on the 1,632.96 um core, runs 4 and 5 on the 1,663.20 um core. The first
+With both changes the tree meets setup in every mode. The env_out branch spreads over
+1.08 ns instead of 2.38, and every SRAM clock arrives ahead of its read registers::
+
+    mode func, stage 4_cts
+    worst slack max 0.108
+    mode shift, stage 4_cts
+    worst slack min 0.042
+
+    branch                       sinks      count    min ns   mean ns    max ns   skew ns
+    free                         register    1158     2.255     2.438     2.604     0.349
+    free                         sram           9     1.848     1.879     1.926     0.078
+    u_env_gate                   register     327     3.931     4.681     5.011     1.080
+    u_mf_gate                    register     721     3.770     4.068     4.239     0.469
+    u_mf_gate                    sram           3     3.319     3.329     3.340     0.021
+    u_seq_gate                   register     436     4.145     4.559     4.878     0.733
+    clock_report: ok   g_bank\[0\].u_bank.u_sram.u_macro clock 1.893 ns, read registers 4.684 to 4.756 ns (32)
+
+The only hold misses that the two-corner session reads in func are the output bus (-2.04 ns),
+which the fast corner alone passes (run 3).
+
+===================================  ========  ========  ========  ========  ========  ========
+figure                               run 1     run 2     run 3     run 4     run 5     run 6
+===================================  ========  ========  ========  ========  ========  ========
+setup WNS func, slow (ns)            -0.629    -0.679    -1.598    -0.805    -0.646    +0.108
+hold WNS shift, fast (ns)            --        -3.104    +0.045    +0.051    --        +0.042
+hold buffers inserted                870       927       927+216   1318+242  143+207   1130+185
+===================================  ========  ========  ========  ========  ========  ========
+
+Runs 1 to 3 are on the 1,632.96 um core, runs 4 to 6 on the 1,663.20 um core. Run 1's setup
+figure is the flow's own, the others are from ``make simcoe_bf-timing``. The first
 hold count is the func repair, the second the shift repair.

@@ -2,7 +2,7 @@
 CHECKS := build/checks
 POWER_NETLIST ?= build/simcoe_bf/results/1_synth.v
 
-.PHONY: fourstate fourstate-bad idle-power idle-power-final idle-power-bad clock-report clock-report-bad
+.PHONY: fourstate fourstate-bad idle-power idle-power-final idle-power-bad clock-report clock-report-bad ir-sum ir-sum-bad
 
 fourstate: ## four-state simulation: no control output unknown after reset
 	tests/fourstate.sh
@@ -52,3 +52,17 @@ clock-report-bad: ## the clock report fails with an SRAM margin that no tree mee
 	  -no_splash -threads 2 scripts/clock_report.tcl > $(CHECKS)/clock_report_bad.log 2>&1
 	grep -q "clock_report: FAIL 12 SRAM clock pins more than -5.0 ns after" $(CHECKS)/clock_report_bad.log
 	grep "clock_report: FAIL" $(CHECKS)/clock_report_bad.log
+
+IR_TOP ?= build/signoff/simcoe_bf
+IR_LANE ?= build/signoff/bf_lane
+
+ir-sum: ## static drop at the lane cells, the top's at the lane pins plus the lane's own, from both sign-off runs
+	python3 scripts/ir_sum.py $(IR_TOP) $(IR_LANE)
+
+# The check must fail on a top whose voltage tables name no lane.
+ir-sum-bad: ## the drop sum fails when the top's tables hold no lane pin
+	mkdir -p $(CHECKS)/ir_sum_bad/ir
+	for rail in VDD VSS; do grep -v '^u_lane_' $(IR_TOP)/ir/$$rail.voltage.csv > $(CHECKS)/ir_sum_bad/ir/$$rail.voltage.csv; done
+	! python3 scripts/ir_sum.py $(CHECKS)/ir_sum_bad $(IR_LANE) > $(CHECKS)/ir_sum_bad.log
+	grep -q "ir_sum: FAIL no lane supply pins" $(CHECKS)/ir_sum_bad.log
+	cat $(CHECKS)/ir_sum_bad.log
