@@ -87,8 +87,9 @@ if [ "$top_spef" != none ]; then
   [ -f $top_spef ] || fail "missing $top_spef"
 fi
 
-# A placed top has no netlist of its own yet, so one is written from its database, without
-# the cells that have no function, as the flow writes the final one.
+# The netlist is written from the database, without fill, tap and bond cells. The antenna
+# diodes stay in, because the extracted SPEF names their pins, which the flow's own netlist
+# leaves out.
 if [ -n "$top_odb" ]; then
   command -v openroad > /dev/null || fail "openroad not found"
   top_netlist=$work/top_netlist.v
@@ -97,7 +98,7 @@ read_db $top_odb
 set removed {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [\$library getMasters] {
-    if {[string match {*SPACER} [\$master getType]] || [\$master getType] in {COVER CORE_ANTENNACELL CORE_WELLTAP}
+    if {[string match {*SPACER} [\$master getType]] || [\$master getType] in {COVER CORE_WELLTAP}
         || [string match ENDCAP* [\$master getType]]} {
       lappend removed [\$master getName]
     }

@@ -1,10 +1,11 @@
 # FLAT TIMING
 FLAT_WORK := build/checks/flat
-FLAT_TOP_NETLIST ?= build/simcoe_bf/results/6_final.v
+FLAT_TOP_ODB ?= build/simcoe_bf/results/6_final.odb
 FLAT_TOP_SPEF ?= build/simcoe_bf/results/6_final.spef
 FLAT_LANE_NETLIST ?= build/bf_lane/results/6_final.v
 FLAT_LANE_SPEF ?= build/bf_lane/results/6_final.spef
-FLAT_INPUTS = --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
+FLAT_TOP_NETLIST = $(FLAT_WORK)/final/top_netlist.v
+FLAT_INPUTS = --top-odb $(FLAT_TOP_ODB) --top-spef $(FLAT_TOP_SPEF) \
   --lane-netlist $(FLAT_LANE_NETLIST) --lane-spef $(FLAT_LANE_SPEF)
 FLAT_BAD := $(FLAT_WORK)/bad_inputs
 
@@ -14,13 +15,15 @@ flat-timing: ## setup and hold across the levels, lanes flat and by their abstra
 	scripts/flat_timing.sh $(FLAT_INPUTS)
 
 # The check must fail with u_lane_1 left unlinked, with ten nets cut from the lane SPEF, and
-# without the lane SPEF. One mode and corner is enough for each.
+# without the lane SPEF. One mode and corner is enough for each. The unlinked copy is made
+# from the netlist that make flat-timing wrote.
 flat-timing-bad: ## flat timing fails on an unlinked lane and on missing lane parasitics
 	mkdir -p $(FLAT_BAD)
 	sed 's/^ *bf_lane u_lane_1 (/ bf_lane_unlinked u_lane_1 (/' $(FLAT_TOP_NETLIST) > $(FLAT_BAD)/unlinked.v
 	test $$(grep -c '^ bf_lane_unlinked u_lane_1 (' $(FLAT_BAD)/unlinked.v) -eq 1
-	! scripts/flat_timing.sh --name bad_unlinked --modes func --corners slow $(FLAT_INPUTS) \
-	  --top-netlist $(FLAT_BAD)/unlinked.v > $(FLAT_WORK)/bad_unlinked.log
+	! scripts/flat_timing.sh --name bad_unlinked --modes func --corners slow --top-netlist $(FLAT_BAD)/unlinked.v \
+	  --top-spef $(FLAT_TOP_SPEF) --lane-netlist $(FLAT_LANE_NETLIST) --lane-spef $(FLAT_LANE_SPEF) \
+	  > $(FLAT_WORK)/bad_unlinked.log
 	grep -q "^flat_timing: FAIL flat func slow: u_lane_1 is not linked to the lane netlist" $(FLAT_WORK)/bad_unlinked.log
 	awk '/^\*D_NET / { cut = ++nets <= 10 } !cut { print } /^\*END/ { cut = 0 }' $(FLAT_LANE_SPEF) \
 	  > $(FLAT_BAD)/lane_cut.spef
