@@ -49,9 +49,17 @@ for file in rtl/*.sv; do
 done
 
 # Both tools read copies, because the flow can rewrite the netlists during a run.
-cp $netlist $work/netlist.v
+# A routed netlist names the nets and cells inside kept wrappers with a slash (u_clocks.u_adc_reset/
+# net11398), which SAIF reads as its hierarchy separator. The copies spell it as two underscores,
+# in the top's SPEF too, so that every name still matches.
+sed -E ':again; s#(\\[^ /]*)/#\1__#; t again' $netlist > $work/netlist.v
 cp $lane_netlist $work/lane_netlist.v
+if [ -n "$spef" ]; then
+  sed -E '/^\*[0-9]+ /s#/#__#g' $spef > $work/top.spef
+  spef=$work/top.spef
+fi
 source_netlist=$netlist
+source_sum=$(sha256sum < $netlist)
 netlist=$work/netlist.v
 lane_netlist=$work/lane_netlist.v
 
@@ -168,7 +176,7 @@ done
 # RATIO
 ratio=$(awk -v i=${power[idle]} -v f=${power[workload]} 'BEGIN {if (f <= 0) exit 1; printf "%.2f", 100 * i / f}') \
   || fail "no full-load power"
-cmp -s $source_netlist $netlist || echo "idle_power: note: $source_netlist changed during the run; figures are from the copy"
+[ "$(sha256sum < $source_netlist)" = "$source_sum" ] || echo "idle_power: note: $source_netlist changed during the run; figures are from the copy"
 [ -n "$estimate" ] && echo "idle_power: note: $estimate, typical corner"
 echo "idle_power_mw ${power[idle]}"
 echo "full_power_mw ${power[workload]}"
