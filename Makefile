@@ -79,4 +79,4 @@ signoff: ## every level to GDS, signoff at both levels and the project's own che
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every run and check passed"
 
-ci: model-test ci-function ci-early floorplan-check-lane floorplan-check-bad ## everything CI runs
+ci: model-test ci-function ci-early floorplan-check-lane floorplan-check-bad floorplan-check-top floorplan-check-top-bad ## everything CI runs

@@ -23,7 +23,9 @@ foreach iterm [[[$first findITerm Q] getNet] getITerms] {
 
 foreach inst [$block getInsts] {
   if {[regexp {g_bank\\?\[0\\?\][./]u_bank[./]u_sram[./]u_macro$} [$inst getName]]} {
+    $inst setPlacementStatus PLACED
     $inst setOrient MX
+    $inst setPlacementStatus FIRM
   }
 }
 write_db $::env(CHECK_BAD_ODB)
