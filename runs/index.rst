@@ -16,9 +16,17 @@ bf_lane_route_1        bf_lane    sign-off      +0.279    0.000    +0.059    0  
 simcoe_bf_place_1      simcoe_bf  global route  +0.541    0.000    -0.617    0         --     491,773    four lanes, 1,845 um core
 simcoe_bf_place_2      simcoe_bf  placement     -0.391    -1.903   -0.568    --        --     496,097    three lanes, 52% outline, scan, spares
 simcoe_bf_place_3      simcoe_bf  placement     -1.251    -12.116  -0.566    --        --     --         env_out input stage; shading multiply
+simcoe_bf_place_4      simcoe_bf  placement     +0.320    0.000    -0.573    --        --     --         split shading multiply, 1,663.20 um core
+simcoe_bf_cts_1        simcoe_bf  clock tree    +0.108    0.000    +0.042    --        --     --         run 6 of six; env_out off inferred gates
+simcoe_bf_groute_1     simcoe_bf  global route  --        --       --        0         --     --         Metal2 and Metal3 at 0.2
+simcoe_bf_route_1      simcoe_bf  sign-off      -0.855    -12.05   -0.014    0         0      625,569    routed, GDS, seal ring, fill; misses pending
+simcoe_bf_route_1 (2)  simcoe_bf  sign-off      -1.37     -24.24   -0.807    0         0      --         repair margins at global route; set aside
 =====================  =========  ============  ========  =======  ========  ========  =====  =========  =======================================
 
 For simcoe_bf_place_1 the slack is at placement and the hold figure is
 before the clock tree; after the tree and global route the flow's own report
 read -0.025 ns of setup and -0.979 ns of hold on the output bus, with both
 corners in one session.
+
+For the routed runs the DRC column is the router's own checker as sign-off runs it; the kit's
+DRC deck is reported in runs/simcoe_bf_route_1.rst.

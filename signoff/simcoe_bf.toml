@@ -177,6 +177,5 @@ reason = "read word, held in core_clk while the acknowledge is pending and loade
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["u_lane_*/scan_in"]
 stage = "layout"
 reason = "the four scan chains are stitched after placement, from the adc_b_data[3:0] pads through each lane's chain to the output test muxes of out_data[3:0], whose RTL inputs are tied low"

@@ -85,12 +85,11 @@ export SKIP_REPORT_METRICS = 1
 # The kit's Liberty limits every net to a fanout of 8, clock nets included.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-# Every branch below a root gate holds a dozen inferred gates, so the levels are balanced.
-# Leaf clusters of the default diameter gave 223 ps of clock slew at the typical corner on
-# env_out's registers, against sign-off's 150 ps, so clusters are held to 40 um. CTS_ARGS
-# replaces the settings above, so they are repeated.
+# Every branch below a root gate holds a dozen inferred gates, and without level balancing the
+# env_out branch spread over 2.2 ns (scripts/clock_report.tcl). CTS_ARGS replaces the settings
+# above, so they are repeated.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
-  -sink_clustering_size 8 -sink_clustering_max_diameter 40 -balance_levels
+  -sink_clustering_size 8 -balance_levels
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.05
 

@@ -9,11 +9,3 @@ set_global_routing_layer_adjustment Metal2 0.2
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4-Metal5 0.05
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-
-# REPAIR MARGINS
-# Extracted parasitics, with sign-off's 12% on capacitance at the slow corner, read 0.5 ns worse
-# than global route on the lane-to-bank address paths and put 103 pins over their capacitance
-# limit, so repair after global route keeps margins for both.
-set ::env(SLEW_MARGIN) 20
-set ::env(CAP_MARGIN) 20
-set ::env(SETUP_SLACK_MARGIN) 0.3
