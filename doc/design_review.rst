@@ -67,7 +67,7 @@ which was worked through the floorplan in the same way.
      - A 2,300 um die leaves a 1,655 um core no room for the 355 um ring.
      - blocks a target
      - Die = core + 2 x 355 um, outline fixed at RTL freeze from 52%.
-     - ``make utilization`` on both levels' floorplan databases at RTL freeze: 52% gives a 1,663.20 um core and a 2,373.60 um die (runs/simcoe_bf_route_1.rst).
+     - ``make utilization`` on both levels' floorplan databases at RTL freeze: 52% gives a 1,663.20 um core and a 2,373.60 um die (runs/simcoe_bf_place_4.rst).
    * - C1
      - Each front decimates on its own frame count, so with reset released between the two syncs half the array is rotated 90 degrees.
      - breaks function

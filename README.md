@@ -9,32 +9,43 @@ replica, and the 8-bit log envelope leaves on a bus with a forwarded clock.
 The host sets it up over SPI. The chip has 64 pads, twelve SRAMs and two
 levels: the pad-ring top `simcoe_bf` and the lane partition `bf_lane`.
 
-![Placed chip top, three lanes](runs/simcoe_bf_place_3.png)
+![Routed chip top, three lanes](runs/simcoe_bf_route_1.png)
 
 The lane partition is signed off (`signoff run signoff/bf_lane.toml`: SIGNOFF
-PASS). The chip top is not: it is placed at three lanes on the 52% outline
-but misses the placed timing limit, and it has not been routed (see Status).
+PASS). The chip top is routed, with GDS, seal ring and fill, and is **not
+signed off**: its misses stand in `signoff/pending` (see Status). The RTL is
+frozen.
 
 ## Targets and results
 
-Figures come from the runs named, at the commit that carries this README
-unless a row says otherwise.
+Figures come from the runs named. The routed top of record is route run 1
+(runs/simcoe_bf_route_1.rst), whose flow settings are those of commit 224a091;
+its sign-off runs are in build/signoff/simcoe_bf and build/signoff/top_drc.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | range line of 96 beams | at most 2,216 cycles | 2,139 cycles (`FIGURE range_cycles`) | testbench workload run (signoff bench) |
 | lane address issue to accumulator update | at most 8 cycles | 7 cycles | workload run and lane bench |
-| lane setup and hold with 5% OCV | no violation | +0.279 ns slow, +0.059 ns hold fast | runs/bf_lane_route_1.rst, signoff PASS |
-| lane static IR drop | at most 1.0% | 0.19% (VDD) | same run |
+| lane setup and hold with 5% OCV | no violation | +0.279 ns slow, +0.059 ns hold fast | runs/bf_lane_route_1.rst, SIGNOFF PASS (rerun on the rebuilt lane with the same figures) |
+| lane static IR drop | at most 1.0% | 0.19% | same run |
 | lane DRC and LVS | clean | clean | same run |
-| top placed setup, slow corner | WNS no worse than -0.376 ns | -1.251 ns (not met) | runs/simcoe_bf_place_3.rst |
-| cells, top without lanes | ceiling 34,000 | 17,817 logic cells | runs/synth_1.rst |
-| cells, one lane | ceiling 7,500 | 6,077 logic cells | runs/synth_1.rst |
-| starting utilization | 52% | 52.7% on a 1,632.96 um core (die 2,343.36 um) | runs/simcoe_bf_place_2.rst |
-| idle standard-cell power | at most 15% of full load | 5.94% (estimate: synthesized netlist, no parasitics) | `make idle-power` |
-| top setup and hold, slow and fast; top IR drop 2.0% | no violation | not measured (top not routed) | |
+| top placed setup, slow corner | WNS no worse than -0.376 ns | +0.320 ns | runs/simcoe_bf_place_4.rst |
+| top setup, func, slow corner, OCV | no violation | -0.855 ns, 41 endpoints (**missed**) | runs/simcoe_bf_route_1.rst |
+| top hold, every mode and corner | no violation | -0.014 ns on one scan hop (**missed**) | same run |
+| top static IR drop | at most 2.0% | 0.42% (top); 0.47% at the lane cells with the lane's own | same run, `make ir-sum` |
+| idle standard-cell power | at most 15% of full load | 10.71% (6.51 of 60.79 mW, routed netlists with SPEF, typical) | `make idle-power-final` on route run 1 |
+| starting utilization | 52% | 52.6% on a 1,663.20 um core (die 2,373.60 um) | `make utilization`, runs/simcoe_bf_place_4.rst |
+| cells, all levels | about 32,000 (estimate) | 36,423 logic cells at three lanes, the nearest to 32,000 within 3 to 5 (signoff all_levels_cells) | route run 1 |
+| chip power | (reported) | 43.2 mW, func workload | route run 1 |
+| scan | four equal chains | 1,602, 1,602, 1,601, 1,601 flops; shift passes pad to pad | `make scan-shift` on route run 1 |
 
 ## Status
+
+RTL freeze: the RTL was frozen at commit 1698042 (the last RTL change, the
+envelope's magnitude sum). From then on an RTL change needs a reason from a
+report, a review row or a failing test. The outline that 52% starting
+utilization gives at that netlist is a 1,663.20 um core and a 2,373.60 um die
+(`make utilization`, runs/simcoe_bf_place_4.rst).
 
 Closed:
 - Specification, interface and integration notes (`doc/`), with the review
@@ -44,24 +55,50 @@ Closed:
 - Full RTL of both levels (`rtl/`) at `N_LANES` = 3, chosen from the first
   synthesis (runs/synth_1.rst).
 - Self-checking chip testbench (12 runs) and lane testbench (`tb/`), which
-  pass `signoff run --only lock,design,bench` with mutants (26 of 30 and the
-  control draw) and coverage at both levels. `make nlanes` passes at
+  pass `signoff run --only lock,design,bench,mutants,coverage` at both levels
+  (chip mutants 26 of 30 and the control draw). `make nlanes` passes at
   `N_LANES` 3, 4 and 5.
 - `bf_lane` routed, with GDS, and signed off (SIGNOFF PASS).
-- `make fourstate` (no unknown control output after reset) passes.
+- The top placed within the placed-timing limit (+0.320 ns), clock tree,
+  routed with no router violations and no antenna violations, merged GDS,
+  seal ring and fill.
+- The project's own checks, each with a planted bad input that must fail:
+  four-state simulation (`make fourstate`), scan shift through the four chip
+  chains on the routed netlist (`make scan-shift`), floorplan and scan targets
+  of the placed lane and chip (`make floorplan-check-lane`,
+  `floorplan-check-top`), clock branches and SRAM clocks (`make clock-report`),
+  flat timing across the levels (`make flat-timing`), starting utilization
+  (`make utilization`), idle power on the routed netlists (`make
+  idle-power-final`) and the drop at the lane cells (`make ir-sum`).
 
 Open:
-- Top placed timing: the shading multiply in `u_snap_write` misses by
-  1.25 ns (runs/simcoe_bf_place_3.rst); an RTL pipeline stage is the fix.
-- Top clock tree, routing, GDS with seal ring and fill, sign-off in every mode,
-  IR drop, flat timing across the levels, and the scan shift simulation.
-- The floorplan check of the top's scan chains (`scripts/check_floorplan.tcl`
-  checks the lane only).
-- RTL freeze and the late change (failed-element mask ECO).
-- Mutants that survive and are listed as weaknesses: the gate-closing quiet
-  count, extra filter SRAM enables while idle, two registers without reset
-  whose value no output shows, and one start-delay bit whose phase effect is
-  below the log byte's resolution at the chip level.
+- Top sign-off (signoff/pending): setup -0.855 ns on lane-to-bank address
+  paths across the bank tower, one scan hop 14 ps short of hold, 112 pins
+  over slew and 103 over capacitance, clock slew of 223 ps at the typical
+  corner on env_out's leaves against 150 ps, out_clk divider 1.48 ns from the
+  mean of the port registers in the test modes (1.2 ns allowed), the lanes'
+  scan inputs differing from the RTL's tie-low in equivalence, and the bond
+  pads counted as signal wires above Metal5 (a `tool:` row). The next step is
+  a scripted ECO on the routed database, which has not been written.
+- The RTL-to-layout register comparison (signoff `rtl`) finds 101 registers
+  fed from adc_front's line buffers whose RTL names have no partner in the
+  final netlist; not yet looked into.
+- The chip GDS stage (`make simcoe_bf-chip-gds`) meets every density figure
+  but reports five fill coverage markers (M2Fil.h, M3Fil.h) and so writes no
+  `results/7_chip.gds`; sign-off's DRC and LVS ran on its filled layout,
+  copied by hand. `make signoff` therefore stops there.
+- Flat timing across the levels fails with the misses above and reads 0.37 ns
+  worse than the top's own timing on the kit's newer Liberty revision.
+- The kit's full DRC and LVS on the sealed and filled chip: see the sign-off
+  run in runs/simcoe_bf_route_1.rst.
+- The late change (failed-element mask ECO) has not been started.
+- Weaknesses: surviving mutants (the gate-closing quiet count, extra filter
+  SRAM enables while idle, two registers without reset whose value no output
+  shows, one start-delay bit below the log byte's resolution at the chip);
+  the lane's own drop analysis at default activity reads 4.08% against its
+  east edge; the scan shift simulation has no delays, so shift timing rests
+  on sign-off's shift mode; the equivalence check compares functional mode
+  only.
 
 ## Building and testing
 
@@ -74,11 +111,14 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's self-checks, `signoff run --only lock,design,bench,mutants`
-at both levels, the lane flow through placement, `signoff run --early` on the
-placed lane and on the synthesized top, and the floorplan and scan check of
-the placed lane (with a planted bad pin that must fail). The top's synthesis
-reads the routed lane's timing views, so CI takes the lane through routing,
-and a run takes about 50 minutes on four threads, more than the 20 aimed at.
+It runs the model's self-checks, `signoff run --only
+lock,design,bench,mutants,coverage` at both levels, the lane flow, `signoff
+run --early` on the placed lane and on the synthesized top, and the floorplan
+and scan checks of the placed lane and the placed chip, each with a planted
+bad input that must fail. The top's synthesis reads the routed lane's timing
+views, so CI takes the lane through routing and the top through placement; a
+run takes about an hour on eight threads, more than the 20 minutes aimed at.
 
-Other targets: `make help`.
+`make signoff` builds both levels to GDS, runs `signoff` on both and every
+check of the project's own, and fails at the end if any of them failed. It
+takes about two hours. Other targets: `make help`.
