@@ -179,3 +179,8 @@ reason = "read word, held in core_clk while the acknowledge is pending and loade
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "the four scan chains are stitched after placement, from the adc_b_data[3:0] pads through each lane's chain to the output test muxes of out_data[3:0], whose RTL inputs are tied low"
+
+# REGISTERS RENAMED BY SYNTHESIS
+[[retimed]]
+registers = ["u_adc_a.x1_line*", "u_adc_a.x2_line*", "u_adc_b.x1_line*", "u_adc_b.x2_line*"]
+reason = "synthesis keeps each 32-word line buffer as one 384-bit register (x1_line[0][0] to x1_line[0][383]), so its flops find no partner by name in the RTL's x1_line[31:0][11:0]"
