@@ -80,9 +80,10 @@ Open:
   scan inputs differing from the RTL's tie-low in equivalence, and the bond
   pads counted as signal wires above Metal5 (a `tool:` row). The next step is
   a scripted ECO on the routed database, which has not been written.
-- The RTL-to-layout register comparison (signoff `rtl`) finds 101 registers
-  fed from adc_front's line buffers whose RTL names have no partner in the
-  final netlist; not yet looked into.
+- The RTL-to-layout comparison (signoff `rtl`) leaves 108 registers
+  undecided while the lanes' scan inputs differ from the RTL's tie-low (see
+  above); adc_front's line buffers, which synthesis keeps as 384-bit
+  registers, are listed as renamed.
 - The chip GDS stage (`make simcoe_bf-chip-gds`) meets every density figure
   but reports five fill coverage markers (M2Fil.h, M3Fil.h) and so writes no
   `results/7_chip.gds`; sign-off's DRC and LVS ran on its filled layout,
