@@ -37,6 +37,8 @@ its sign-off runs are in build/signoff/simcoe_bf and build/signoff/top_drc.
 | starting utilization | 52% | 52.6% on a 1,663.20 um core (die 2,373.60 um) | `make utilization`, runs/simcoe_bf_place_4.rst |
 | cells, all levels | about 32,000 (estimate) | 36,423 logic cells at three lanes, the nearest to 32,000 within 3 to 5 (signoff all_levels_cells) | route run 1 |
 | chip power | (reported) | 43.2 mW, func workload | route run 1 |
+| chip LVS | clean | passes (26 items) | route run 1, build/signoff/top_drc |
+| chip DRC | clean | 2,053 markers and more in the front-end decks (**missed**, see Status) | same run |
 | scan | four equal chains | 1,602, 1,602, 1,601, 1,601 flops; shift passes pad to pad | `make scan-shift` on route run 1 |
 
 ## Status
@@ -90,8 +92,11 @@ Open:
   copied by hand. `make signoff` therefore stops there.
 - Flat timing across the levels fails with the misses above and reads 0.37 ns
   worse than the top's own timing on the kit's newer Liberty revision.
-- The kit's full DRC and LVS on the sealed and filled chip: see the sign-off
-  run in runs/simcoe_bf_route_1.rst.
+- The kit's DRC on the sealed and filled chip: 1,297 Metal2 spacing markers
+  where bank rows 4,5 and 2,3 abut (the rows need a gap), 751 markers of the
+  recommended 7 um metal exit at the pads' inner edge, and the five fill
+  coverage markers. LVS of the chip passes (`signoff --only drc,lvs`,
+  build/signoff/top_drc).
 - The late change (failed-element mask ECO) has not been started.
 - Weaknesses: surviving mutants (the gate-closing quiet count, extra filter
   SRAM enables while idle, two registers without reset whose value no output
