@@ -34,6 +34,15 @@ corner, with the SPEF), the drop at the lane cells is 0.47% at worst (0.28% of i
 top), and flat timing reads func slow setup -1.297 ns flat against -0.923 ns with the lane
 abstracts, on the kit's newer Liberty revision.
 
+The chip GDS stage met every density figure (Activ 38.9%, GatPoly 18.7%, Metal1 to Metal5
+42.8% to 47.9%, TopMetal1 46.1%, TopMetal2 41.8%) but reported five fill coverage markers
+(M2Fil.h 3, M3Fil.h 2), so it wrote no ``7_chip.gds``. Its filled layout was copied there by
+hand for ``signoff run --only drc,lvs --out build/signoff/top_drc``. LVS passes (26 items,
+the lanes and SRAMs as black boxes). The back-end deck found 1,297 M2.b markers along
+y = 1,094.7 um, where bank rows 4,5 and 2,3 are stacked edge to edge and their edge Metal2
+stands 0.05 um apart, and 751 Pad.fR markers at the pads' inner edge. The front-end and well
+decks had not finished when this record was written.
+
 Route run 2 tried to close setup, capacitance and clock slew in the flow: repair after global
 route kept 0.3 ns of setup margin and 20% on slew and capacitance, and the tree's leaf
 clusters were held to 40 um. It came out worse on every count and was set aside; its
