@@ -16,13 +16,15 @@ arguments = parser.parse_args()
 # Spacings in um, each a little above the kit's minimum: MFil.c 0.42, MFil.b 0.42, MFil.d 1.0,
 # TM1Fil.c and TM2Fil.c 3.0, TM1Fil.d 4.9, AFil.c 1.1, AFil.d 1.0, GFil.c 0.8, GFil.d 1.1.
 # Metal pieces are 1.0 to 5.0 um wide (M1Fil.a1, M1Fil.a2), top metal pieces 5.0 to 10.0 um.
-METALS = [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]
-METAL_PATTERNS = [(4.4, 5.0), (4.0, 5.0), (3.6, 5.0), (3.2, 5.0), (2.8, 5.0)]  # square and pitch
-METAL_SPACING, METAL_TRANS_SPACING, METAL_GAP, METAL_NARROWEST = 0.45, 1.05, 0.6, 1.0
-TOP_METALS = [("TopMetal1", 126), ("TopMetal2", 134)]
+HORIZONTAL, VERTICAL = "horizontal", "vertical"  # routing direction
+METALS = [("Metal1", 8, HORIZONTAL), ("Metal2", 10, VERTICAL), ("Metal3", 30, HORIZONTAL),
+          ("Metal4", 50, VERTICAL), ("Metal5", 67, HORIZONTAL)]
+METAL_PATTERNS = [(4.55, 5.0), (4.0, 5.0), (3.6, 5.0), (3.2, 5.0), (2.8, 5.0)]  # square and pitch
+METAL_SPACING, METAL_TRANS_SPACING, METAL_GAP, METAL_NARROWEST = 0.45, 1.05, 0.45, 1.0
+TOP_METALS = [("TopMetal1", 126, VERTICAL), ("TopMetal2", 134, HORIZONTAL)]
 TOP_METAL_PATTERNS = [(9.0, 12.1), (8.0, 12.1), (6.0, 12.1)]
 TOP_METAL_SPACING, TOP_METAL_TRANS_SPACING, TOP_METAL_GAP, TOP_METAL_NARROWEST = 3.1, 5.0, 3.1, 5.0
-DENSITY_AIM, DENSITY_TOLERANCE = 0.475, 0.02  # the middle of the kit's global 35% to 60%
+DENSITY_AIM = 0.475  # the middle of the kit's global 35% to 60%
 TILE = 150.0
 
 # Each GatPoly piece covers its Activ piece with 0.3 to spare (GFil.j wants 0.18), so the two
@@ -118,6 +120,15 @@ def drawn(numbers, skipped=()):
     return db.Region(shapes)
 
 
+# Pieces of the cell on a grid from the origin, and what is left of the region at the gap from
+# them. fill_region returns the polygons that took no piece apart from the rest, so both count.
+def place(region, cell, pitch, x_origin, y_origin, gap):
+    left, untouched = db.Region(), db.Region()
+    top.fill_region(region, cell.cell_index(), cell.bbox(), db.Vector(units(pitch), 0), db.Vector(0, units(pitch)),
+                    db.Point(x_origin, y_origin), left, db.Vector(units(gap), units(gap)), untouched)
+    return left + untouched
+
+
 # The small unit goes in twice, the second time shifted by half its pitch. Every pass keeps one
 # grid for the whole die, so each piece stays on the 5 nm grid and a full gap from its row.
 def fill(name, allowed, pattern, gap):
@@ -128,11 +139,7 @@ def fill(name, allowed, pattern, gap):
         cell = layout.create_cell(f"{top.name}_fill_{name}_{step}")
         for number, *corners in boxes:
             cell.shapes(index(number, FILLER)).insert(db.DBox(*corners))
-        row, column = db.Vector(units(pitch), 0), db.Vector(0, units(pitch))
-        origin = db.Point(units(shift), units(shift))
-        left = db.Region()
-        top.fill_region(remaining, cell.cell_index(), cell.bbox(), row, column, origin, left, db.Vector(units(gap), units(gap)), None)
-        remaining = left
+        remaining = place(remaining, cell, pitch, units(shift), units(shift), gap)
         if cell.parent_cells():
             cells.append(cell)
         else:
@@ -141,23 +148,20 @@ def fill(name, allowed, pattern, gap):
 
 
 # Squares go on one grid for the whole die. What they leave gets the narrowest pieces at the
-# same gap, on sixteen grids a quarter pitch apart, so that pieces find the room between wires
-# and each still lies on the 5 nm grid.
-def fill_squares(name, number, allowed, size, pitch, narrowest):
+# same gap, on sixteen grids: eight steps across the routing direction, where the room between
+# wires is narrow, and two along it. Every origin lies on the 5 nm grid.
+def fill_squares(name, number, allowed, size, pitch, narrowest, direction):
     gap = pitch - size
-    margin = db.Vector(units(gap), units(gap))
+    small_pitch = narrowest + gap
+    across, along = [k * small_pitch / 8 for k in range(8)], [0, small_pitch / 2]
+    shifts = [(x, y) for x in across for y in along] if direction == VERTICAL else [(x, y) for y in across for x in along]
     cells, remaining = [], allowed
-    for step, (piece, step_pitch, shifts) in enumerate(
-            [(size, pitch, [0]), (narrowest, narrowest + gap, [k * (narrowest + gap) / 4 for k in range(4)])]):
+    for step, (piece, step_pitch, origins) in enumerate([(size, pitch, [(0, 0)]), (narrowest, small_pitch, shifts)]):
         cell = layout.create_cell(f"{top.name}_fill_{name}_{step}")
         cell.shapes(index(number, FILLER)).insert(db.DBox(0, 0, piece, piece))
-        row, column = db.Vector(units(step_pitch), 0), db.Vector(0, units(step_pitch))
-        for x in shifts:
-            for y in shifts:
-                left = db.Region()
-                origin = db.Point(units(x) - units(x) % units(GRID), units(y) - units(y) % units(GRID))
-                top.fill_region(remaining, cell.cell_index(), cell.bbox(), row, column, origin, left, margin, None)
-                remaining = left
+        for x, y in origins:
+            x_origin, y_origin = units(x) - units(x) % units(GRID), units(y) - units(y) % units(GRID)
+            remaining = place(remaining, cell, step_pitch, x_origin, y_origin, gap)
         if cell.parent_cells():
             cells.append(cell)
         else:
@@ -184,7 +188,7 @@ class TileAreas(db.TileOutputReceiver):
         self.tiles[column, row] = (db.Box(tile), list(areas))
 
 
-# Per tile: the drawn and filled area of the layer, the room for fill, and the tile's area.
+# Per tile: the box, the drawn and filled area of the layer, the room for fill and the tile's area.
 def tile_areas(number, allowed):
     processor = db.TilingProcessor()
     processor.frame = die_box
@@ -199,10 +203,10 @@ def tile_areas(number, allowed):
     processor.output("areas", receiver)
     processor.queue("_output(areas, [((metal + filled) & _tile).area, (room & _tile).area, (_tile & _frame).area])")
     processor.execute("tile densities")
-    return receiver.tiles
+    return [(tile, *areas) for key, (tile, areas) in sorted(receiver.tiles.items())]
 
 
-# The insides of pads and macros are measured once a cell and not flattened.
+# The insides of bond pads and macros are measured once a cell and not flattened.
 def layer_area(number):
     area = drawn([(number, 0), (number, FILLER)], hidden).area()
     for cell_index, count in hidden_instances.items():
@@ -210,18 +214,16 @@ def layer_area(number):
     return area
 
 
-# Each tile takes the pattern that brings it nearest to a target, reckoning the large square's
-# share of the room, and the target is the one that brings the die nearest to the aim. The pads
-# hold 83% Metal3 to TopMetal1, so there the target falls below the aim, and its floor of 35%
-# keeps the core's 800 um windows above their 25%.
-def plan_tiles(tiles, shares, aim):
+# Each tile takes the pattern that brings it nearest to a target, and the target (35% to 60%) is
+# the one that brings the die nearest to DENSITY_AIM. The pads hold 83% Metal3 to TopMetal1, so
+# there the target falls below the aim. densities[t][k] is tile t's density with pattern k.
+def plan_tiles(densities, areas):
     plans = []
     for step in range(26):
         target = 0.35 + 0.01 * step
-        plan = [min(range(len(shares)), key=lambda k: abs((metal + room * shares[k]) / area - target))
-                for tile, (metal, room, area) in tiles]
-        guess = sum(metal + room * shares[k] for k, (tile, (metal, room, area)) in zip(plan, tiles)) / die_area
-        plans.append((abs(guess - aim), target, guess, plan))
+        plan = [min(range(len(row)), key=lambda k: abs(row[k] - target)) for row in densities]
+        guess = sum(row[k] * area for k, row, area in zip(plan, densities, areas)) / die_area
+        plans.append((abs(guess - DENSITY_AIM), target, guess, plan))
     return min(plans, key=lambda entry: entry[0])[1:]
 
 
@@ -236,7 +238,7 @@ trans = drawn([TRANS], hidden)
 for layers, patterns, spacing, trans_spacing, gap, narrowest in (
         (METALS, METAL_PATTERNS, METAL_SPACING, METAL_TRANS_SPACING, METAL_GAP, METAL_NARROWEST),
         (TOP_METALS, TOP_METAL_PATTERNS, TOP_METAL_SPACING, TOP_METAL_TRANS_SPACING, TOP_METAL_GAP, TOP_METAL_NARROWEST)):
-    for name, number in layers:
+    for name, number, direction in layers:
         layer_started = time.time()
         drawn_area = layer_area(number)
 
@@ -247,31 +249,29 @@ for layers, patterns, spacing, trans_spacing, gap, narrowest in (
         blocked += trans.sized(units(trans_spacing))
         allowed = inside - blocked
 
-        tiles = [areas for key, areas in sorted(tile_areas(number, allowed).items())]
-        shares = [(size / pitch) ** 2 for size, pitch in patterns]
-        # The large squares fit less often among cells than reckoned, so a layer that misses the
-        # aim is filled once more with the aim moved by the miss.
-        aim, plan, cells = DENSITY_AIM, None, []
-        while True:
-            target, guess, new_plan = plan_tiles(tiles, shares, aim)
-            if new_plan == plan:
-                break
-            for cell in cells:
-                layout.delete_cell(cell.cell_index())
-            plan, cells = new_plan, []
-            # Tiles give up half a gap on each side, so neighbours keep a full gap whatever their patterns.
-            for choice in sorted(set(plan)):
-                chosen = db.Region([tile.enlarged(-units(gap / 2), -units(gap / 2))
-                                    for k, (tile, areas) in zip(plan, tiles) if k == choice])
-                size, pitch = patterns[choice]
-                cells += fill_squares(f"{name}_{choice}", number, allowed & chosen, size, pitch, narrowest)
-            placed = pieces(cells, number)
-            density = (drawn_area + placed.area()) / die_area
-            print(f"chip_fill: {name:<9} tile target {100.0 * target:.0f}%, die expected at {100.0 * guess:.1f}%, "
-                  f"found {100.0 * density:.1f}%")
-            if aim != DENSITY_AIM or abs(density - DENSITY_AIM) <= DENSITY_TOLERANCE:
-                break
-            aim += DENSITY_AIM - density
+        # A trial fill with the densest pattern shows what each tile can take, since the room
+        # among wires holds far fewer squares than its area suggests. The sparser patterns are
+        # reckoned from the trial by their share of the pitch.
+        before = tile_areas(number, allowed)
+        trial = fill_squares(f"{name}_trial", number, allowed, *patterns[0], narrowest, direction)
+        after = tile_areas(number, allowed)
+        for cell in trial:
+            layout.delete_cell(cell.cell_index())
+        shares = [(size / pitch) ** 2 / (patterns[0][0] / patterns[0][1]) ** 2 for size, pitch in patterns]
+        densities = [[(metal + (filled - metal) * share) / area for share in shares]
+                     for (tile, metal, room, area), (tile, filled, room, area) in zip(before, after)]
+        target, guess, plan = plan_tiles(densities, [area for tile, metal, room, area in before])
+
+        # Tiles give up half a gap on each side, so neighbours keep a full gap whatever their patterns.
+        cells = []
+        for choice in sorted(set(plan)):
+            chosen = db.Region([tile.enlarged(-units(gap / 2), -units(gap / 2))
+                                for k, (tile, metal, room, area) in zip(plan, before) if k == choice])
+            size, pitch = patterns[choice]
+            cells += fill_squares(f"{name}_{choice}", number, allowed & chosen, size, pitch, narrowest, direction)
+        placed = pieces(cells, number)
+        density = (drawn_area + placed.area()) / die_area
+        print(f"chip_fill: {name:<9} tile target {100.0 * target:.0f}%, die expected at {100.0 * guess:.1f}%")
         report(name, placed.count(), placed.area(), density, layer_started)
 
 # ACTIV AND GATPOLY FILL

@@ -86,10 +86,13 @@ Open:
   undecided while the lanes' scan inputs differ from the RTL's tie-low (see
   above); adc_front's line buffers, which synthesis keeps as 384-bit
   registers, are listed as renamed.
-- The chip GDS stage (`make simcoe_bf-chip-gds`) meets every density figure
-  but reports five fill coverage markers (M2Fil.h, M3Fil.h) and so writes no
-  `results/7_chip.gds`; sign-off's DRC and LVS ran on its filled layout,
-  copied by hand. `make signoff` therefore stops there.
+- The chip GDS stage (`make simcoe_bf-chip-gds`) in its earlier version
+  reported five fill coverage markers (M2Fil.h, M3Fil.h) on route run 1 and
+  wrote no `results/7_chip.gds`; sign-off's DRC and LVS ran on that filled
+  layout, copied by hand. The committed fill, which also metal-fills inside
+  the I/O cells, passed the kit's density, fill and seal ring decks with no
+  marker on the same routed layout in a scratch run, but the stage and
+  sign-off's DRC have not been rerun with it.
 - Flat timing across the levels fails with the misses above and reads 0.37 ns
   worse than the top's own timing on the kit's newer Liberty revision.
 - The kit's DRC on the sealed and filled chip: 1,297 Metal2 spacing markers
