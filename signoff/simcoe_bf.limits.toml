@@ -127,3 +127,9 @@ max = 2216
 [[goal]]
 figure = "bench_lane_latency"  # FIGURE lane_latency: lane address issue to accumulator update
 max = 8
+
+# OUTLINE
+# Fixed at RTL freeze from 52% starting utilization: a 1,663.20 um core inside a 2,373.60 um die.
+[[goal]]
+figure = "die_area_um2"
+max = 5634000
