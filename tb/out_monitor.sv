@@ -68,7 +68,8 @@ module out_monitor (
 
   // OUT_CLK PERIOD
   // Out_clk stops only between windows, so any longer gap inside a line is
-  // an error.
+  // an error. Edges in reset are not counted, because a start state with
+  // the divider high gives one rising edge before reset has acted.
   always @(posedge out_clk) begin
     realtime gap;
     gap = $realtime - last_rise;
@@ -79,7 +80,8 @@ module out_monitor (
         note_clock($sformatf("out_clk paused %.3f ns inside a line at beam %0d", gap, byte_index));
     end
     last_rise = $realtime;
-    clock_edges++;
+    if (rst_n)
+      clock_edges++;
   end
 
   // OUTPUT PHASE

@@ -43,6 +43,7 @@ module simcoe_bf_tb;
   // PORTS
   real  core_period = 7.518;
   real  adc_period = ADC_PERIOD;
+  bit   core_clock_held = 0;                     // core_clk stays low while set
   logic core_clk = 0;
   logic adc_clk = 0;
   logic rst_n = 0;
@@ -117,6 +118,8 @@ module simcoe_bf_tb;
     u_mon.core_period = core_period;
     #(1.37);
     forever begin
+      if (core_clock_held)
+        wait (!core_clock_held);
       core_clk = 1;
       #(core_period / 2.0);
       core_clk = 0;
@@ -459,7 +462,46 @@ module simcoe_bf_tb;
       note($sformatf("irq still high after clearing done %s", when));
   endtask
 
+  // Gate closing. The root gates close five core cycles after irq rises for
+  // done. The STATUS read starts during the last line and holds its last
+  // address edge until 1.5 core periods after that rise, so the register is
+  // taken while the gates must still be open.
+  task automatic check_gate_delay(int lines);
+    logic [31:0] value;
+    realtime limit;
+    limit = $realtime + (lines + 3) * GROUP_TIME;
+    while (u_mon.lines_started < lines && $realtime < limit)
+      #(100.0);
+    if (u_mon.lines_started < lines || irq === 1'b1) begin
+      note($sformatf("no STATUS read before done: %0d of %0d lines started, irq %b",
+                     u_mon.lines_started, lines, irq));
+      return;
+    end
+
+    u_spi.hold_edge = 16;
+    u_spi.hold_release = 0;
+    fork
+      u_spi.read(STATUS, value);
+      begin
+        fork
+          wait (irq === 1'b1);
+          #(4.0 * GROUP_TIME);
+        join_any
+        disable fork;
+        if (irq === 1'b1)
+          #(1.5 * core_period);
+        u_spi.hold_release = 1;
+      end
+    join
+    if (value[S_IDLE] || !value[S_WARM])
+      note($sformatf("STATUS 0x%08h read 1.5 core periods after irq for done, expected warm 1, idle 0",
+                     value));
+  endtask
+
+  // The workload run is left at its length for the power figures.
   task automatic collect_lines(int lines);
+    if (test_name != "workload")
+      check_gate_delay(lines);
     wait_lines(lines, (lines + 3) * GROUP_TIME);
     $display("%.0f ns bench: %0d lines received", $realtime, u_mon.lines_done);
     finish_window(lines, "after the window");
@@ -684,6 +726,30 @@ module simcoe_bf_tb;
     trigger_at(trigger_frame, 0);
     wait_lines(expected_lines, (expected_lines + 3) * GROUP_TIME);
     finish_window(expected_lines, "after the reset");
+
+    // A reset in the middle of a line, with no trigger after it, leaves no
+    // line in progress and the root gates closed.
+    u_mon.compare = 0;
+    u_spi.write(CONTROL, PING);
+    wait_beam(expected_lines + 1, 20, 2.0 * GROUP_TIME);
+    $display("%.0f ns bench: reset at beam %0d of a line, no trigger after it", $realtime, u_mon.byte_index);
+    assert_reset();
+    #(RESET_MIN);
+    release_reset(1);
+    wait_spi_allowed();
+    u_spi.expect_read(STATUS, 32'h08, 32'h0F, "STATUS after a reset inside a line");
+    u_spi.expect_read(IRQ_STATUS, 32'h0, '1, "IRQ_STATUS after a reset inside a line");
+    expect_quiet(GROUP_TIME / 4.0, "after a reset inside a line");
+  endtask
+
+  // Wait, in core periods, until the given line has shown the given beam.
+  task automatic wait_beam(int line, int beam, real timeout_ns);
+    realtime limit;
+    limit = $realtime + timeout_ns;
+    while ((u_mon.lines_started < line || u_mon.byte_index < beam) && $realtime < limit)
+      #(core_period);
+    if (u_mon.lines_started < line || u_mon.byte_index < beam)
+      note($sformatf("line %0d did not reach beam %0d within %.0f ns", line, beam, timeout_ns));
   endtask
 
   // Resets at the minimum length from random states. Each reset is followed
@@ -723,7 +789,31 @@ module simcoe_bf_tb;
     real offset;
 
     u_adc.random_data = 1;
-    #(300.0);
+
+    // Power-up in test mode with core_clk held low. The reset synchronizers
+    // pass rst_n straight through, so every register must hold its reset
+    // value although no core_clk edge came while rst_n was low. The short
+    // release first gives an asserting edge from any start state.
+    test_mode = 1;
+    #(20.0);
+    rst_n = 1;
+    #(20.0);
+    rst_n = 0;
+    #(RESET_MIN);
+    rst_n = 1;
+    reset_rise = $realtime;
+    #(20.0);
+    core_clock_held = 0;
+    repeat (4)
+      @(posedge core_clk);
+    #(1.0);
+    test_mode = 0;
+    wait_spi_allowed();
+    check_reset_values(0);
+    u_spi.expect_read(IRQ_ENABLE, 32'h0, '1, "IRQ_ENABLE after a reset without core_clk");
+
+    assert_reset();
+    #(RESET_MIN);
     release_reset(1);
     wait_spi_allowed();
 
@@ -946,6 +1036,7 @@ module simcoe_bf_tb;
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    core_clock_held = test_name == "resets_min";
     $display("run %s, case %s, seed %0d, core_clk %.3f ns", test_name, case_name, seed, core_period);
 
     if (test_name != "resets_min" && test_name != "faults") begin

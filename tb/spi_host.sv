@@ -17,6 +17,11 @@ module spi_host (
   int    transfers = 0;
   bit    busy = 0;
 
+  // One rising edge of the next transfer can be held, SCK low, until the
+  // bench sets hold_release, so that a request lands in a chosen core cycle.
+  int    hold_edge = 0;                            // 1 to 56, 0 for none
+  bit    hold_release = 0;
+
   initial begin
     sck = 0;
     cs_n = 1;
@@ -45,6 +50,10 @@ module spi_host (
 
     for (int i = 55; i >= 56 - edges; i--) begin
       #(HALF);
+      if (56 - i == hold_edge) begin
+        wait (hold_release);
+        hold_edge = 0;
+      end
       if (i <= 31)
         read_data[i] = miso;
       else if (miso !== 1'b0)

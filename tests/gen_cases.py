@@ -162,7 +162,10 @@ def edge_sources(rng):
 
 
 def edge_slopes():
-    slopes = [(2 * beam - 95) * 340 for beam in range(model.BEAMS)]
+    # Offsets of -4 to +3 put every pattern of the three low slope bits into
+    # the lanes, because D(0) and the phase rounding depend on them. Steps of
+    # 340 alone always have bit 2 set.
+    slopes = [(2 * beam - 95) * 340 + (beam + beam // 12) % 8 - 4 for beam in range(model.BEAMS)]
 
     # five neighbouring beams so that every lane takes an extreme slope
     slopes[0:5] = [-32768] * 5
