@@ -88,3 +88,72 @@ which was worked through the floorplan in the same way.
      - blocks a target
      - N_LANES 3 (nearest 32,000 cells), lane 570 x 280 um with pins west, three lanes in the column.
      - Lane placement run 2 within the timing limit and the floorplan check: pass. Top placement at three lanes: being run.
+
+Failed-element mask
+-------------------
+
+The plan of the late change, the failed-element mask ECO, was reviewed once
+in the same way, given only the requirements and the plan. Rows M1 to M10
+are what that review found. The fixes are in the plan and in the mask
+sections of the specification and the interface. The last column names the
+run that must show each fix, and none of them has been run on the ECO yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 25
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The static mask set maps onto itself under e to 63 - e, so a mutant that reverses the 64-bit order passes every case.
+     - minor
+     - ``mask_static`` masks 46 in place of 54 (0x00B = 0x80006011), and ``mask_change`` unmasks element 63 while 0 stays masked.
+     - ``masked`` on ``mask_static`` and ``mask_change``, the RTL write probe, mutants of the ECO's configuration: not run yet.
+   * - M2
+     - The window of ``mask_change`` ends 34 lines after the change, so the check from line g0 + 45 has nothing to compare.
+     - minor
+     - The window runs from 2 lines before g0 to 56 after it.
+     - ``masked`` on ``mask_change``: not run yet.
+   * - M3
+     - A whole mask write (2.8 us) cannot fit in a 261 ns reset, and a read and a write cannot both be the first access after a reset.
+     - minor
+     - ``rst_n`` is held low through a whole write, and a 261 ns pulse covers a write's 56th edge. After a mid-traffic reset the first access writes 0x00B, and both words are read after it.
+     - ``mask_reset``: not run yet.
+   * - M4
+     - A transfer that ``rst_n`` overlaps (``spi_cs_n`` falling in reset, or a pulse between edges 20 and 25) has no stated outcome, and "0 after the reset, whatever the order" is wrong if the first is decoded.
+     - minor
+     - The interface gives the SPI side's reset and the outcome of each overlap. Only a transfer whose every edge comes at least 100 ns after ``rst_n`` rises is decoded. The earliest access stays at ``spi_cs_n`` falling 100 ns after ``rst_n`` rises.
+     - ``mask_reset`` with pulses after edges 1, 10, 20, 40 and 50 and with ``spi_cs_n`` falling in reset, each read back: not run yet.
+   * - M5
+     - ``access_mask`` reaches the SRAM data pins through a buffer and a gate only, about 0.1 ns short of hold at the fast corner, and no step repairs hold on new nets or the new scan hops.
+     - blocks a target
+     - One ``dlygate4sd3`` after each ``access_mask`` (8 cells), and hold repair at the fast corner in func and shift mode on new and cut nets.
+     - ECO sign-off, hold at the fast corner in func and shift: not run yet.
+   * - M6
+     - The new flops made the chains 1,602, 1,626, 1,625 and 1,625 long, and the plan relaxed the four-equal-chains target.
+     - blocks a target
+     - New flops go into chains 2 and 3 where they pass, and runs of 36 and 18 existing flops move to chains 1 and 0 (new hops at most 69 um). The chains become 1,620, 1,620, 1,619 and 1,619, and the target stays.
+     - Floorplan check's chain items and the scan shift simulation on the ECO database and netlist: not run yet.
+   * - M7
+     - The guard's start and the delay from a sample to its bank write were not stated, so element 63 of group g - 1 could take a bit meant from g. The last elements of a frame are written in the next frame, not in their own.
+     - minor
+     - Both guards count from the model's cycles (completion is the last phase-3 sample). The delay is 2.52 to 3.56 cycles in seven testbench runs on the frozen RTL and at most 6.8 by a bound read from the RTL, inside the 8-cycle guard. The frame sentence is corrected.
+     - ``masked`` on ``mask_change``, ``mask_skew`` and ``mask_skew_neg``, with writes in the first and last cycles that the guards allow: not run yet.
+   * - M8
+     - The plan did not show that rows and Metal1 rails lie under the channel middles, without which the new cells would have no supply.
+     - blocks a target
+     - No change to the script. The routed database has 20 rows and 19 Metal1 rails across each middle, tied to Metal5 by 219 and 218 via stacks, and the plan now says so.
+     - Power grid and LVS of the ECO's sign-off: not run yet.
+   * - M9
+     - The 224 zeroing gates drive only SRAM data pins, so scan capture cannot observe them, against the plan's claim.
+     - minor
+     - The specification states that scan does not test them and that they count as untestable.
+     - ``masked`` runs on the ECO netlist: not run yet. The project has no fault coverage run.
+   * - M10
+     - The recovery estimate in ``ctrl`` left out the new ``buf_8`` (0.15 to 0.25 ns). Tapped at the 0.320 ns endpoints, the new pins keep about 0.1 ns.
+     - minor
+     - The buffer is tapped at the ``buf_8`` that feeds ``ctrl``'s reset branch, ahead of four ``buf_1`` levels, and the estimate carries it (0.3 ns or more).
+     - ECO sign-off, recovery and removal in ``ctrl``: not run yet.

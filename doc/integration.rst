@@ -140,6 +140,8 @@ signal                        dir    meaning
 ``rd_en``, ``rd_addr[7:0]``   in     lane read for the next edge (from xbar)
 ``wr_en``, ``wr_addr[7:0]``,  in     capture write for the next edge
 ``wr_data[31:0]``
+``element_mask[7:0]``         in     late change only: bit ``k`` masks element
+                                     ``8k + j`` of bank ``j``
 ``rd_data[31:0]``             out    bank read register (edge 3 of the pipeline)
 ============================  =====  ===============================================
 
@@ -274,6 +276,10 @@ two coefficient ports               in/out  shading (``snap_write``) and slope
                                             (``lane_seq``) reads; the coefficient SRAM
                                             is inside ``ctrl``
 ``tap_index``, ``tap_value``        in/out  chirp taps for ``mf_core``
+``element_mask[63:0]``              out     late change only: the ``ELEMENT_MASK``
+                                            words, bit ``e`` for element ``e``. Bank
+                                            ``j`` takes bits ``j``, ``j + 8`` to
+                                            ``j + 56``
 ==================================  ======  ============================================
 
 Coefficient port protocol: the requester holds ``coef_req`` and

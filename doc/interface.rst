@@ -104,6 +104,12 @@ MOSI, so the host samples read bit 31 on the rising edge of transfer bit 31,
 and so on to bit 0 on the last rising edge. MISO is 0 outside the data
 field. The turnaround gives the core 8 SCK periods to fetch the word.
 
+The core takes the word for a read as the register stands after the second
+or third ``core_clk`` rising edge that follows the 16th rising edge of
+``spi_sck``, which samples the last address bit. The host may hold
+``spi_sck`` low between any two rising edges of a transfer for as long as it
+needs, and can so place that edge to read a status bit in a chosen core cycle.
+
 A write takes effect within 8 ``core_clk`` cycles after the 56th rising edge.
 A transfer cut short by ``spi_cs_n`` rising is dropped. ``spi_cs_n`` must stay
 high at least 100 ns between transfers, and the first rising edge of
@@ -122,9 +128,11 @@ address            name          type   reset       fields
                                                     reads 0); [1] stop (write 1 closes
                                                     the window, reads 0); [2] trig_enable
 0x002              PING_RANGES   RW     0x00000040  [15:0] lines per window
-0x003              STATUS        RO     0           [0] window open; [1] line in progress
+0x003              STATUS        RO     0x08+N      [0] window open; [1] line in progress
                                                     or draining; [2] warm; [3] idle (root
                                                     gates closed); [6:4] ``N_LANES``
+                                                    (reset value 0x08 with N = ``N_LANES``
+                                                    in [6:4], 0x38 for three lanes)
 0x004              IRQ_STATUS    W1C    0           [0] done; [1] overrun;
                                                     [2] frame fault A; [3] frame fault B;
                                                     [4] FIFO overflow A; [5] FIFO overflow B;
@@ -136,6 +144,9 @@ address            name          type   reset       fields
                                                     issue to its first accumulator update,
                                                     in the last line
 0x008              LINE_COUNT    RO     0           [15:0] lines output since reset (wraps)
+0x00A to 0x00B     ELEMENT_MASK  RW     0           late change only: word ``k`` at 0x00A + k,
+                                                    [j] masks element 32k + j (see
+                                                    "Failed-element mask" below)
 0x010 to 0x01F     CHIRP_TAP     RW     0           tap ``k`` at 0x010 + k: [27:16] I,
                                                     [11:0] Q, 12-bit signed
 0x100 to 0x1FF     COEF          RW     (SRAM)      coefficient SRAM word ``w`` = address
@@ -187,4 +198,95 @@ Trigger while the last line drains       A new window opens; the draining
                                          line is unchanged.
 Capture write and a lane read on one     The lane read goes first; the write
 bank in one cycle                        waits for the bank's next free cycle.
+=======================================  =====================================
+
+Failed-element mask (late change)
+---------------------------------
+
+``ELEMENT_MASK`` belongs to the late change and exists only on the ECO
+netlist. On the frozen design 0x00A and 0x00B are unlisted addresses.
+
+A set bit makes every later bank write of its element store zero for I and
+Q (the data path side is in :doc:`specification`, section "Failed-element
+mask (late change)"). Bank ``j`` holds the elements of bits ``j``, ``j + 8``,
+``j + 16`` and ``j + 24`` of both words, so bits 0 to 7 of either word cover
+the eight banks. Every bit is used and reads back as written. Both words are
+0 after a reset, so no element is masked.
+
+Timing
+~~~~~~
+
+A write changes its word on the third or fourth ``core_clk`` rising edge
+after the 56th rising edge of ``spi_sck``, as the write synchronizer
+resolves, which is within the 8 cycles allowed for every write. From which
+bank write and which sample the new value applies is given in the
+specification's section on the mask.
+
+A read returns the word as last written. A read in the transfer after a
+write returns the new value, because the write lands at most four
+``core_clk`` cycles (30.1 ns) after its 56th edge and the read's address is
+complete only on the 16th edge of the next transfer.
+
+The two words are separate transfers, and between them the mask is part old
+and part new. A host that wants both to apply from one group writes them
+between the same two phase-3 frames.
+
+A transfer cut short by ``spi_cs_n`` rising is dropped and changes no word.
+
+Reset
+~~~~~
+
+The SPI side has no reset synchronizer. While ``rst_n`` is low, its bit
+counter, shift register and held write request are cleared. Once ``rst_n``
+has risen with ``spi_cs_n`` low, the counter counts rising ``spi_sck`` edges
+from zero again, and a write is decoded only on the 56th edge counted this
+way. Both words are cleared with the core reset and stay 0 until it ends.
+The earliest access after a reset is a transfer whose ``spi_cs_n`` falls at
+least 100 ns after ``rst_n`` rises, as the specification's section "Resets"
+asks.
+
+A mask write and a reset can overlap as follows:
+
+==============================================  ====================================
+overlap                                         outcome
+==============================================  ====================================
+the whole transfer within ``rst_n`` low         not decoded, both words 0
+the 56th edge within ``rst_n`` low              not decoded, both words 0
+the 56th edge before ``rst_n`` falls            cleared, or lost if the core had not
+                                                taken it, both words 0
+``rst_n`` low between two edges, the rest of    not decoded, because fewer than 56
+the transfer after it                           edges follow, both words 0. With 16
+                                                or more, the rest may be taken as a
+                                                read, which changes no register and
+                                                may drive ``spi_miso``
+``spi_cs_n`` falling while ``rst_n`` is low,    decoded and written like any other
+every edge at least 100 ns after ``rst_n``      transfer
+rises
+==============================================  ====================================
+
+The last row breaks the 100 ns rule for ``spi_cs_n``, and its outcome holds
+only with the first edge at least 100 ns after ``rst_n`` rises. A first edge
+closer to the reset is outside the specification.
+
+Mask requests that meet
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=======================================  =====================================
+case                                     outcome
+=======================================  =====================================
+ELEMENT_MASK write while a bank write    The word is stored with the old or
+of an element whose bit changes          the new bit by the edge rule of the
+                                         specification. For a write whose 56th
+                                         edge falls inside a phase-3 frame or
+                                         its guard, which one is free.
+ELEMENT_MASK write while a line is in    The line is unchanged.
+progress
+ELEMENT_MASK write and ``rst_n``         As in the table under "Reset":
+                                         the word is 0 after the reset unless
+                                         every edge of the transfer comes
+                                         after ``rst_n`` rises.
+ELEMENT_MASK bit and a shading weight    The stored word is 0.
+of 0 on one element
+Masked element 31 or 63                  Its zero word still completes the
+                                         sample.
 =======================================  =====================================

@@ -299,6 +299,17 @@ sequencer, the filter and the output FIFO are empty and ``out_valid`` is low.
 clocked. Every other register group uses a clock gate that synthesis infers
 from its enable, with the gate's test enable tied to ``test_mode``.
 
+The sequencer closes the root gates at the end of the eighth consecutive
+quiet ``core_clk`` cycle. Quiet means that the window is closed, the
+sequencer, the filter and the output FIFO are empty and ``out_clk`` is parked
+low. Done is raised in the first of these cycles, so ``IRQ_STATUS.done`` is
+set 6 cycles and ``irq`` (with done enabled) rises 5 cycles before
+``STATUS.idle`` reads 1. A trigger during these cycles keeps the gates open.
+
+Each filter SRAM is enabled only in the cycles in which the filter reads or
+writes it: per beam the eight history reads and the one write, all in the
+beam's own SRAM. Between beams and between lines all three enables are low.
+
 Idle is a closed window with ``adc_clk`` running and SPI quiet. Idle
 standard-cell power must be at most 15% of full load.
 
@@ -345,6 +356,13 @@ Minimum lengths:
   the core side of the SPI handshake is out of reset.
 * ``spi_cs_n`` high for at least 100 ns between transfers. That high time is
   the SPI domain's own reset, and a transfer that it cuts short is dropped.
+
+A reset needs no clock edge. Every register that it clears is cleared when
+``rst_n`` falls, and no reset value depends on a clock running while
+``rst_n`` is low. In test mode, where the reset synchronizers pass ``rst_n``
+through, the first ``core_clk`` edge after ``rst_n`` rises already starts from
+the reset values. A reset also ends a line in progress. Afterwards ``STATUS``
+reads window 0, line 0, warm 0 and idle 1, with ``N_LANES`` in bits 6:4.
 
 While a domain is in reset, its ports accept nothing: ADC samples are not
 captured, SPI transfers are not decoded and ``ping_trig`` is ignored. The
@@ -441,3 +459,163 @@ planned sizes are corrected to these counts (figures and runs in the run
 table). A lane's cells then need 570 x 280 um at about 57%, and three such
 lanes fill the lane column. A line takes 2,048 cycles of rounds, which still
 fits the 2,216.7 available.
+
+Failed-element mask (late change)
+---------------------------------
+
+The failed-element mask is the late change of the requirements and comes as
+an ECO on the routed chip. The frozen design does not have it.
+
+The host marks a dead element by setting its bit in the 64-bit mask
+(``ELEMENT_MASK`` in :doc:`interface`). Every later bank write of that
+element then stores zero for both ``I'`` and ``Q'``. The mask acts after
+shading, at the bank write port beside the snapshot SRAMs, and changes
+nothing before it. A masked element is still captured, shaded and written in
+its own slot, and elements 31 and 63 still complete their sample, so the warm
+count, the ping window and the line timing are the same as without a mask.
+A shading weight of 0 stores the same zero word, which is the nearest a host
+can get on the frozen design.
+
+Write port stage
+~~~~~~~~~~~~~~~~
+
+Bank ``j`` holds elements ``j``, ``j + 8`` and so on to ``j + 56``, element
+``e`` in address rows ``{e[5:3], m}``. The write port therefore knows the
+element of every write from its bank and the top three address bits:
+``e = 8 * wr_addr[7:5] + j``. The mask is applied in three steps:
+
+* At edge 1 of the write, where the bank address register takes the write
+  address and word, a one-bit register beside it takes the mask bit of
+  element ``8 * wr_addr[7:5] + j``.
+* Between that register stage and the SRAM's data pins, the word is forced to
+  0 while that bit is set.
+* The SRAM stores the word at edge 2, as before.
+
+The stored word is ``{sext16(I'), sext16(Q')}`` for an element whose bit is
+clear and 0 for one whose bit is set.
+
+================  ==================  ====  ==========================  =====
+register          place               bits  clock                       reset
+================  ==================  ====  ==========================  =====
+``element_mask``  ``ctrl``            64    free ``core_clk``, one      0
+                                            enable gate a word
+``access_mask``   each ``snap_bank``  1     gate of the bank's write    none
+                                            word
+================  ==================  ====  ==========================  =====
+
+``access_mask`` needs no reset because it is loaded with every write and the
+SRAM is written with nothing else.
+
+When a write takes effect
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``element_mask`` changes once the SPI write has passed its synchronizer, on
+the ``core_clk`` edge that :doc:`interface` gives. A bank write uses the new
+bit if its edge 1 comes after the edge that changed the register, and the
+old bit if its edge 1 is that edge or an earlier one.
+
+Cycles below are ``adc_clk`` cycles counted on bus A as the reference model
+counts them: the sample of cycle ``c`` is on the bus during that cycle and is
+taken at the edge that ends it. A group's completion is the cycle of its
+last phase-3 sample on either bus (element 31 or 63).
+
+Element ``e``'s word of group ``g`` is written some cycles after the edge
+that takes its ``x3`` sample. The sample passes two ``adc_clk`` registers,
+the clock-crossing FIFO and the shading pipeline. There it waits for the
+other bus's word, and for the coefficient SRAM while the lanes fetch their
+slopes or SPI uses it, and it may wait one cycle for a bank that a lane
+reads. The delay from that edge to edge 1 of the bank write, in cycles:
+
+=============================  =====  ==================================================
+case                           delay  source
+=============================  =====  ==================================================
+shortest                       2.52   two ``adc_clk`` periods and about nine
+                                      ``core_clk`` periods
+longest in the testbench runs  3.56   seven runs of the chip testbench on the RTL,
+                                      21,946 writes, lines running, bus skew 0, +15
+                                      and -15
+bound at ``N_LANES`` = 3       6.8    the 64 words of both phase-3 frames at 8
+                                      ``core_clk`` cycles each (one of them a bank
+                                      wait), every slope fetch (9 of every 64 cycles)
+                                      and two SPI accesses, all added
+=============================  =====  ==================================================
+
+The words of the last elements of a frame are therefore written in the
+first cycles of the next frame, which is phase 0 of group ``g + 1``, and the
+others during the phase-3 frame itself. For whole groups this gives the
+following rule:
+
+* A mask write whose 56th rising ``spi_sck`` edge falls more than 8 cycles
+  after group ``g - 1``'s completion and more than 4 cycles before the first
+  phase-3 sample of group ``g`` on either bus applies to every element from
+  group ``g`` on and to no group before it. The register then changes at
+  least 8 cycles after the edge that took the last sample of ``g - 1``,
+  which is after that sample's bank write, and at least 7 cycles before the
+  first word of ``g`` is written.
+* A write that comes closer to a phase-3 frame, or inside one, splits that
+  group. Elements whose bank write comes after the register change take the
+  new bit and the others the old one. Which elements fall on which side is
+  not specified.
+
+The guards are the 4 and 8 cycles that the reference model already keeps
+between a trigger and a group's completion, and the model refuses mask
+writes inside them. A write transfer at 20 MHz lasts about 22 ``adc_clk``
+cycles, so the two words of the mask can both be written between two
+phase-3 frames, for example with their 56th edges on element 16 of frame
+phases 1 and 2 when the buses are not skewed.
+
+What the lines see
+~~~~~~~~~~~~~~~~~~
+
+The banks keep the last 32 samples, and a mask change alters only the words
+written after it. Let a change take effect from group ``g0``. Line ``m``
+reads element ``e``'s word of sample ``m - d``, where ``d`` is the coarse
+delay of ``e`` in that beam (0 to 30). Then:
+
+* A line in progress when the register changes is not affected. It reads
+  samples up to ``m``, and the first write after the change is of sample
+  ``m + 1`` or later.
+* A newly masked element drops out beam by beam. Line ``m`` reads zero for it
+  in every beam with ``m - d >= g0`` and the old word in the others, so lines
+  ``g0`` to ``g0 + 29`` mix both, and from line ``g0 + 30`` on every beam
+  reads zero for it.
+* A newly unmasked element comes back the same way. Its zero words stay in
+  the bank until they are overwritten, and from line ``g0 + 30`` on no beam
+  reads one.
+* The matched filter sums the last 16 lines of a window, so the output bytes
+  depend on the new mask alone from line ``g0 + 45`` on.
+
+Reset, clocks and test
+~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` clears ``element_mask`` at once with the core reset, so no element
+is masked after a reset and the host writes the mask again. A write whose
+56th edge came before ``rst_n`` fell is cleared or lost, whether or not its
+core update had happened, and a transfer that ``rst_n`` overlaps writes
+nothing unless every edge of it comes after ``rst_n`` rises. The SPI side's
+reset and each overlap are given in :doc:`interface`, section
+"Failed-element mask (late change)".
+
+Words written as zero before a reset stay in the banks like every other
+word, and the warm rule keeps lines from reading them. The first line after
+a reset reads samples 1 to 31 at the earliest, so a mask that takes effect
+from group 1 or earlier is in force for every line after the reset.
+
+Both registers sit on always-running branches, the free core clock and the
+gate of the bank write port, so the mask can be written in idle with the
+window closed, and it applies to the captured samples in and out of a
+window. Neither adds an idle load worth counting, because the words are
+clocked only when written and ``access_mask`` only with a bank write.
+
+In test mode the 72 new registers (64 in ``ctrl`` and one per bank) are scan
+flops on the chip chains, so shift loads and unloads them like every other
+register. The enable gates of ``element_mask`` have their test enable on
+``test_mode`` like the gates that synthesis infers. The four chains stay
+equal within one flop, at 1,620, 1,620, 1,619 and 1,619 flops (chains 0 to
+3), each 18 longer than on the frozen design.
+
+Capture tests the 8:1 selection into ``access_mask``. The 224 zeroing gates
+drive only SRAM data pins, which no scan flop observes, so scan does not
+test them. They count as untestable in scan fault coverage, and the masked
+testbench runs on the RTL and the ECO netlist are their test. A scan test
+leaves an arbitrary mask, so the part is reset after it.
