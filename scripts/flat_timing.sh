@@ -7,8 +7,9 @@ fail() {
   exit 1
 }
 
-usage="options: --name --top-netlist --top-odb --top-spef (or none) --extract-from --lane-netlist --lane-spef --modes --corners --jobs"
+usage="options: --name --work --top-netlist --top-odb --top-spef (or none) --extract-from --lane-netlist --lane-spef --lane-abstract --modes --corners --jobs"
 name=final
+work_root=build/checks/flat
 top_netlist=build/simcoe_bf/results/6_final.v
 top_odb=""
 top_spef=build/simcoe_bf/results/6_final.spef
@@ -23,12 +24,14 @@ while [ $# -gt 0 ]; do
   [ $# -ge 2 ] || fail "$1 needs a value ($usage)"
   case $1 in
     --name) name=$2 ;;
+    --work) work_root=$2 ;;
     --top-netlist) top_netlist=$2 ;;
     --top-odb) top_odb=$2 ;;
     --top-spef) top_spef=$2 ;;
     --extract-from) extract_from=$2 ;;
     --lane-netlist) lane_netlist=$2 ;;
     --lane-spef) lane_spef=$2 ;;
+    --lane-abstract) lane_abstract=$2 ;;
     --modes) modes=$2 ;;
     --corners) corners=$2 ;;
     --jobs) jobs=$2 ;;
@@ -38,7 +41,7 @@ while [ $# -gt 0 ]; do
 done
 [[ $name =~ ^[A-Za-z0-9_-]+$ ]] || fail "--name $name: letters, digits, _ and - only"
 [[ $jobs =~ ^[1-4]$ ]] || fail "--jobs $jobs: 1 to 4"
-work=build/checks/flat/$name
+work=$work_root/$name
 for file in $top_netlist $top_spef $top_odb $extract_from $lane_netlist $lane_spef; do
   case $(realpath -m $file) in
     $(realpath -m $work)/*) fail "$file lies in $work, which every run empties first" ;;
@@ -209,6 +212,19 @@ for mode in $modes; do
         fi
         figure[$view,$mode,$corner,$branch]="$max($skew)"
       done
+      for lane in $lanes; do
+        for side in inputs outputs; do
+          boundary=$(grep "^flat_timing_boundary lane=$lane side=$side " $log)
+          for check in setup hold; do
+            value=$(echo "$boundary" | tr ' ' '\n' | sed -n "s/^$check=//p")
+            if [[ ! $value =~ $number ]] && [ "$value" != none ]; then
+              failures+=("$view $mode $corner: $lane $side $check slack '$value' not understood")
+              value=unparsed
+            fi
+            figure[$view,$mode,$corner,$lane,$side,$check]=$value
+          done
+        done
+      done
     done
   done
 done
@@ -245,6 +261,20 @@ for mode in $modes; do
       printf " %-27s" "$(pair $mode $corner $branch)"
     done
     echo
+  done
+done
+echo
+echo "Worst slack through each lane's inputs and outputs, flat/abstract, in ns (none: no constrained"
+echo "path). The abstract's figures rest on its timing arcs, so a gap here is the view's error."
+printf "%-8s %-5s %-9s %-8s %-17s %-17s\n" mode corner lane side setup hold
+for mode in $modes; do
+  for corner in $corners; do
+    for lane in $lanes; do
+      for side in inputs outputs; do
+        printf "%-8s %-5s %-9s %-8s %-17s %-17s\n" $mode $corner $lane $side \
+          "$(pair $mode $corner $lane,$side,setup)" "$(pair $mode $corner $lane,$side,hold)"
+      done
+    done
   done
 done
 echo

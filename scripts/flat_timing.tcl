@@ -363,4 +363,23 @@ dict for {branch pins} $branches {
   puts [format "flat_timing_clock branch=%s pins=%d min=%.3f max=%.3f skew=%.3f" $branch \
     [llength $arrivals] $earliest $latest [expr {$latest - $earliest}]]
 }
+# LANE BOUNDARIES
+# Worst slack through each lane's inputs (the clock pin left out) and through its outputs, so
+# that the two views can be held against each other at every lane pin.
+proc boundary_slack {delay pins} {
+  set ends [find_timing_paths -path_delay $delay -through $pins -group_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    return none
+  }
+  return [figure [get_property [lindex $ends 0] slack]]
+}
+
+foreach lane $lanes {
+  set inputs [get_pins -of_objects [get_cells $lane] -filter "direction == input && name != core_clk"]
+  set outputs [get_pins -of_objects [get_cells $lane] -filter "direction == output"]
+  foreach side {inputs outputs} {
+    puts "flat_timing_boundary lane=$lane side=$side setup=[boundary_slack max [set $side]]\
+      hold=[boundary_slack min [set $side]]"
+  }
+}
 puts "flat_timing: session done"
