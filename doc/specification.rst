@@ -437,6 +437,33 @@ Timing budget
 * Placed timing at the slow corner, with scan flops, clock gates, derates and
   uncertainty, must be within 5% of the period (WNS no worse than -0.376 ns)
   before routing starts.
+
+The lane-bank loop has four one-cycle stages, each launched and captured on a
+different clock branch:
+
+=====  =================================  ==================  ==================
+stage  path                               launch              capture
+=====  =================================  ==================  ==================
+1      lane address issue to bank         lane registers      free branch
+       address register                   (lane branch)
+2      bank address register to SRAM      free branch         SRAM clock pin
+                                                              (free branch)
+3      SRAM to bank read register         SRAM clock pin      sequencer branch
+4      bank read register to lane         sequencer branch    lane registers
+       operand register
+=====  =================================  ==================  ==================
+
+Around the loop the four clock skews add up to zero, so the branch latencies
+only move slack from one stage to the next. Stage 3 needs the most time (the
+SRAM's 5.19 ns access), so the SRAM clock is early and the read registers
+late: in the clock tree of route run 1 the SRAMs were clocked at 1.7 to
+2.0 ns and the read registers at 4.2 to 4.9 ns, which left stage 3 about
+2.2 ns of slack. Stages 1 and 4 both cross the hub and pay the difference.
+We set the lanes' clock so that stages 1 and 4 have even slack: each lane's
+clock net is buffered along its wire, and delay cells behind its root gate
+move its registers (lane pin plus the lane's own 0.8 to 0.9 ns of insertion)
+to the middle between the address and the read registers. Stage 2 keeps its
+2 ns of slack because the SRAM clock must stay ahead of the read registers.
 * ``out_data``, ``out_line_start`` and ``out_valid`` change one core cycle
   after the edge that raises ``out_clk``. At the pins the data then changes
   about 7.5 ns after ``out_clk`` rises, against 2 ns of hold (the -2 ns

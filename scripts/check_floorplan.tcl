@@ -254,6 +254,36 @@ if {$level eq "simcoe_bf"} {
     "$checked macros fixed in their planned orientation ([llength $turned] wrong[expr {[llength $turned] ? ", first [lindex $turned 0]" : ""}])"
 }
 
+# MACRO SPACING
+# SRAMs draw metal up to their edges, so no two macros may touch. Each pair stands at least the
+# largest minimum spacing of the layers that either obstructs.
+if {$level eq "simcoe_bf"} {
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+  }
+  set close {}
+  foreach first $macros {
+    foreach second $macros {
+      if {[string compare [$first getName] [$second getName]] >= 0} continue
+      set least 0
+      foreach inst [list $first $second] {
+        foreach box [[$inst getMaster] getObstructions] {
+          set layer [$box getTechLayer]
+          if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} { set least [expr {max($least, [$layer getSpacing])}] }
+        }
+      }
+      set a [$first getBBox]
+      set b [$second getBBox]
+      set apart_x [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax])}]
+      set apart_y [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]
+      if {max($apart_x, $apart_y) < $least} { lappend close "[$first getName] and [$second getName]" }
+    }
+  }
+  report [expr {![llength $close]}] \
+    "macros apart by their layers' spacing ([llength $close] too close[expr {[llength $close] ? ", first [lindex $close 0]" : ""}])"
+}
+
 # KEEP-OUTS
 # No standard cell overlaps a macro, and the middle of each bank channel, kept for the bank
 # write port's late logic, holds no cell.
@@ -322,6 +352,10 @@ proc next_flop {net} {
           return [$iterm getInst]
         }
         if {$pin eq "A" && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+          lappend buffers [[[$iterm getInst] findITerm X] getNet]
+        }
+        # A lane's scan_in is gated with scan_en.
+        if {$pin eq "A" && [string match scan_in_gate_* [[$iterm getInst] getName]]} {
           lappend buffers [[[$iterm getInst] findITerm X] getNet]
         }
       }

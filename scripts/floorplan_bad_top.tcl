@@ -1,5 +1,5 @@
-# A copy of the placed chip with chain 2 cut after its first flop and bank 0 mirrored, as a bad
-# input that check_floorplan.tcl must reject.
+# A copy of the placed chip with chain 2 cut after its first flop, bank 0 mirrored and bank 2
+# moved down onto bank 4, as a bad input that check_floorplan.tcl must reject.
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 
@@ -28,4 +28,13 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
+set lower ""
+set upper ""
+foreach inst [$block getInsts] {
+  if {[regexp {g_bank\\?\[4\\?\][./]u_bank[./]u_sram[./]u_macro$} [$inst getName]]} { set lower $inst }
+  if {[regexp {g_bank\\?\[2\\?\][./]u_bank[./]u_sram[./]u_macro$} [$inst getName]]} { set upper $inst }
+}
+$upper setPlacementStatus PLACED
+$upper setLocation [lindex [$upper getLocation] 0] [[$lower getBBox] yMax]
+$upper setPlacementStatus FIRM
 write_db $::env(CHECK_BAD_ODB)

@@ -61,6 +61,8 @@ CORE_END_Y := $(shell awk 'BEGIN { printf "%.2f", $(CORE_SIDE) + 355.32 }')
 export DIE_AREA = 0 0 $(DIE_SIDE) $(DIE_SIDE)
 export CORE_AREA = 355.2 355.32 $(CORE_END_X) $(CORE_END_Y)
 export FOOTPRINT_TCL = $(TOP_FLOW)/pad_ring.tcl
+# Each bond pad stands off its pad cell by the kit's recommended pad metal exit (Pad.fR).
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/pad_exits.tcl
 export MAKE_TRACKS = $(TOP_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -73,8 +75,9 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/place_setup.tcl
-# Chains are stitched from the global placement, and spares go in after it.
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+# env_out is gathered and the chains are stitched from the global placement, and spares go in
+# after it.
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export PRE_RESIZE_TCL = $(TOP_FLOW)/spare_cells.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/connect_supplies.tcl
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -103,11 +103,23 @@ for {set index 0} {$index < $lane_count} {incr index} {
 # with banks 2,3 (pins up), channel N, banks 0,1 (pins down). Even banks are on the west.
 set bank_width [width [dict get $banks 0]]
 set bank_height [height [dict get $banks 0]]
+# Rows 4,5 and 2,3 stand back to back. The SRAM draws metal up to its edge, so abutted rows
+# break the kit's spacing rules. The rows stand apart by the largest minimum spacing of the
+# layers that the SRAM obstructs, which leaves no room for a row of cells.
+set back_gap 0
+foreach box [[[dict get $banks 0] getMaster] getObstructions] {
+  set layer [$box getTechLayer]
+  if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+    set back_gap [expr {max($back_gap, [$layer getSpacing])}]
+  }
+}
+if {$back_gap == 0} { utl::error FLW 207 "no spacing rule found for the SRAM's obstruction layers" }
+utl::info FLW 208 "banks 4,5 and 2,3 stand [ord::dbu_to_microns $back_gap] um apart"
 set tower_rows [list \
   {6 7} MX $tower_south \
   {4 5} R0 [expr {$tower_south + $bank_height + $bank_channel}] \
-  {2 3} MX [expr {$tower_south + 2 * $bank_height + $bank_channel}] \
-  {0 1} R0 [expr {$tower_south + 3 * $bank_height + 2 * $bank_channel}]]
+  {2 3} MX [expr {$tower_south + 2 * $bank_height + $bank_channel + $back_gap}] \
+  {0 1} R0 [expr {$tower_south + 3 * $bank_height + 2 * $bank_channel + $back_gap}]]
 # Rows are stacked exactly, since the SRAM height is not a whole number of rows.
 foreach {pair orient y} $tower_rows {
   lassign $pair west east
@@ -115,7 +127,7 @@ foreach {pair orient y} $tower_rows {
   put [dict get $banks $east] [expr {$tower_west + $bank_width + $bank_gap}] $y $orient y
 }
 set tower_east [expr {$tower_west + 2 * $bank_width + $bank_gap}]
-set tower_north [expr {$tower_south + 4 * $bank_height + 2 * $bank_channel}]
+set tower_north [expr {$tower_south + 4 * $bank_height + 2 * $bank_channel + $back_gap}]
 if {$tower_north > $second_y} { utl::error FLW 203 "the bank tower runs into the second SRAM row" }
 set hub_width [expr {$lane_x - $tower_east}]
 if {$hub_width < $hub_least} { utl::error FLW 205 "the crossbar hub is [ord::dbu_to_microns $hub_width] um wide" }

@@ -77,3 +77,4 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   utl::info FLW 302 "[$gate getName] at [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns [lindex [$gate_row getOrigin] 1]]"
   incr gate_x $pitch
 }
+

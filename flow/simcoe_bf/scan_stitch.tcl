@@ -281,10 +281,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       incr length
     }
     if {$position == $splice} {
-      # The RTL ties the lane's scan_in low and leaves its scan_out open.
+      # The RTL ties the lane's scan_in low and leaves its scan_out open. The chain enters
+      # through an AND with scan_en, so the pin stays low in functional mode as in the RTL.
+      set gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_1] "scan_in_gate_[$lane getName]"]
+      [$gate findITerm A] connect $previous
+      [$gate findITerm B] connect $scan_en
+      set gated [odb::dbNet_create $block "[$lane getName]_scan_in"]
+      [$gate findITerm X] connect $gated
+      $gate setLocation [expr {$lane_x - [ord::microns_to_dbu 5.0]}] $pin_y
+      $gate setPlacementStatus PLACED
       set scan_in [$lane findITerm scan_in]
       $scan_in disconnect
-      $scan_in connect $previous
+      $scan_in connect $gated
       set scan_out [$lane findITerm scan_out]
       set previous [$scan_out getNet]
       if {$previous eq "NULL"} {
