@@ -11,8 +11,9 @@ all: place
 help:
 	@grep -hE '^[a-z_-]+:.*## ' $(MAKEFILE_LIST) | sed 's/:.*## /\t/'
 
-include $(wildcard flow/*/rules.mk flow/*/gds.mk)
+include $(wildcard flow/*/rules.mk flow/*/gds.mk flow/*/eco.mk flow/*/fill.mk)
 include $(wildcard tests/*.mk)
+include $(wildcard eco/*.mk)
 
 clean:
 	rm -rf $(BUILD)/*
@@ -34,38 +35,46 @@ floorplan-check-bad: bf_lane-place ## the floorplan check fails on a planted bad
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(CHECK_DB)/bad_pin_check.log
 	grep -q "MISS  every signal pin on the west edge (1 elsewhere, first scan_out)" $(CHECK_DB)/bad_pin_check.log
 
-floorplan-check-top: simcoe_bf-place bf_lane-final ## floorplan, pad and scan targets on the placed chip
+floorplan-check-top: simcoe_bf-place bf_lane-place ## floorplan, pad and scan targets on the placed chip
 	CHECK_LEVEL=simcoe_bf CHECK_ODB=build/simcoe_bf/results/3_place.odb CHECK_CONFIG=flow/simcoe_bf/config.mk \
-	  CHECK_LANE_ODB=build/bf_lane/results/6_final.odb \
+	  CHECK_LANE_ODB=build/bf_lane/results/3_place.odb \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl | grep check_floorplan
 
-# The check must reject a chip whose chain 2 is cut and whose bank 0 is mirrored.
-floorplan-check-top-bad: simcoe_bf-place bf_lane-final ## the chip's floorplan check fails on a cut chain and a turned bank
+# The check must reject a chip whose chain 2 is cut, whose bank 0 is mirrored and whose bank 2
+# stands on bank 4.
+floorplan-check-top-bad: simcoe_bf-place bf_lane-place ## the chip's floorplan check fails on a cut chain, a turned bank and abutting banks
 	mkdir -p $(CHECK_DB)
 	CHECK_ODB=build/simcoe_bf/results/3_place.odb CHECK_BAD_ODB=$(CHECK_DB)/bad_top.odb \
 	  openroad -exit -no_init -no_splash scripts/floorplan_bad_top.tcl > $(CHECK_DB)/bad_top.log
 	! CHECK_LEVEL=simcoe_bf CHECK_ODB=$(CHECK_DB)/bad_top.odb CHECK_CONFIG=flow/simcoe_bf/config.mk \
-	  CHECK_LANE_ODB=build/bf_lane/results/6_final.odb \
+	  CHECK_LANE_ODB=build/bf_lane/results/3_place.odb \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(CHECK_DB)/bad_top_check.log
 	grep -q "MISS  chain from .* ends at scan_tail_mux_2 after 1 flops" $(CHECK_DB)/bad_top_check.log
 	grep -q "MISS  .* macros fixed in their planned orientation (1 wrong" $(CHECK_DB)/bad_top_check.log
+	grep -q "MISS  macros apart by their layers' spacing (1 too close" $(CHECK_DB)/bad_top_check.log
 	grep check_floorplan $(CHECK_DB)/bad_top_check.log
 
 ci-function: ## signoff lock, design, bench, mutants and coverage at both levels
 	signoff run signoff/bf_lane.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(SIGNOFF_OUT)/ci_bf_lane
 	signoff run signoff/simcoe_bf.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(SIGNOFF_OUT)/ci_simcoe_bf
 
-# The top is synthesized against the routed lane's timing views, so CI takes the lane
-# through routing before the top's synthesis.
-ci-early: bf_lane-place bf_lane-abstract simcoe_bf-synth ## signoff --early on the placed lane and the synthesized top
+# CI synthesizes and places the top against the placed lane's views, and keeps the routed
+# lane's views for make signoff. The top's stages then run again there, since their stamps hold
+# the views' content.
+CI_LANE := $(BUILD)/bf_lane/abstract_place
+
+ci-early: bf_lane-place bf_lane-abstract-place ## signoff --early on the placed lane and the synthesized top
+	$(MAKE) --no-print-directory simcoe_bf-synth SIMCOE_BF_LANE=$(CI_LANE)
 	signoff run signoff/bf_lane.toml --early build/bf_lane/results/3_place.odb -j $(THREADS) --out $(SIGNOFF_OUT)/early_bf_lane
-	signoff run signoff/simcoe_bf.toml --early build/simcoe_bf/results/1_synth.v -j $(THREADS) --out $(SIGNOFF_OUT)/early_simcoe_bf
+	signoff run signoff/simcoe_bf.toml --early build/simcoe_bf/results/1_synth.v -D lane_views=$(CI_LANE) \
+	  -j $(THREADS) --out $(SIGNOFF_OUT)/early_simcoe_bf
 
 # FULL SIGN-OFF
 # Every level is built to GDS, both sign-off runs and the project's own checks all run, and the
 # target fails at the end if any of them failed.
 SIGNOFF_CHECKS := fourstate fourstate-bad clock-report clock-report-bad floorplan-check-top floorplan-check-top-bad scan-shift scan-shift-bad \
-  flat-timing flat-timing-bad utilization utilization-bad idle-power-final idle-power-bad ir-sum ir-sum-bad
+  flat-timing flat-timing-bad utilization utilization-bad idle-power-final idle-power-bad ir-sum ir-sum-bad \
+  routing-layers routing-layers-bad
 
 signoff: ## every level to GDS, signoff at both levels and the project's own checks
 	$(MAKE) bf_lane-abstract simcoe_bf-chip-gds
@@ -79,4 +88,7 @@ signoff: ## every level to GDS, signoff at both levels and the project's own che
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every run and check passed"
 
-ci: model-test ci-function ci-early floorplan-check-lane floorplan-check-bad floorplan-check-top floorplan-check-top-bad ## everything CI runs
+ci-top: bf_lane-abstract-place ## the chip placed against the placed lane, with its floorplan check and bad copy
+	$(MAKE) --no-print-directory floorplan-check-top floorplan-check-top-bad SIMCOE_BF_LANE=$(CI_LANE)
+
+ci: model-test ci-function ci-early floorplan-check-lane floorplan-check-bad ci-top ## everything CI runs

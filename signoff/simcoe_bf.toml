@@ -2,6 +2,10 @@ include = "signoff/simcoe_bf.limits.toml"
 design = "designs/simcoe_bf.json"
 patience = 4
 
+# The routed lane's views. CI's early run points this at the placed lane's (-D).
+[vars]
+lane_views = "build/bf_lane/abstract"
+
 [files]
 synth = "build/simcoe_bf/results/1_synth.v"
 odb = "build/simcoe_bf/results/6_final.odb"
@@ -40,8 +44,8 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "bf_lane"
-lef = "build/bf_lane/abstract/bf_lane.lef"
-lib = { slow_1p08V_125C = "build/bf_lane/abstract/bf_lane_slow.lib", typ_1p20V_25C = "build/bf_lane/abstract/bf_lane_typ.lib", fast_1p32V_m40C = "build/bf_lane/abstract/bf_lane_fast.lib" }
+lef = "$lane_views/bf_lane.lef"
+lib = { slow_1p08V_125C = "$lane_views/bf_lane_slow.lib", typ_1p20V_25C = "$lane_views/bf_lane_typ.lib", fast_1p32V_m40C = "$lane_views/bf_lane_fast.lib" }
 gds = "build/bf_lane/results/6_final.gds"
 
 # BOARD DRIVERS

@@ -17,7 +17,7 @@ LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(LANE_CORES) LANE_SDC=$(LANE_SDC)
 
 .PHONY: bf_lane-synth bf_lane-floorplan bf_lane-place bf_lane-cts bf_lane-route bf_lane-final \
-  bf_lane-abstract bf_lane-picture bf_lane-final-picture bf_lane-place-timing
+  bf_lane-abstract bf_lane-abstract-place bf_lane-picture bf_lane-final-picture bf_lane-place-timing
 
 bf_lane-synth: ## bf_lane: synthesis
 	@$(LANE_STAGE) synth "" $(LANE_BUILD)/synth.log -- \
@@ -47,6 +47,15 @@ bf_lane-abstract: bf_lane-final ## bf_lane: LEF and slow, fast and typical Liber
 	  bash -c 'set -e; for view in lef slow fast typ; do \
 	    LANE_VIEW=$$view LANE_ODB=$(LANE_RESULTS)/6_final.odb LANE_SDC=$(LANE_SDC) \
 	    LANE_ABSTRACT_DIR=$(LANE_BUILD)/abstract LANE_SCRATCH=$(LANE_BUILD)/objects \
+	    openroad -exit -no_init -no_splash -threads $(LANE_CORES) $(LANE_FLOW)/abstract.tcl; done'
+
+# CI places the top against views of the placed lane, so that it need not route the lane.
+bf_lane-abstract-place: bf_lane-place ## bf_lane: LEF and Liberty of the placed lane, for CI
+	@$(LANE_STAGE) abstract_place place $(LANE_BUILD)/abstract_place.log -- \
+	  $(LANE_FLOW)/abstract.tcl -- \
+	  bash -c 'set -e; for view in lef slow fast typ; do \
+	    LANE_VIEW=$$view LANE_ODB=$(LANE_RESULTS)/3_place.odb LANE_SDC=$(LANE_SDC) \
+	    LANE_ABSTRACT_DIR=$(LANE_BUILD)/abstract_place LANE_SCRATCH=$(LANE_BUILD)/objects \
 	    openroad -exit -no_init -no_splash -threads $(LANE_CORES) $(LANE_FLOW)/abstract.tcl; done'
 
 bf_lane-cts: bf_lane-place ## bf_lane: clock tree
