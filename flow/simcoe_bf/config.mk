@@ -75,9 +75,8 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/place_setup.tcl
-# env_out is gathered and the chains are stitched from the global placement, and spares go in
-# after it.
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
+# Chains are stitched from the global placement, and spares go in after it.
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(TOP_FLOW)/spare_cells.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/connect_supplies.tcl
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -58,6 +58,118 @@ foreach lane [$block getInsts] {
   utl::info FLW 602 "[$lane getName]: $count clock buffers along [ord::dbu_to_microns $length] um"
 }
 
+# REGISTERS ON BRANCH NETS
+# The tree builder hangs some registers straight on an upper net of its H-tree, which spans
+# hundreds of microns. In route run 1, u_env.magnitude[16] and four more registers sat on
+# clknet_4_1_0_env_clk_regs across 460 x 330 um, with 223 ps of clock slew at the typical
+# corner against the 150 ps allowed. Registers on a net that also drives clock buffers get
+# leaf buffers of their own, one for each group of up to eight within 60 um of each other.
+proc sta_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} { set pin [get_pins -quiet $name] }
+  return $pin
+}
+set reach [ord::microns_to_dbu 60.0]
+set split 0
+foreach net [$block getNets] {
+  set driver ""
+  set registers {}
+  set branches 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers $iterm
+    } elseif {[string match clkbuf_* [[$iterm getInst] getName]]} {
+      incr branches
+    }
+  }
+  if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || !$branches || ![llength $registers]} continue
+  set left $registers
+  while {[llength $left]} {
+    lassign [[[lindex $left 0] getInst] getLocation] x0 y0
+    set group {}
+    set rest {}
+    foreach iterm $left {
+      lassign [[$iterm getInst] getLocation] x y
+      if {[llength $group] < 8 && abs($x - $x0) + abs($y - $y0) <= $reach} { lappend group $iterm } else { lappend rest $iterm }
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins [lmap iterm $group { sta_pin $iterm }] \
+      -location $centre -buffer_name "clkleaf_$split" -net_name "clkleaf_$split"
+    incr split
+    set left $rest
+  }
+}
+utl::info FLW 605 "$split leaf buffers for registers on clock branch nets"
+
+# OUT_CLK DIVIDER
+# The divider's flops drive out_clk, so they count as port registers with the output
+# registers, which sit behind a clock gate of their own. In route run 1 the tree put the
+# divider on a leaf 1.4 ns after them (1.48 ns of port skew in shift, 1.2 allowed). The divider
+# gets a buffer fed from that gate's clock input, and it and the divider's flops are placed
+# beside the gate, so both groups sit one cell below the same net.
+set db [ord::get_db]
+set output_register ""
+set divider {}
+foreach inst [$block getInsts] {
+  if {[string match u_env.out_valid_o* [$inst getName]]} { set output_register $inst }
+  if {[regexp {^u_env\.phase\\?\[\d\\?\]} [$inst getName]]} { lappend divider $inst }
+}
+if {$output_register eq "" || ![llength $divider]} {
+  utl::error FLW 606 "no output register ([string length $output_register]) or divider flops ([llength $divider]) in env_out"
+}
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+proc clock_input {inst} {
+  set input [$inst findITerm CLK]
+  if {$input eq "NULL"} { set input [$inst findITerm A] }
+  return [$input getNet]
+}
+# Without a gate within three cells, the divider joins the output registers' leaf buffer's input.
+set driver [clock_driver [[$output_register findITerm CLK] getNet]]
+if {$driver eq ""} { utl::error FLW 608 "no clock driver for [$output_register getName]" }
+set feed [clock_input $driver]
+set above $driver
+for {set depth 0} {$depth < 3 && $above ne ""} {incr depth} {
+  if {[string match *lgcp* [[$above getMaster] getName]]} {
+    set driver $above
+    set feed [clock_input $above]
+    break
+  }
+  set above [clock_driver [clock_input $above]]
+}
+set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] divider_clock_buffer]
+set divider_net [odb::dbNet_create $block divider_clock]
+$divider_net setSigType CLOCK
+[$buffer findITerm A] connect $feed
+[$buffer findITerm X] connect $divider_net
+lassign [$driver getLocation] gate_x gate_y
+$buffer setLocation $gate_x $gate_y
+$buffer setPlacementStatus PLACED
+foreach flop $divider {
+  set clock [$flop findITerm CLK]
+  $clock disconnect
+  $clock connect $divider_net
+  $flop setLocation $gate_x $gate_y
+}
+utl::info FLW 607 "[llength $divider] divider flops on their own buffer from [$feed getName], beside [$driver getName]"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # PORT BUDGETS AFTER THE TREE
 # The port budgets count from the mean clock arrival at the registers, which is known only once
 # the tree is built, so the constraints are read again before repair.

@@ -24,7 +24,7 @@ SIMCOE_BF_FLOORPLAN_INPUTS = $(SIMCOE_BF_CONFIG)@FLOORPLAN \
   $(addprefix $(SIMCOE_BF_FLOW)/,pad_ring.tcl pad_exits.tcl tracks.tcl fastroute.tcl lane_names.tcl macro_place.tcl pdn.tcl) \
   $(SIMCOE_BF_LANE)/bf_lane.lef
 SIMCOE_BF_PLACE_INPUTS = $(SIMCOE_BF_CONFIG)@PLACEMENT flow/common/connect_supplies.tcl \
-  $(addprefix $(SIMCOE_BF_FLOW)/,place_setup.tcl post_global_place.tcl env_place.tcl scan_stitch.tcl spare_cells.tcl) \
+  $(addprefix $(SIMCOE_BF_FLOW)/,place_setup.tcl scan_stitch.tcl spare_cells.tcl) \
   $(dir $(SIMCOE_BF_LANE))results/1_synth.v
 SIMCOE_BF_CTS_INPUTS = $(SIMCOE_BF_CONFIG)@CLOCK\ TREE $(SIMCOE_BF_FLOW)/post_cts.tcl \
   $(SIMCOE_BF_FLOW)/shift_hold.tcl $(SIMCOE_BF_FLOW)/shift.sdc
