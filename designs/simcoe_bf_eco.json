@@ -65,15 +65,15 @@
     "plusargs": [
       "+test=workload +case=workload",
       "+test=idle +case=workload",
-      "+test=steer_edges +case=steer_edges",
-      "+test=load_idle +case=load_idle",
-      "+test=window_phase +case=workload",
-      "+test=idle_gap +case=load_idle",
+      "+test=masked +case=mask_static",
+      "+test=masked +case=mask_change",
+      "+test=masked +case=mask_skew",
+      "+test=masked +case=mask_skew_neg",
+      "+test=masked +case=mask_all",
+      "+test=mask_reset +case=mask_static",
       "+test=resets_traffic +case=workload",
       "+test=resets_min +seed=7",
       "+test=faults +seed=3",
-      "+test=bus_skew +case=bus_skew",
-      "+test=bus_skew +case=bus_skew_neg",
       "+test=retrigger +case=retrigger"
     ]
   },

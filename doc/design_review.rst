@@ -111,22 +111,22 @@ run that must show each fix, and none of them has been run on the ECO yet.
      - The static mask set maps onto itself under e to 63 - e, so a mutant that reverses the 64-bit order passes every case.
      - minor
      - ``mask_static`` masks 46 in place of 54 (0x00B = 0x80006011), and ``mask_change`` unmasks element 63 while 0 stays masked.
-     - ``masked`` on ``mask_static`` and ``mask_change``, the RTL write probe, mutants of the ECO's configuration: not run yet.
+     - ``masked`` on ``mask_static`` and ``mask_change``: pass on the patched RTL, and both fail on a copy with the 64-bit order reversed at the banks (992 bytes differ on ``mask_static``). The RTL write probe was not written, because the bench may not reach inside the design. Mutants of the ECO's configuration: 27 of 30, none drawn in the mask logic.
    * - M2
      - The window of ``mask_change`` ends 34 lines after the change, so the check from line g0 + 45 has nothing to compare.
      - minor
      - The window runs from 2 lines before g0 to 56 after it.
-     - ``masked`` on ``mask_change``: not run yet.
+     - ``masked`` on ``mask_change``: passes, with lines g0 - 1 to g0 + 15 only, since the full window needs a run of about 1.7 ms. The transition to g0 + 45 is checked in the model's own checks (``test_mask_model.py``), not in the bench, so this fix is not met in the bench.
    * - M3
      - A whole mask write (2.8 us) cannot fit in a 261 ns reset, and a read and a write cannot both be the first access after a reset.
      - minor
      - ``rst_n`` is held low through a whole write, and a 261 ns pulse covers a write's 56th edge. After a mid-traffic reset the first access writes 0x00B, and both words are read after it.
-     - ``mask_reset``: not run yet.
+     - ``mask_reset``: passes on the patched RTL and fails on a copy without the mask's reset.
    * - M4
      - A transfer that ``rst_n`` overlaps (``spi_cs_n`` falling in reset, or a pulse between edges 20 and 25) has no stated outcome, and "0 after the reset, whatever the order" is wrong if the first is decoded.
      - minor
      - The interface gives the SPI side's reset and the outcome of each overlap. Only a transfer whose every edge comes at least 100 ns after ``rst_n`` rises is decoded. The earliest access stays at ``spi_cs_n`` falling 100 ns after ``rst_n`` rises.
-     - ``mask_reset`` with pulses after edges 1, 10, 20, 40 and 50 and with ``spi_cs_n`` falling in reset, each read back: not run yet.
+     - ``mask_reset`` with every overlap row of the interface's reset table, each read back: passes on the patched RTL.
    * - M5
      - ``access_mask`` reaches the SRAM data pins through a buffer and a gate only, about 0.1 ns short of hold at the fast corner, and no step repairs hold on new nets or the new scan hops.
      - blocks a target
@@ -141,7 +141,7 @@ run that must show each fix, and none of them has been run on the ECO yet.
      - The guard's start and the delay from a sample to its bank write were not stated, so element 63 of group g - 1 could take a bit meant from g. The last elements of a frame are written in the next frame, not in their own.
      - minor
      - Both guards count from the model's cycles (completion is the last phase-3 sample). The delay is 2.52 to 3.56 cycles in seven testbench runs on the frozen RTL and at most 6.8 by a bound read from the RTL, inside the 8-cycle guard. The frame sentence is corrected.
-     - ``masked`` on ``mask_change``, ``mask_skew`` and ``mask_skew_neg``, with writes in the first and last cycles that the guards allow: not run yet.
+     - ``masked`` on ``mask_change``, ``mask_skew`` and ``mask_skew_neg``, with writes in the first and last cycles that the guards allow: pass on the patched RTL; a write moved one group late fails all three.
    * - M8
      - The plan did not show that rows and Metal1 rails lie under the channel middles, without which the new cells would have no supply.
      - blocks a target
