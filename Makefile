@@ -11,7 +11,7 @@ all: place
 help:
 	@grep -hE '^[a-z_-]+:.*## ' $(MAKEFILE_LIST) | sed 's/:.*## /\t/'
 
-include $(wildcard flow/*/rules.mk flow/*/gds.mk flow/*/eco.mk flow/*/fill.mk)
+include $(wildcard flow/*/rules.mk flow/*/gds.mk flow/*/eco.mk)
 include $(wildcard tests/*.mk)
 include $(wildcard eco/*.mk)
 
@@ -74,7 +74,7 @@ ci-early: bf_lane-place bf_lane-abstract-place ## signoff --early on the placed 
 # target fails at the end if any of them failed.
 SIGNOFF_CHECKS := fourstate fourstate-bad clock-report clock-report-bad floorplan-check-top floorplan-check-top-bad scan-shift scan-shift-bad \
   flat-timing flat-timing-bad utilization utilization-bad idle-power-final idle-power-bad ir-sum ir-sum-bad \
-  routing-layers routing-layers-bad
+  routing-layers routing-layers-bad lane-fill-test
 
 signoff: ## every level to GDS, signoff at both levels and the project's own checks
 	$(MAKE) bf_lane-abstract simcoe_bf-chip-gds

@@ -71,5 +71,6 @@ export PRE_DETAIL_ROUTE_TCL = $(LANE_FLOW)/decap.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # FINISH
-# Metal fill is drawn over the whole chip at the top, so the lane has none.
+# The lane's metal fill is drawn on its GDS by the final stage (flow/bf_lane/fill.mk), not by
+# the flow's density fill.
 export USE_FILL = 0

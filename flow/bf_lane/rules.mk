@@ -16,6 +16,8 @@ LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   REPORTS_DIR=$(LANE_BUILD)/reports OBJECTS_DIR=$(LANE_BUILD)/objects \
   NUM_CORES=$(LANE_CORES) LANE_SDC=$(LANE_SDC)
 
+include $(LANE_FLOW)/fill.mk
+
 .PHONY: bf_lane-synth bf_lane-floorplan bf_lane-place bf_lane-cts bf_lane-route bf_lane-final \
   bf_lane-abstract bf_lane-abstract-place bf_lane-picture bf_lane-final-picture bf_lane-place-timing
 
@@ -69,10 +71,10 @@ bf_lane-route: bf_lane-cts ## bf_lane: global and detailed routing, decap and fi
 	  $(LANE_FLOW)/decap.tcl -- \
 	  $(LANE_ORFS) clean_route do-route
 
-bf_lane-final: bf_lane-route ## bf_lane: final database, parasitics and GDS
+bf_lane-final: bf_lane-route ## bf_lane: final database, parasitics and GDS with metal fill
 	@$(LANE_STAGE) final route $(LANE_BUILD)/final.log -- \
-	  $(LANE_CONFIG)@FINISH -- \
-	  bash -c 'set -e; rm -f $(LANE_RESULTS)/6_*; $(LANE_ORFS) do-finish; $(LANE_ORFS) do-gds'
+	  $(LANE_CONFIG)@FINISH $(LANE_FILL_INPUTS) -- \
+	  bash -c 'set -e; rm -f $(LANE_RESULTS)/6_*; $(LANE_ORFS) do-finish; $(LANE_ORFS) do-gds; $(LANE_FILL)'
 
 bf_lane-picture: bf_lane-place ## bf_lane: picture of the placed lane
 	mkdir -p $(LANE_BUILD)/picture

@@ -10,7 +10,12 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--input", required=True)
 parser.add_argument("--output", required=True)
 parser.add_argument("--threads", type=int, default=4)
+parser.add_argument("--partition", action="store_true", help="fill a hardened partition on its own")
+parser.add_argument("--keep-out", action="append", default=[], metavar="CELL",
+                    help="a hardened partition whose instances keep the fill out of their outlines")
 arguments = parser.parse_args()
+if arguments.partition and arguments.keep_out:
+    sys.exit("chip_fill: FAIL --keep-out applies to a chip, not to --partition")
 
 # FILL PATTERNS
 # Spacings in um, each a little above the kit's minimum: MFil.c 0.42, MFil.b 0.42, MFil.d 1.0,
@@ -21,6 +26,10 @@ METALS = [("Metal1", 8, HORIZONTAL), ("Metal2", 10, VERTICAL), ("Metal3", 30, HO
           ("Metal4", 50, VERTICAL), ("Metal5", 67, HORIZONTAL)]
 METAL_PATTERNS = [(4.55, 5.0), (4.0, 5.0), (3.6, 5.0), (3.2, 5.0), (2.8, 5.0)]  # square and pitch
 METAL_SPACING, METAL_TRANS_SPACING, METAL_GAP, METAL_NARROWEST = 0.45, 1.05, 0.45, 1.0
+# A partition's wires leave Metal2 and Metal3 too little room for squares, so a partition may
+# also cut the room itself into pieces. Metal3 wires five tracks apart leave 1.9 um, which holds
+# a 1.0 um piece only below 0.45, so a partition's fill clears its metal by 0.44.
+PARTITION_METAL_SPACING, ROOM_PIECE = 0.44, 5.0
 TOP_METALS = [("TopMetal1", 126, VERTICAL), ("TopMetal2", 134, HORIZONTAL)]
 TOP_METAL_PATTERNS = [(9.0, 12.1), (8.0, 12.1), (6.0, 12.1)]
 TOP_METAL_SPACING, TOP_METAL_TRANS_SPACING, TOP_METAL_GAP, TOP_METAL_NARROWEST = 3.1, 5.0, 3.1, 5.0
@@ -80,24 +89,37 @@ if empty:
     sys.exit(f"chip_fill: FAIL {len(empty)} cells have no layout, first {empty[:3]}")
 
 # SEAL RING
-seals = [instance for instance in top.each_inst() if has_shapes(instance.cell, [EDGE_SEAL_BOUNDARY])]
-if len(seals) != 1:
-    sys.exit(f"chip_fill: FAIL {len(seals)} seal rings in {top.name}, one expected")
-inside = db.Region(top.begin_shapes_rec(index(*EDGE_SEAL))).merged().holes()
-if inside.is_empty():
-    sys.exit("chip_fill: FAIL the seal ring encloses nothing")
-
-# The density deck measures over prBoundary where there is one, else over the seal ring's box.
-die_area = db.Region(top.shapes(index(*PR_BOUNDARY))).area()
-die_area = die_area or db.Region(top.begin_shapes_rec(index(*EDGE_SEAL_BOUNDARY))).area()
 die_box = top.dbbox()
+seals = [instance for instance in top.each_inst() if has_shapes(instance.cell, [EDGE_SEAL_BOUNDARY])]
+if not arguments.partition:
+    if len(seals) != 1:
+        sys.exit(f"chip_fill: FAIL {len(seals)} seal rings in {top.name}, one expected")
+    inside = db.Region(top.begin_shapes_rec(index(*EDGE_SEAL))).merged().holes()
+
+    # The density deck measures over prBoundary where there is one, else over the seal ring's box.
+    die_area = db.Region(top.shapes(index(*PR_BOUNDARY))).area()
+    die_area = die_area or db.Region(top.begin_shapes_rec(index(*EDGE_SEAL_BOUNDARY))).area()
+else:
+    # A partition has no seal ring, and the density deck measures it over its whole box. Its fill
+    # stays inside the box of its own routing layers, which its abstract obstructs, so the top's
+    # wires that pass along its edge or end on its pins keep clear of the fill.
+    if seals:
+        sys.exit(f"chip_fill: FAIL {top.name} has a seal ring, and a partition has none")
+    routing = db.Box()
+    for name, number, direction in METALS + TOP_METALS:
+        routing += top.bbox(index(number, 0)) + top.bbox(index(number, PIN))
+    inside = db.Region(routing).sized(-units(METAL_SPACING))
+    die_area = db.Region(top.bbox()).area()
+    print(f"chip_fill: partition {top.name}, fill kept within {routing.to_dtype(dbu)}")
+if inside.is_empty():
+    sys.exit(f"chip_fill: FAIL {top.name} leaves no room for fill")
 
 # OUTLINES
 bond_pads, macro_cells = set(), set()
 bond_pad_outlines, macro_outlines, cell_outlines = [], [], []
 for instance in top.each_inst():
     cell = instance.cell
-    if instance.cell_index == seals[0].cell_index:
+    if seals and instance.cell_index == seals[0].cell_index:
         continue
     if has_shapes(cell, [BOND_PAD]):
         bond_pads.add(instance.cell_index)
@@ -111,6 +133,24 @@ hidden = bond_pads | macro_cells
 hidden_instances = collections.Counter(instance.cell_index for instance in top.each_inst() if instance.cell_index in hidden)
 print(f"chip_fill: {len(bond_pad_outlines)} bond pads, {len(macro_outlines)} macros, "
       f"{len(cell_outlines)} cells with front-end layers")
+
+# PARTITIONS
+# A partition that brings its own fill on a layer keeps the top's fill out of its outline there,
+# by the fill spacing. Where it has none (bf_lane on TopMetal1 and TopMetal2, which the core grid
+# crosses), the top fills over it from its drawn shapes.
+kept_out = collections.defaultdict(list)
+for name in arguments.keep_out:
+    cell = layout.cell(name)
+    outlines = [instance.bbox() for instance in top.each_inst() if cell and instance.cell_index == cell.cell_index()]
+    if not outlines:
+        sys.exit(f"chip_fill: FAIL no instance of {name} in {top.name}")
+    filled = [(layer, number) for layer, number, direction in METALS + TOP_METALS
+              if not cell.bbox(index(number, FILLER)).empty()]
+    if not filled:
+        sys.exit(f"chip_fill: FAIL {name} has no metal fill of its own")
+    for layer, number in filled:
+        kept_out[number] += outlines
+    print(f"chip_fill: {len(outlines)} instances of {name} keep out the fill on {' '.join(layer for layer, number in filled)}")
 
 
 def drawn(numbers, skipped=()):
@@ -167,6 +207,24 @@ def fill_squares(name, number, allowed, size, pitch, narrowest, direction):
         else:
             layout.delete_cell(cell.cell_index())
     return cells
+
+
+# The room itself, cut on one grid of ROOM_PIECE squares a gap apart and opened to the narrowest
+# width. A piece left with a neck or a notch below the rules is dropped.
+def fill_room(name, number, allowed, gap, narrowest):
+    die, pitch, size = top.bbox(), units(ROOM_PIECE + gap), units(ROOM_PIECE)
+    grid = db.Region([db.Box(x, y, x + size, y + size)
+                      for x in range(die.left, die.right, pitch) for y in range(die.bottom, die.top, pitch)])
+    half = units(narrowest / 2)
+    room = (allowed & grid).sized(-half).sized(half)
+    faults = room.width_check(units(narrowest)).polygons() + room.space_check(units(gap)).polygons()
+    room = room.not_interacting(faults)
+    if room.is_empty():
+        return []
+    cell = layout.create_cell(f"{top.name}_fill_{name}_room")
+    cell.shapes(index(number, FILLER)).insert(room)
+    top.insert(db.CellInstArray(cell.cell_index(), db.Trans()))
+    return [cell]
 
 
 def pieces(cells, number):
@@ -234,10 +292,12 @@ def report(name, count, fill_area, density, started):
 
 
 # METAL FILL
+# The top metals over a partition belong to the top, so a partition fills Metal1 to Metal5 only.
 trans = drawn([TRANS], hidden)
-for layers, patterns, spacing, trans_spacing, gap, narrowest in (
-        (METALS, METAL_PATTERNS, METAL_SPACING, METAL_TRANS_SPACING, METAL_GAP, METAL_NARROWEST),
-        (TOP_METALS, TOP_METAL_PATTERNS, TOP_METAL_SPACING, TOP_METAL_TRANS_SPACING, TOP_METAL_GAP, TOP_METAL_NARROWEST)):
+groups = [(METALS, METAL_PATTERNS, METAL_SPACING, METAL_TRANS_SPACING, METAL_GAP, METAL_NARROWEST),
+          (TOP_METALS, TOP_METAL_PATTERNS, TOP_METAL_SPACING, TOP_METAL_TRANS_SPACING, TOP_METAL_GAP, TOP_METAL_NARROWEST)]
+fill_cells = []
+for layers, patterns, spacing, trans_spacing, gap, narrowest in groups[:1] if arguments.partition else groups:
     for name, number, direction in layers:
         layer_started = time.time()
         drawn_area = layer_area(number)
@@ -245,7 +305,9 @@ for layers, patterns, spacing, trans_spacing, gap, narrowest in (
         blocked = drawn([(number, 0), (number, PIN), (number, NO_FILL), (number, SLIT), NO_METAL_FILLER], hidden)
         blocked += db.Region([box for box, cell in bond_pad_outlines])
         blocked += db.Region([box for box, cell in macro_outlines if has_shapes(cell, [(number, 0), (number, PIN)])])
-        blocked = blocked.sized(units(spacing)) + drawn([(number, FILLER)], hidden).sized(units(gap))
+        blocked += db.Region(kept_out[number])
+        clearance = PARTITION_METAL_SPACING if arguments.partition else spacing
+        blocked = blocked.sized(units(clearance)) + drawn([(number, FILLER)], hidden).sized(units(gap))
         blocked += trans.sized(units(trans_spacing))
         allowed = inside - blocked
 
@@ -260,6 +322,14 @@ for layers, patterns, spacing, trans_spacing, gap, narrowest in (
         shares = [(size / pitch) ** 2 / (patterns[0][0] / patterns[0][1]) ** 2 for size, pitch in patterns]
         densities = [[(metal + (filled - metal) * share) / area for share in shares]
                      for (tile, metal, room, area), (tile, filled, room, area) in zip(before, after)]
+        # A partition may also take the room pieces, the densest choice, reckoned by a trial too.
+        if arguments.partition:
+            trial = fill_room(f"{name}_trial", number, allowed, gap, narrowest)
+            packed = tile_areas(number, allowed)
+            for cell in trial:
+                layout.delete_cell(cell.cell_index())
+            for row, (tile, filled, room, area) in zip(densities, packed):
+                row.append(filled / area)
         target, guess, plan = plan_tiles(densities, [area for tile, metal, room, area in before])
 
         # Tiles give up half a gap on each side, so neighbours keep a full gap whatever their patterns.
@@ -267,25 +337,41 @@ for layers, patterns, spacing, trans_spacing, gap, narrowest in (
         for choice in sorted(set(plan)):
             chosen = db.Region([tile.enlarged(-units(gap / 2), -units(gap / 2))
                                 for k, (tile, metal, room, area) in zip(plan, before) if k == choice])
-            size, pitch = patterns[choice]
-            cells += fill_squares(f"{name}_{choice}", number, allowed & chosen, size, pitch, narrowest, direction)
+            if choice == len(patterns):
+                cells += fill_room(f"{name}_{choice}", number, allowed & chosen, gap, narrowest)
+            else:
+                size, pitch = patterns[choice]
+                cells += fill_squares(f"{name}_{choice}", number, allowed & chosen, size, pitch, narrowest, direction)
+        fill_cells += cells
         placed = pieces(cells, number)
         density = (drawn_area + placed.area()) / die_area
         print(f"chip_fill: {name:<9} tile target {100.0 * target:.0f}%, die expected at {100.0 * guess:.1f}%")
         report(name, placed.count(), placed.area(), density, layer_started)
 
 # ACTIV AND GATPOLY FILL
-layer_started = time.time()
-blocked = db.Region(cell_outlines).sized(units(FRONT_END_CELL_SPACING))
-blocked += db.Region([box for box, cell in bond_pad_outlines]).sized(units(BOND_PAD_ACTIV_SPACING))
-for number in FRONT_END_LAYERS:
-    blocked += db.Region(top.shapes(index(*number))).sized(units(FRONT_END_SHAPE_SPACING))
-allowed = inside.sized(-units(FRONT_END_SEAL_SPACING)) - blocked
-cells = fill("ActivGatPoly", allowed, FRONT_END_UNITS, FRONT_END_GAP)
-for name, number in (("Activ", 1), ("GatPoly", 5)):
-    placed = pieces(cells, number)
-    density = layer_area(number) / die_area
-    report(name, placed.count(), placed.area(), density, layer_started)
+# A partition gets none, because its rows leave no room. The top keeps its own front-end fill a
+# cell spacing from every cell outline, a partition's included.
+if not arguments.partition:
+    layer_started = time.time()
+    blocked = db.Region(cell_outlines).sized(units(FRONT_END_CELL_SPACING))
+    blocked += db.Region([box for box, cell in bond_pad_outlines]).sized(units(BOND_PAD_ACTIV_SPACING))
+    for number in FRONT_END_LAYERS:
+        blocked += db.Region(top.shapes(index(*number))).sized(units(FRONT_END_SHAPE_SPACING))
+    allowed = inside.sized(-units(FRONT_END_SEAL_SPACING)) - blocked
+    cells = fill("ActivGatPoly", allowed, FRONT_END_UNITS, FRONT_END_GAP)
+    for name, number in (("Activ", 1), ("GatPoly", 5)):
+        placed = pieces(cells, number)
+        density = layer_area(number) / die_area
+        report(name, placed.count(), placed.area(), density, layer_started)
+
+# PARTITION FILL SHAPES
+# A partition's fill goes into its own cell as plain shapes, because the chip's merge takes that
+# cell by name and the partition's sign-off takes extra shapes there and nowhere else.
+if arguments.partition:
+    for name, number, direction in METALS:
+        top.shapes(index(number, FILLER)).insert(pieces(fill_cells, number))
+    for cell in fill_cells:
+        layout.delete_cell(cell.cell_index())
 
 # OUTPUT
 options = db.SaveLayoutOptions()

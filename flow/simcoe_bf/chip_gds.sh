@@ -107,9 +107,14 @@ PDK=ihp-sg13g2 KLAYOUT_PATH=$kit klayout -n sg13g2 -zz -r "$kit/tech/scripts/sea
 echo "chip_gds: seal ring $((SECONDS - started)) s"
 
 # FILL
+# CHIP_FILL_KEEP_OUT names the hardened partitions that bring their own fill.
+keep_out=()
+for cell in ${CHIP_FILL_KEEP_OUT:-}; do
+  keep_out+=(--keep-out "$cell")
+done
 started=$SECONDS
 "$python" "$here/chip_fill.py" --input "$work/sealed.gds" --output "$work/filled.gds" --threads "$threads" \
-  > "$work/fill.log" 2>&1 \
+  "${keep_out[@]}" > "$work/fill.log" 2>&1 \
   || { tail -5 "$work/fill.log"; fail "chip_fill.py, see $work/fill.log"; }
 grep "^chip_fill:" "$work/fill.log"
 echo "chip_gds: fill $((SECONDS - started)) s"

@@ -6,9 +6,10 @@ CHIP_GDS_TEST := $(BUILD)/checks/chip_gds/test
 
 .PHONY: simcoe_bf-chip-gds chip-gds-test
 
-simcoe_bf-chip-gds: ## simcoe_bf: seal ring and fill into results/7_chip.gds, with the kit's density rules
+# The lanes bring their own metal fill, so the chip's fill keeps out of their outlines.
+simcoe_bf-chip-gds: simcoe_bf-final ## simcoe_bf: seal ring and fill into results/7_chip.gds, with the kit's density rules
 	mkdir -p $(CHIP_GDS_WORK)
-	set -o pipefail; flow/simcoe_bf/chip_gds.sh $(BUILD)/simcoe_bf/results/6_final.gds \
+	set -o pipefail; CHIP_FILL_KEEP_OUT=bf_lane flow/simcoe_bf/chip_gds.sh $(BUILD)/simcoe_bf/results/6_final.gds \
 	  $(BUILD)/simcoe_bf/results/7_chip.gds $(CHIP_GDS_WORK) 2>&1 | tee $(CHIP_GDS_WORK)/chip_gds.log
 
 # The routed lane is placed in a die with 150 um to spare on every side. That die without its
