@@ -106,6 +106,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/groute_setup.tcl
 
 # DETAILED ROUTE
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/decap.tcl
+# In route run 3 the router reached one violation at iteration 18 and then spent three minutes
+# an iteration on it (a Metal2 short to a VSS via in the hub). The route stops at iteration 20,
+# and the ECO stage, which routes again, takes up what is left.
+export DETAILED_ROUTE_END_ITERATION = 20
 # The kit's decap cells are left out of the fill (see decap.tcl).
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
