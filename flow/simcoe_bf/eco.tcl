@@ -1,0 +1,445 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SIMCOE_BF_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+file mkdir $::env(OBJECTS_DIR)/eco
+set ::step_start [clock seconds]
+
+proc step_done {name} {
+  set now [clock seconds]
+  utl::info FLW 701 "eco step $name: [expr {$now - $::step_start}] s"
+  set ::step_start $now
+}
+
+# PARASITICS
+# The kit's nominal rules are scaled by the spread of its other rule sets (max RC at slow, min
+# RC at fast), as the lane's abstract and sign-off extract.
+proc extract_corners {stem} {
+  set spef $::env(OBJECTS_DIR)/eco/$stem
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef.spef
+  set file [open $spef.spef]
+  set text [read $file]
+  close $file
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set file [open ${spef}_$corner.spef w]
+    puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+    close $file
+  }
+}
+
+proc read_corners {stem} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(OBJECTS_DIR)/eco/${stem}_$corner.spef
+  }
+}
+
+# MODES
+# Mode flow is what the flow repairs, func and shift are sign-off's. clear_sta drops the
+# constraints and the parasitics, and keeps the netlist and the Liberty.
+proc load_mode {mode} {
+  sta::clear_sta
+  if {$mode eq "shift"} {
+    read_sdc $::env(SIMCOE_BF_SHIFT_SDC)
+  } else {
+    set ::env(SIMCOE_BF_MODE) $mode
+    read_sdc $::env(SIMCOE_BF_SDC)
+    set ::env(SIMCOE_BF_MODE) flow
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_propagated_clock [all_clocks]
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc count_ends {scene} {
+  llength [find_timing_paths -path_delay max -scenes $scene -slack_max 0.0 \
+    -group_path_count 100000 -endpoint_path_count 1]
+}
+
+# With both corners in one session, out_clk takes the slow corner's latency up to its divider at
+# the fast corner too, and mode func then reads the output bus up to 2.7 ns short of hold.
+# Sign-off times each corner alone, so the hold figures of mode func leave the output ports out.
+proc hold_figures {mode} {
+  set worst ""
+  set ends 0
+  foreach path [find_timing_paths -path_delay min -scenes fast -sort_by_slack -group_path_count 1000 \
+    -endpoint_path_count 1] {
+    if {$mode eq "func" && [[get_property $path endpoint] is_top_level_port]} continue
+    set slack [get_property $path slack]
+    if {$worst eq ""} {
+      set worst [format %.3f $slack]
+    }
+    if {$slack < 0.0} {
+      incr ends
+    }
+  }
+  list $worst $ends
+}
+
+# Pins over slew or capacitance count without the output pads' pad pins, whose 10 pF board
+# load sign-off holds to the pads' delay tables instead.
+proc report_mode {when mode stem} {
+  load_mode $mode
+  read_corners $stem
+  set prefix $::env(REPORTS_DIR)/5_4_eco_${when}_$mode
+  set slow [sta::find_scene slow]
+  dict set ::figures $when $mode setup [format %.3f [expr {[sta::worst_slack_scene $slow max] * 1e9}]]
+  dict set ::figures $when $mode tns [format %.2f [expr {[sta::total_negative_slack_scene_cmd $slow max] * 1e9}]]
+  dict set ::figures $when $mode setup_ends [count_ends slow]
+  lassign [hold_figures $mode] hold hold_ends
+  dict set ::figures $when $mode hold $hold
+  dict set ::figures $when $mode hold_ends $hold_ends
+  report_checks -path_delay max -scenes slow -group_path_count 5 -fields {cap slew fanout} -digits 3 \
+    > ${prefix}_setup.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 5 -fields {cap slew fanout} -digits 3 \
+    > ${prefix}_hold.rpt
+  report_check_types -max_slew -max_capacitance -violators -scenes slow > ${prefix}_electrical.rpt
+  set file [open ${prefix}_electrical.rpt]
+  set section ""
+  set count [dict create slew 0 cap 0]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "max slew*" $line]} {
+      set section slew
+    } elseif {[string match "max capacitance*" $line]} {
+      set section cap
+    } elseif {[regexp {^(\S+)\s.*VIOLATED} $line -> pin] && ![string match */pad $pin]} {
+      dict incr count $section
+    }
+  }
+  close $file
+  dict set ::figures $when $mode slew [dict get $count slew]
+  dict set ::figures $when $mode cap [dict get $count cap]
+  utl::info FLW 702 "eco $when, mode $mode: [dict get $::figures $when $mode]"
+}
+
+# HOLD LEFTOVERS
+# repair_timing -hold can stop with endpoints still short (RSZ-0064). Each gets a delay cell
+# in front of its pin, unless the cell would cost the pin its setup.
+set ::hold_cells 0
+proc mend_hold {} {
+  foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $::env(HOLD_SLACK_MARGIN) \
+    -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin slack_max] < 1.0} {
+      utl::warn FLW 703 "hold at [get_full_name $pin] left at [get_property $path slack] ns, too little setup slack"
+      continue
+    }
+    # insert_buffer crashes in the legalizer unless it has run once in the session.
+    if {$::hold_cells == 0} {
+      detailed_placement
+    }
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+      -buffer_name eco_hold_$::hold_cells -net_name eco_hold_net_$::hold_cells
+    incr ::hold_cells
+  }
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  lsort $pins
+}
+
+proc signal_net {net} {
+  expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}
+}
+
+# BEFORE
+define_process_corner -ext_model_index 0 X
+extract_corners 5_route
+set ::figures [dict create]
+foreach mode {shift func flow} {
+  report_mode before $mode 5_route
+}
+step_done "extraction and timing before"
+
+# FILL CELLS
+# remove_fillers would take the decap cells too, since the kit's LEF makes them spacers.
+set fill_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+    odb::dbInst_destroy $inst
+    incr fill_count
+  }
+}
+utl::info FLW 704 "$fill_count fill cells removed"
+
+# STATE BEFORE REPAIR
+proc count_diodes {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+      incr count
+    }
+  }
+  return $count
+}
+set diodes [count_diodes]
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+  if {[signal_net $net]} {
+    dict set connections [$net getName] [net_pins $net]
+  }
+}
+
+# PORT NETS
+# A buffer between a pad cell and its port would leave the port without its pad.
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [signal_net $net]} {
+    $net setDoNotTouch 1
+    lappend port_nets $net
+  }
+}
+
+# GLOBAL ROUTE START
+# The layer settings of groute_setup.tcl, whose lane diodes must not be placed again.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 0.2
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
+global_route -start_incremental
+step_done "fill removal and incremental global route start"
+
+# FUNC REPAIR
+# Every unchanged net keeps its extracted parasitics, and a net that repair changes falls back
+# to its global route. With the SPEF alone, changed nets were read without wire (EST-0027) and
+# repair_design left the lane address nets across the bank tower unbuffered.
+estimate_parasitics -global_routing
+read_corners 5_route
+set footprint [expr {[env_var_equals MATCH_CELL_FOOTPRINT 1] ? "-match_cell_footprint" : ""}]
+repair_design {*}$footprint
+step_done repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  {*}$footprint
+step_done "repair_timing -setup"
+
+# LOCKED CELLS
+# Only new and resized cells may move, in the legalization that hold repair runs and in the
+# detailed placement below. Hold repair otherwise moved 923 routed cells.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} continue
+  if {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+
+repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  {*}$footprint
+mend_hold
+step_done "repair_timing -hold, func"
+
+# SHIFT HOLD
+# In shift the adc_clk and spi_sck domains run on core_clk and the tester's inputs have no
+# minimum delay, so chain hops and input paths meet hold checks that mode flow does not see.
+# Changed nets have no extraction, so every net is read from its global route here.
+load_mode shift
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$footprint
+mend_hold
+step_done "repair_timing -hold, shift"
+foreach net $port_nets {
+  $net setDoNotTouch 0
+}
+
+# PLACEMENT
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+step_done detailed_placement
+
+# CHANGED CELLS
+set changed [dict create]
+set added {}
+set resized 0
+set moved 0
+set kept 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $cells $name]} {
+    dict set changed $name 1
+    lappend added $master
+    continue
+  }
+  incr kept
+  lassign [dict get $cells $name] old_master x y orient
+  if {$old_master ne $master} {
+    dict set changed $name 1
+    incr resized
+  } elseif {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    dict set changed $name 1
+    incr moved
+  }
+}
+set removed [expr {[dict size $cells] - $kept}]
+set added_masters [dict create]
+foreach master $added {
+  dict incr added_masters $master
+}
+utl::info FLW 705 "cells added [llength $added] ($added_masters), resized $resized, moved $moved, removed $removed"
+
+# CHANGED NETS
+# A net is routed again when its pins changed or any of its cells changed or moved.
+set rerouted 0
+foreach net [$block getNets] {
+  if {![signal_net $net]} continue
+  set name [$net getName]
+  set touched [expr {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {$touched} break
+    set touched [dict exists $changed [[$iterm getInst] getName]]
+  }
+  if {!$touched} continue
+  incr rerouted
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 706 "$rerouted nets to route again"
+
+# Routes that the incremental router reads back from the guides carry no demand, so its
+# congestion verdict ignores the wiring in place. It stopped with GRT-0116 on the changed nets,
+# which the detailed router then places around the real wires.
+global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+step_done "incremental global route"
+
+# DETAILED ROUTE
+# The flow's own arguments, as detail_route.tcl builds them.
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -verbose 1 -drc_report_iter_step 5
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+  set route_args $::env(DETAILED_ROUTE_ARGS)
+}
+set route_args [concat -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt $route_args]
+
+# An ECO route can stop on nets that were not touched, whose wires are then destroyed before the
+# route runs again. DRT-1231 names a pin without access point. DRT-1010 comes from the router
+# reading back its own extended path ends at SRAM and pad pins as non-orthogonal wires. On route
+# run 1 each retry met new ones, and routing every net with such an end again from the old guides
+# left 320,000 violations after the first pass, so the main route then destroys every signal wire
+# and routes the chip again from the guides. The antenna rounds destroy only the nets named.
+set ::router_nets 0
+proc route_eco {arguments whole_chip} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$arguments} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} return
+    if {$message ni {DRT-1010 DRT-1231} || $attempt == 3} {
+      error $message
+    }
+    set nets {}
+    if {$message eq "DRT-1010" && $whole_chip} {
+      set nets [$block getNets]
+    } elseif {$message eq "DRT-1010"} {
+      foreach {line name} [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $log] {
+        lappend nets [$block findNet $name]
+      }
+    }
+    foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $log] {
+      foreach word [split $line " "] {
+        set iterm [$block findITerm [string trim $word "()"]]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+    set count 0
+    foreach net $nets {
+      if {$net ne "NULL" && [signal_net $net] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      error "$message names no net that is routed"
+    }
+    incr ::router_nets $count
+    utl::warn FLW 707 "$message, $count more nets are routed again"
+  }
+}
+
+route_eco $route_args 1
+step_done detailed_route
+
+# ANTENNAS
+set antenna_rounds 0
+while {[check_antennas] > 0 && $antenna_rounds < 3} {
+  repair_antennas
+  route_eco $route_args 0
+  incr antenna_rounds
+}
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]
+set router_violations [drt::detailed_route_num_drvs]
+step_done "antenna repair, $antenna_rounds rounds"
+
+# FILL CELLS BACK
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+step_done "fill cells"
+
+# AFTER
+# Changed nets are routed now, so a fresh extraction covers every net.
+extract_corners 5_4_eco
+foreach mode {shift func flow} {
+  report_mode after $mode 5_4_eco
+}
+step_done "extraction and timing after"
+
+# SUMMARY
+set summary [open $::env(REPORTS_DIR)/5_4_eco.txt w]
+puts $summary [format "%-6s %-8s %9s %9s %6s %9s %6s %6s %6s" mode when setup tns ends hold ends slew cap]
+foreach mode {flow func shift} {
+  foreach when {before after} {
+    set row [dict get $::figures $when $mode]
+    puts $summary [format "%-6s %-8s %9s %9s %6s %9s %6s %6s %6s" $mode $when [dict get $row setup] \
+      [dict get $row tns] [dict get $row setup_ends] [dict get $row hold] [dict get $row hold_ends] \
+      [dict get $row slew] [dict get $row cap]]
+  }
+}
+puts $summary "cells added [llength $added] ($added_masters), resized $resized, moved $moved, removed $removed"
+puts $summary "nets routed again $rerouted, and $::router_nets more after router stops, router violations $router_violations"
+puts $summary "antenna rounds $antenna_rounds, diodes added [expr {[count_diodes] - $diodes}], antenna nets left $antenna_nets"
+close $summary
+puts [exec cat $::env(REPORTS_DIR)/5_4_eco.txt]
+
+# RESULTS
+# Mode flow is loaded last, so the written constraints are the flow's, as in 5_route.sdc.
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
+if {![design_is_routed] || $router_violations > 0} {
+  error "routing not clean after the ECO: $router_violations violations"
+}
+file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/5_4_eco.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
