@@ -42,6 +42,23 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The pad exit stubs join each bond pad to its pad cell across a gap of a few microns, so the
+# outline of a pad cell reaches over that gap to its bond pad.
+set reach [ord::microns_to_dbu 10.0]
+set pad_cells [llength $pads]
+foreach bond $bond_pads {
+  lassign $bond bond_left bond_bottom bond_right bond_top
+  foreach pad [lrange $pads 0 end] {
+    lassign $pad left bottom right top
+    set gap_x [expr {max($left - $bond_right, $bond_left - $right)}]
+    set gap_y [expr {max($bottom - $bond_top, $bond_bottom - $top)}]
+    if {max($gap_x, $gap_y) <= $reach && min($gap_x, $gap_y) < 0} {
+      lappend pads [list [expr {min($left, $bond_left)}] [expr {min($bottom, $bond_bottom)}] \
+        [expr {max($right, $bond_right)}] [expr {max($top, $bond_top)}]]
+    }
+  }
+}
+
 proc on_pad {xmin ymin xmax ymax {outlines pads}} {
   foreach pad [set ::$outlines] {
     lassign $pad left bottom right top
@@ -163,10 +180,10 @@ foreach layer [$tech getLayers] {
   puts [format "check_routing_layers: %-10s %9d signal shapes" $name $count]
 }
 puts "check_routing_layers: $odb, block [$block getName], $nets signal nets ($routed routed),\
-  [llength $pads] pad cells, [llength $bond_pads] bond pads"
+  $pad_cells pad cells, [llength $bond_pads] bond pads"
 puts "check_routing_layers: $high_on_pads signal shapes above Metal5 inside pad cells,\
   $ports_on_bond_pads of $port_pins port pin shapes above Metal5 on bond pads"
-if {$total == 0} {
+if {$routed == 0} {
   fail "no signal wire in $odb (not routed)"
 }
 if {[llength $high]} {
