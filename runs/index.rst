@@ -21,7 +21,16 @@ simcoe_bf_cts_1        simcoe_bf  clock tree    +0.108    0.000    +0.042    -- 
 simcoe_bf_groute_1     simcoe_bf  global route  --        --       --        0         --     --         Metal2 and Metal3 at 0.2
 simcoe_bf_route_1      simcoe_bf  sign-off      -0.855    -12.05   -0.014    0         0      625,569    routed, GDS, seal ring, fill; misses pending
 simcoe_bf_route_1 (2)  simcoe_bf  sign-off      -1.37     -24.24   -0.807    0         0      --         repair margins at global route; set aside
+eco_1                  simcoe_bf  ECO           -0.242    -1.57    +0.022    --        0      --         ECO stage on route run 1, full reroute
+route_3 place (1-4)    simcoe_bf  placement     -6.083    -426.98  -0.580    --        --     --         env_out region and gathering; set aside
+route_3 gather         simcoe_bf  global route  -0.864    -10.59   +0.050    9,821     --     --         WNS at the tree; GRT did not converge
+simcoe_bf_cts_2        simcoe_bf  clock tree    -0.016    -0.016   +0.050    --        --     --         lane clocks, leaf and divider buffers
+simcoe_bf_route_3      simcoe_bf  sign-off      -2.049    -16.72   -0.449    0         1      617,722    bank gap, pad exits; no ECO yet
 =====================  =========  ============  ========  =======  ========  ========  =====  =========  =======================================
+
+Records: eco_1 in runs/simcoe_bf_route_3.rst (ECO stage), the route_3 rows in the same record.
+The clock tree row simcoe_bf_cts_2 is the tree of route run 3, read with both corners in one
+session.
 
 For simcoe_bf_place_1 the slack is at placement and the hold figure is
 before the clock tree; after the tree and global route the flow's own report

@@ -104,3 +104,77 @@ It then spent about three minutes an iteration in stubborn-tile passes without r
 was stopped at iteration 21, since the flow's default end is iteration 64. The route now ends
 at iteration 20 (``DETAILED_ROUTE_END_ITERATION``), and the ECO stage, which routes again,
 takes up what is left.
+
+The second route ended at iteration 20 with the same single short, and the flow's antenna round
+after it left no antenna violation.
+
+.. image:: simcoe_bf_route_3.png
+
+Sign-off
+--------
+
+``signoff run signoff/simcoe_bf.toml`` without the drc and lvs groups, ``--out
+build/signoff/simcoe_bf``, on the routed database with no ECO stage::
+
+    FAIL  slack        setup/func/slow: -2.0494 ns, u_lane_seq.lane_bank[3] to u_lane_1/operand[6];
+                       21 of 11083 endpoints miss
+                       hold/*/*: -0.411 to -0.449 ns, g_bank[3].u_bank.access_write to the SRAM's
+                       A_WEN and A_REN; 22 to 33 endpoints at every corner and mode
+                       recovery/func/slow: -0.47903 ns, core reset to g_bank[6].u_bank.access
+    OPEN  electrical   slew/func/slow: 161 pins over; capacitance/func/slow: 104 pins over
+    FAIL  clocks       port_skew/func/slow/core_clk: 0.72057 ns (at most 0.5), u_env.out_data_o[0]
+                       slew/func/typ: 189.63 ps (at most 150), u_lane_seq.mf_slot; 9 pins
+    OPEN  routing      top_layer: 48 nets above Metal5 (bond pad pins, the tool row)
+    FAIL  gatesim      resets_min on the synthesized and routed netlists, every start
+    PASS  equiv, rtl   (their pending rows for the lanes' scan_in pins now fail as unused)
+    figures: power_mw=43.006 ir_drop_pct=0.425 cell_area_um2=617722 placed_cells=30923
+             wire_length_um=2.33e+06 clock_slew_ps=189.63
+
+=================================  ============  ============
+figure                             route run 1   route run 3
+=================================  ============  ============
+setup WNS func, slow (ns)          -0.855        -2.049
+setup endpoints missed             41            21
+hold WNS, worst mode (ns)          -0.014        -0.449
+pins over slew / capacitance       112 / 103     161 / 104
+clock slew at typical (ps)         223           190
+port skew, worst                   1.48 (shift)  0.72 (func)
+equivalence, RTL comparison        fail          pass
+router violations                  0             1
+=================================  ============  ============
+
+What got better: the lanes' scan inputs now equal the RTL's tie-low in functional mode (equiv
+and rtl pass, with no undecided register), env_out's clock slew and the divider's port skew in
+the test modes pass, the lane clock pins have 0.1 ns of slew instead of up to 2.2 ns. What got
+worse is mostly electrical, as in route run 1: the crossbar selects reach the lanes through
+chains of sg13g2_buf_1 fanout buffers (-2.05 ns), and bank 3's SRAM clock pin is driven through
+557 fF at 0.60 ns of slew, which raises the SRAM's hold time past its enables (-0.41 ns). The
+divider's buffer now clocks it 0.7 ns ahead of the output registers in func, since it skips
+their clock gate; its feed must be one level lower.
+
+ECO stage on route run 1
+------------------------
+
+The ECO stage (``flow/simcoe_bf/eco.tcl``, ``make simcoe_bf-eco``) was run on route run 1's
+database at three threads. The router cannot read back its own extended path ends at SRAM and
+pad pins (DRT-1010, "Unsupported non-orthogonal wire"), so the stage routes every signal net
+again from the guides, which took 66 minutes and two antenna rounds another 80::
+
+    eco before, mode func: setup -1.279 tns -14.82 setup_ends 41 hold 0.013 slew 112 cap 103
+    eco after,  mode func: setup -0.242 tns -1.57  setup_ends 10 hold 0.022 slew 33  cap 65
+    cells added 197 (76 sg13g2_dlygate4sd3_1, 65 buf_1, 45 buf_8, 6 buf_4, 4 buf_2, 1 buf_16)
+
+Sign-off's slack and electrical groups read the same figures on that database. Route run 3 has
+not been through the ECO stage: at eight threads it would take about an hour more before its
+final stage, and the final stage still reads the route stage's database.
+
+Not run or unchecked
+--------------------
+
+* The ECO stage on route run 3, and the final stage from the ECO's database.
+* The chip DRC of route run 3: the kit's decks had not finished when this was written. Chip LVS
+  passes (26 items); the chip GDS stage passed its density, fill and seal ring decks.
+* Own checks on route run 3: scan shift, clock report, routing layers, idle power (10.83%),
+  the drop at the lane cells (0.47%), utilization (52.9%) and four-state pass; flat timing
+  fails with the sign-off misses (func slow setup -2.311 ns flat, -2.049 ns with the views).
+* The lane clock delay rule was judged at the tree with placement parasitics only.
