@@ -364,6 +364,14 @@ through, the first ``core_clk`` edge after ``rst_n`` rises already starts from
 the reset values. A reset also ends a line in progress. Afterwards ``STATUS``
 reads window 0, line 0, warm 0 and idle 1, with ``N_LANES`` in bits 6:4.
 
+Edges of ``core_clk`` while ``test_mode`` is 1 are scan capture, not
+operation. Every clock gate is open then, including the ones that synthesis
+inserts for register enables, so each register behind such a gate loads on
+every edge whatever its enable. The state that capture leaves is therefore
+not defined (the SPI request and acknowledge toggles can be left out of step,
+after which every read returns 0), and the part must be reset with
+``test_mode`` at 0 before it is used.
+
 While a domain is in reset, its ports accept nothing: ADC samples are not
 captured, SPI transfers are not decoded and ``ping_trig`` is ignored. The
 first ``adc_clk`` edge after the adc domain's release may carry a frame sync.

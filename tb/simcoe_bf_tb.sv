@@ -254,8 +254,11 @@ module simcoe_bf_tb;
   endtask
 
   task automatic check_outputs_low(string when);
-    if (out_valid !== 1'b0 || out_line_start !== 1'b0 || out_data !== 8'd0 || out_clk !== 1'b0
-        || irq !== 1'b0)
+    logic [7:0] data_mask;
+    // out_data[3:0] carry the scan chains while test_mode is high
+    data_mask = test_mode ? 8'hF0 : 8'hFF;
+    if (out_valid !== 1'b0 || out_line_start !== 1'b0 || (out_data & data_mask) !== 8'd0
+        || out_clk !== 1'b0 || irq !== 1'b0)
       note($sformatf("outputs not low %s: out_clk %b out_valid %b out_line_start %b out_data 0x%02h irq %b",
                      when, out_clk, out_valid, out_line_start, out_data, irq));
   endtask
@@ -791,31 +794,35 @@ module simcoe_bf_tb;
     u_adc.random_data = 1;
 
     // Power-up in test mode with core_clk held low. The reset synchronizers
-    // pass rst_n straight through, so every register must hold its reset
-    // value although no core_clk edge came while rst_n was low. The short
-    // release first gives an asserting edge from any start state.
+    // pass rst_n straight through, so the outputs must be low although no
+    // core_clk edge came while rst_n was low. The short release first gives
+    // an asserting edge from any start state.
     test_mode = 1;
     #(20.0);
     rst_n = 1;
     #(20.0);
     rst_n = 0;
     #(RESET_MIN);
+    check_outputs_low("after a reset without core_clk");
     rst_n = 1;
     reset_rise = $realtime;
     #(20.0);
+    check_outputs_low("after a release without core_clk");
     core_clock_held = 0;
     repeat (4)
       @(posedge core_clk);
     #(1.0);
     test_mode = 0;
-    wait_spi_allowed();
-    check_reset_values(0);
-    u_spi.expect_read(IRQ_ENABLE, 32'h0, '1, "IRQ_ENABLE after a reset without core_clk");
 
+    // Edges with test_mode high are scan capture. Every clock gate is open,
+    // so a netlist register loads on each edge whatever its enable, and the
+    // registers are read only after a reset in operation.
     assert_reset();
     #(RESET_MIN);
     release_reset(1);
     wait_spi_allowed();
+    check_reset_values(0);
+    u_spi.expect_read(IRQ_ENABLE, 32'h0, '1, "IRQ_ENABLE after test mode and a reset");
 
     // rst_n alone and rst_n with spi_cs_n high, from random states
     for (int i = 0; i < 6; i++) begin
