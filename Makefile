@@ -11,7 +11,7 @@ all: place
 help:
 	@grep -hE '^[a-z_-]+:.*## ' $(MAKEFILE_LIST) | sed 's/:.*## /\t/'
 
-include $(wildcard flow/*/rules.mk flow/*/gds.mk flow/*/eco.mk)
+include $(wildcard flow/*/rules.mk flow/*/gds.mk flow/*/eco.mk flow/*/handoff.mk)
 include $(wildcard tests/*.mk)
 include $(wildcard eco/*.mk)
 
