@@ -1,0 +1,2055 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(SIMCOE_BF_ECO_START)
+set ::clock_tree_built 1
+read_sdc $::env(SIMCOE_BF_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set db [ord::get_db]
+file mkdir $::env(OBJECTS_DIR)/mask_eco
+set ::step_start [clock seconds]
+
+proc step_done {name} {
+  set now [clock seconds]
+  utl::info FLW 801 "mask eco step $name: [expr {$now - $::step_start}] s"
+  set ::step_start $now
+}
+
+proc signal_net {net} {
+  expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  lsort $pins
+}
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Antenna diodes are no load for fanout.
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc iterm_xy {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc is_buffer {master} {
+  regexp {^sg13g2_(buf_\d+|dlygate\S*)$} [$master getName]
+}
+
+# PARASITICS
+# The kit's nominal rules are scaled by the spread of its other rule sets (max RC at slow, min
+# RC at fast), as the lane's abstract and sign-off extract.
+proc extract_corners {stem} {
+  set spef $::env(OBJECTS_DIR)/mask_eco/$stem
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef.spef
+  set file [open $spef.spef]
+  set text [read $file]
+  close $file
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set file [open ${spef}_$corner.spef w]
+    puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+    close $file
+  }
+}
+
+proc read_corners {stem} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(OBJECTS_DIR)/mask_eco/${stem}_$corner.spef
+  }
+}
+
+# MODES
+# Mode flow is what the flow repairs, func and shift are sign-off's.
+proc load_mode {mode} {
+  sta::clear_sta
+  if {$mode eq "shift"} {
+    read_sdc $::env(SIMCOE_BF_SHIFT_SDC)
+  } else {
+    set ::env(SIMCOE_BF_MODE) $mode
+    read_sdc $::env(SIMCOE_BF_SDC)
+    set ::env(SIMCOE_BF_MODE) flow
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_propagated_clock [all_clocks]
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# PATCHED NETLIST
+# Names are kept as the database spells them: an escaped Verilog name has its brackets escaped,
+# a bit of a declared bus keeps plain brackets.
+proc netlist_name {token} {
+  set token [string trim $token]
+  if {[string index $token 0] eq "\\"} {
+    return [string map {[ \\[ ] \\]} [string range $token 1 end]]
+  }
+  if {[regexp {^\d+'[hbd]([01])$} $token -> value]} {
+    return "const$value"
+  }
+  return $token
+}
+
+proc read_netlist {file top} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  regsub -all {\(\*.*?\*\)} $text "" text
+  set ::netlist_outputs [dict create]
+  foreach chunk [split [string map {endmodule \x01} $text] \x01] {
+    if {![regexp {module\s+(\\\S+|\S+)\s*\(} $chunk -> module]} continue
+    set module [string trimleft $module "\\"]
+    set statements [split $chunk ";"]
+    dict set ::netlist_outputs $module {}
+    foreach statement $statements {
+      set statement [string trim $statement]
+      if {[regexp {^output\s+(?:\[\d+:\d+\]\s+)?(\S+)$} $statement -> port]} {
+        dict lappend ::netlist_outputs $module $port
+      }
+      if {$module ne $top} continue
+      if {[regexp {^(input|output|inout|wire|assign|module)\s} $statement]} continue
+      if {![regexp {^(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$} $statement -> type name body]} continue
+      set name [netlist_name $name]
+      set ::netlist_type($name) [string trimleft $type "\\"]
+      set pins {}
+      foreach {- pin value} [regexp -all -inline {\.(\w+)\s*\(\s*([^()]*?)\s*\)} $body] {
+        if {[regexp {^\{(.*)\}$} $value -> bits]} {
+          set bits [split $bits ","]
+          set index [llength $bits]
+          foreach bit $bits {
+            incr index -1
+            lappend pins "$pin\[$index\]" [netlist_name $bit]
+          }
+        } elseif {$value ne ""} {
+          lappend pins $pin [netlist_name $value]
+        }
+      }
+      set ::netlist_pins($name) $pins
+    }
+  }
+}
+
+proc netlist_output {inst pin} {
+  set type $::netlist_type($inst)
+  set master [[ord::get_db] findMaster $type]
+  if {$master ne "NULL"} {
+    set mterm [$master findMTerm $pin]
+    if {$mterm eq "NULL"} {
+      return 0
+    }
+    return [expr {[$mterm getIoType] eq "OUTPUT"}]
+  }
+  expr {[lsearch -exact [dict get $::netlist_outputs $type] $pin] >= 0}
+}
+
+read_netlist $::env(SIMCOE_BF_ECO_NETLIST) $::env(DESIGN_NAME)
+foreach inst [array names ::netlist_type] {
+  foreach {pin net} $::netlist_pins($inst) {
+    if {[netlist_output $inst $pin]} {
+      set ::netlist_driver($net) [list $inst $pin]
+    } else {
+      lappend ::netlist_loads($net) [list $inst $pin]
+    }
+  }
+}
+utl::info FLW 802 "patched netlist: [array size ::netlist_type] instances, [array size ::netlist_driver] driven nets"
+step_done "netlist read"
+
+proc netlist_master {inst} {
+  [ord::get_db] findMaster $::netlist_type($inst)
+}
+
+proc is_sequential {master} {
+  expr {$master ne "NULL" && [$master findMTerm CLK] ne "NULL"}
+}
+
+proc is_clock_gate {master} {
+  expr {$master ne "NULL" && [$master findMTerm GATE] ne "NULL"}
+}
+
+proc netlist_net {inst pin} {
+  foreach {name net} $::netlist_pins($inst) {
+    if {$name eq $pin} {
+      return $net
+    }
+  }
+  return ""
+}
+
+# NEW REGISTERS
+# A register is found by its name, or by the name of its output net where synthesis gave it
+# none. A register of the patched netlist that the database lacks is new.
+proc database_register {inst} {
+  set block [ord::get_db_block]
+  set found [$block findInst $inst]
+  if {$found ne "NULL" || ![regexp {^_\d+_$} $inst]} {
+    return $found
+  }
+  set net [$block findNet [netlist_net $inst Q]]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  set driver [driver_iterm $net]
+  if {$driver ne "" && [is_sequential [[$driver getInst] getMaster]]} {
+    return [$driver getInst]
+  }
+  return NULL
+}
+
+set new_registers {}
+set kept_registers 0
+foreach inst [lsort -dictionary [array names ::netlist_type]] {
+  set master [netlist_master $inst]
+  if {![is_sequential $master] || [is_clock_gate $master]} continue
+  if {[database_register $inst] eq "NULL"} {
+    lappend new_registers $inst
+  } else {
+    incr kept_registers
+  }
+}
+utl::info FLW 803 "[llength $new_registers] new registers, $kept_registers found in the database"
+if {[llength $new_registers] == 0} {
+  utl::error FLW 804 "the patched netlist has no register that the database lacks"
+}
+
+# CHANGED ENDPOINTS
+# Logic is followed forward from the new registers to the next register, macro or port.
+proc forward_endpoints {start} {
+  set found {}
+  set frontier [list $start]
+  set seen [dict create]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $seen $net] || ![info exists ::netlist_loads($net)]} continue
+      dict set seen $net 1
+      foreach load $::netlist_loads($net) {
+        lassign $load inst pin
+        set master [netlist_master $inst]
+        if {$master eq "NULL" || [is_sequential $master] || [$master getType] ne "CORE"} {
+          lappend found $load
+          continue
+        }
+        foreach {out_pin out_net} $::netlist_pins($inst) {
+          if {[netlist_output $inst $out_pin]} {
+            lappend next $out_net
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+set new_register_set [dict create]
+foreach inst $new_registers {
+  dict set new_register_set $inst 1
+}
+set macro_endpoints {}
+set register_endpoints {}
+foreach inst $new_registers {
+  foreach endpoint [forward_endpoints [netlist_net $inst Q]] {
+    lassign $endpoint load pin
+    if {[dict exists $new_register_set $load]} continue
+    set db_inst [$block findInst $load]
+    if {$db_inst eq "NULL" && [is_sequential [netlist_master $load]]} {
+      set db_inst [database_register $load]
+    }
+    if {$db_inst eq "NULL"} {
+      utl::error FLW 805 "new logic reaches $load/$pin, which is not in the database"
+    }
+    if {[$db_inst isBlock]} {
+      lappend macro_endpoints $endpoint
+    } elseif {[is_sequential [$db_inst getMaster]]} {
+      lappend register_endpoints $endpoint
+    } else {
+      utl::error FLW 806 "new logic reaches $load/$pin, neither a macro nor a register"
+    }
+  }
+}
+set macro_endpoints [lsort -unique $macro_endpoints]
+set register_endpoints [lsort -unique $register_endpoints]
+utl::info FLW 807 "changed endpoints: [llength $macro_endpoints] macro pins, [llength $register_endpoints] register pins"
+
+# STATE BEFORE
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+  if {[signal_net $net]} {
+    dict set connections [$net getName] [net_pins $net]
+  }
+}
+
+# TIMING BEFORE
+# With both corners in one session, out_clk takes the slow corner's latency up to its divider at
+# the fast corner too, so the hold figures of mode func leave the output ports out, as sign-off
+# times each corner alone.
+proc count_ends {scene} {
+  llength [find_timing_paths -path_delay max -scenes $scene -slack_max 0.0 \
+    -group_path_count 100000 -endpoint_path_count 1]
+}
+
+proc hold_figures {mode} {
+  set worst ""
+  set ends 0
+  foreach path [find_timing_paths -path_delay min -scenes fast -sort_by_slack -group_path_count 1000 \
+    -endpoint_path_count 1] {
+    if {$mode eq "func" && [[get_property $path endpoint] is_top_level_port]} continue
+    set slack [get_property $path slack]
+    if {$worst eq ""} {
+      set worst [format %.3f $slack]
+    }
+    if {$slack < 0.0} {
+      incr ends
+    }
+  }
+  list $worst $ends
+}
+
+proc report_mode {when mode stem} {
+  load_mode $mode
+  read_corners $stem
+  set slow [sta::find_scene slow]
+  dict set ::figures $when $mode setup [format %.3f [expr {[sta::worst_slack_scene $slow max] * 1e9}]]
+  dict set ::figures $when $mode tns [format %.2f [expr {[sta::total_negative_slack_scene_cmd $slow max] * 1e9}]]
+  dict set ::figures $when $mode setup_ends [count_ends slow]
+  lassign [hold_figures $mode] hold hold_ends
+  dict set ::figures $when $mode hold $hold
+  dict set ::figures $when $mode hold_ends $hold_ends
+  utl::info FLW 836 "$when, mode $mode: [dict get $::figures $when $mode]"
+}
+
+# Extraction rewrites the routed wires in an order that the detailed router later reads as
+# non-orthogonal path ends at SRAM and pad pins (DRT-1010), so the start is extracted and timed
+# in a session of its own, with SIMCOE_BF_ECO_STEP set to before.
+define_process_corner -ext_model_index 0 X
+set figures_file $::env(OBJECTS_DIR)/mask_eco/before_figures.tcl
+if {[env_var_equals SIMCOE_BF_ECO_STEP before]} {
+  extract_corners before
+  set ::figures [dict create]
+  foreach mode {shift func flow} {
+    report_mode before $mode before
+  }
+  set file [open $figures_file w]
+  puts $file [list set ::figures $::figures]
+  close $file
+  step_done "extraction and timing before"
+  exit
+}
+foreach corner {slow fast} {
+  if {![file exists $::env(OBJECTS_DIR)/mask_eco/before_$corner.spef]} {
+    utl::error FLW 843 "no extraction of the start, run with SIMCOE_BF_ECO_STEP=before first"
+  }
+}
+source $figures_file
+
+# The incremental router follows every change from here on.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 0.2
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
+global_route -start_incremental
+step_done "state before"
+
+# NEW OBJECTS
+set ::added_insts {}
+set ::eco_count 0
+proc create_inst {master_name name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 808 "no master $master_name"
+  }
+  if {[$block findInst $name] ne "NULL"} {
+    set name "${name}_[incr ::eco_count]"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  lappend ::added_insts $inst
+  return $inst
+}
+
+proc create_net {name} {
+  set block [ord::get_db_block]
+  if {[$block findNet $name] ne "NULL"} {
+    set name "${name}_[incr ::eco_count]"
+  }
+  odb::dbNet_create $block $name
+}
+
+proc connect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 809 "[$inst getName] has no pin $pin"
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+# Where a new cell goes is decided later. Until then it keeps the point of the endpoint that
+# it was copied for.
+set ::targets [dict create]
+proc set_target {inst xy} {
+  dict set ::targets [$inst getName] $xy
+}
+
+proc centroid {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  set count [llength $points]
+  list [expr {$x / $count}] [expr {$y / $count}]
+}
+
+# NEW REGISTERS CREATED
+# Every new register is created as the scan twin of the patched netlist's flop. It goes near
+# the registers that share its clock in the database, or else near the register that feeds it.
+set ::new_register_insts [dict create]
+set ::copied [dict create]
+foreach name $new_registers {
+  set type $::netlist_type($name)
+  if {![regexp {^sg13g2_(.*)$} $type -> base] || [$db findMaster sg13g2_s$base] eq "NULL"} {
+    utl::error FLW 810 "$name: no scan twin of $type"
+  }
+  set inst [create_inst sg13g2_s$base $name]
+  if {[$inst getName] ne $name} {
+    utl::error FLW 811 "register name $name is taken in the database"
+  }
+  dict set ::new_register_insts $name $inst
+  connect $inst Q [create_net [netlist_net $name Q]]
+  dict set ::copied [netlist_net $name Q] [[$inst findITerm Q] getNet]
+
+  set neighbours {}
+  foreach load $::netlist_loads([netlist_net $name CLK]) {
+    if {[lsearch -exact $new_registers [lindex $load 0]] >= 0} continue
+    set other [database_register [lindex $load 0]]
+    if {$other ne "NULL"} {
+      lappend neighbours [iterm_xy [$other findITerm CLK]]
+    }
+  }
+  if {[llength $neighbours] == 0} {
+    set driver [database_register [lindex $::netlist_driver([netlist_net $name D]) 0]]
+    if {$driver eq "NULL"} {
+      utl::error FLW 812 "$name has neither a clock neighbour nor a register at D in the database"
+    }
+    lappend neighbours [iterm_xy [$driver findITerm Q]]
+  }
+  set_target $inst [centroid $neighbours]
+}
+
+# CONE COPY
+# Gates are copied from the patched netlist, and its buffers are left to repair. A net that
+# comes from a register, a macro, a wrapper or a port is a boundary, whose new loads are joined
+# to the database further down. Clock pins are joined apart from other pins.
+set ::boundary [dict create]
+set ::clock_requests {}
+
+proc copy_name {prefix name} {
+  regsub -all {[^A-Za-z0-9]+} $name "_" name
+  return "$prefix[string trim $name _]"
+}
+
+proc new_gate {inst} {
+  set master [netlist_master $inst]
+  if {![is_clock_gate $master]} {
+    return 0
+  }
+  foreach load $::netlist_loads([netlist_net $inst GCLK]) {
+    if {![dict exists $::new_register_insts [lindex $load 0]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc drive_pin {iterm net target {preferred ""}} {
+  if {[[$iterm getMTerm] getName] eq "CLK"} {
+    if {![dict exists $::copied $net] && [info exists ::netlist_driver($net)]
+        && [new_gate [lindex $::netlist_driver($net) 0]]} {
+      copy_net $net $target ""
+    }
+    if {[dict exists $::copied $net]} {
+      $iterm connect [dict get $::copied $net]
+    } else {
+      lappend ::clock_requests [list $net $iterm $target]
+    }
+    return
+  }
+  set source [copy_net $net $target $preferred]
+  if {[lindex $source 0] eq "boundary"} {
+    dict lappend ::boundary [lindex $source 1] [list $iterm $target $preferred]
+    return
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $source
+}
+
+proc copy_net {net target preferred} {
+  if {[dict exists $::copied $net]} {
+    return [dict get $::copied $net]
+  }
+  if {![info exists ::netlist_driver($net)]} {
+    return [list boundary $net]
+  }
+  lassign $::netlist_driver($net) inst pin
+  set master [netlist_master $inst]
+  if {[new_gate $inst]} {
+    set gate [create_inst [$master getName] [copy_name eco_mask_gate_ $inst]]
+    set_target $gate $target
+    set output [create_net [copy_name eco_mask_gclk_ $net]]
+    $output setSigType CLOCK
+    connect $gate GCLK $output
+    dict set ::copied $net $output
+    foreach {input value} $::netlist_pins($inst) {
+      if {$input ne $pin} {
+        drive_pin [$gate findITerm $input] $value $target
+      }
+    }
+    return $output
+  }
+  if {$master eq "NULL" || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [is_sequential $master]} {
+    return [list boundary $net]
+  }
+  if {[is_buffer $master]} {
+    return [copy_net [netlist_net $inst A] $target $preferred]
+  }
+  # Synthesis keeps one tie cell of each kind, so each load gets its own copy.
+  set tie [expr {[$master findMTerm L_HI] ne "NULL" || [$master findMTerm L_LO] ne "NULL"}]
+  set copy [create_inst [$master getName] [copy_name eco_mask_ $inst]]
+  set_target $copy $target
+  if {[string index $net 0] eq "_"} {
+    set output [create_net [copy_name eco_mask_net_ $net]]
+  } else {
+    set output [create_net $net]
+  }
+  connect $copy $pin $output
+  if {$tie} {
+    return $output
+  }
+  dict set ::copied $net $output
+  foreach {input value} $::netlist_pins($inst) {
+    if {$input ne $pin} {
+      drive_pin [$copy findITerm $input] $value $target $preferred
+    }
+  }
+  return $output
+}
+
+dict for {name inst} $::new_register_insts {
+  set target [dict get $::targets $name]
+  foreach {pin net} $::netlist_pins($name) {
+    if {$pin ne "Q"} {
+      drive_pin [$inst findITerm $pin] $net $target
+    }
+  }
+}
+
+# The SRAM data pins keep the net that they had as the input of their new gate, so that its
+# hold delay cells stay in the path.
+set cut_nets {}
+foreach endpoint $macro_endpoints {
+  lassign $endpoint name pin
+  set iterm [[$block findInst $name] findITerm $pin]
+  set old [$iterm getNet]
+  set target [iterm_xy $iterm]
+  set source [copy_net [netlist_net $name $pin] $target $old]
+  if {[lindex $source 0] eq "boundary"} {
+    dict lappend ::boundary [lindex $source 1] [list $iterm $target $old]
+  } elseif {$source ne $old} {
+    $iterm disconnect
+    $iterm connect $source
+    lappend cut_nets $old
+  }
+}
+step_done "cone copy"
+
+# READ-BACK
+# The frozen read mux gives 0 at 0x00A and 0x00B, so each bit of the read word takes
+# (select & word bit) | old D. A copy of the patched read mux would replace about 600 placed
+# gates for the same function.
+set read_address [dict create]
+foreach name [array names ::netlist_type] {
+  if {[regexp {^u_ctrl\.u_spi\.read_addr\\\[(\d+)\\\]} $name -> bit]} {
+    dict set read_address $bit [netlist_net $name Q]
+  }
+}
+set mask_bits [dict create]
+dict for {name inst} $::new_register_insts {
+  if {[regexp {^u_ctrl\.element_mask\\\[(\d+)\\\]} $name -> bit]} {
+    dict set mask_bits $bit [[$inst findITerm Q] getNet]
+  }
+}
+if {[dict size $read_address] != 10 || [dict size $mask_bits] != 64} {
+  utl::error FLW 813 "read-back needs read_addr\[9:0\] and element_mask\[63:0\]: found [dict size $read_address] and [dict size $mask_bits]"
+}
+
+# An input is either a net of the patched netlist or, after "-net", a database net.
+proc read_gate {master name inputs target} {
+  set inst [create_inst $master $name]
+  set_target $inst $target
+  foreach {pin source} $inputs {
+    if {[lindex $source 0] eq "-net"} {
+      connect $inst $pin [lindex $source 1]
+    } else {
+      drive_pin [$inst findITerm $pin] $source $target
+    }
+  }
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      set net [create_net "${name}_out"]
+      connect $inst [$mterm getName] $net
+      return $net
+    }
+  }
+}
+
+# The mux and the OR of each bit stay at the read word's D pin, since the read path is short.
+set ::anchored [dict create]
+set points {}
+foreach endpoint $register_endpoints {
+  lassign $endpoint name pin
+  lappend points [iterm_xy [[database_register $name] findITerm $pin]]
+}
+set read_target [centroid $points]
+# read_addr[9:1] == 0x005: bits 3 and 1 set, the others clear
+set address_high [read_gate sg13g2_nor4_1 eco_mask_read_high [list A [dict get $read_address 9] \
+  B [dict get $read_address 8] C [dict get $read_address 7] D [dict get $read_address 6]] $read_target]
+set address_middle [read_gate sg13g2_nor3_1 eco_mask_read_middle [list A [dict get $read_address 5] \
+  B [dict get $read_address 4] C [dict get $read_address 2]] $read_target]
+set address_low [read_gate sg13g2_and2_1 eco_mask_read_low [list A [dict get $read_address 3] \
+  B [dict get $read_address 1]] $read_target]
+set select [read_gate sg13g2_and3_1 eco_mask_read_select [list A [list -net $address_high] \
+  B [list -net $address_middle] C [list -net $address_low]] $read_target]
+
+foreach endpoint $register_endpoints {
+  lassign $endpoint name pin
+  if {$pin ne "D" || ![regexp {^u_ctrl\.read_data\\\[(\d+)\\\]} $name -> bit]} {
+    utl::error FLW 814 "new logic reaches $name/$pin, which the read-back does not cover"
+  }
+  set iterm [[database_register $name] findITerm D]
+  set old [$iterm getNet]
+  set target [iterm_xy $iterm]
+  dict set ::anchored eco_mask_read_word_$bit 1
+  dict set ::anchored eco_mask_read_data_$bit 1
+  set word [read_gate sg13g2_mux2_1 eco_mask_read_word_$bit [list A0 [list -net [dict get $mask_bits $bit]] \
+    A1 [list -net [dict get $mask_bits [expr {$bit + 32}]]] S [dict get $read_address 0]] $target]
+  set data [read_gate sg13g2_a21o_1 eco_mask_read_data_$bit [list A1 [list -net $select] A2 [list -net $word] \
+    B1 [list -net $old]] $target]
+  $iterm disconnect
+  $iterm connect $data
+}
+step_done "read-back"
+
+# BOUNDARY NETS
+# A boundary net's new loads join the database net that carries it, or a buffered copy of that
+# net near them with a free fanout slot. Where more than eight new loads lie together, they get
+# a buffer of their own, fed from the strongest buffer of the copy tree near them that has a
+# free slot.
+proc database_source {net} {
+  set block [ord::get_db_block]
+  if {[info exists ::netlist_driver($net)]} {
+    lassign $::netlist_driver($net) inst pin
+    set found [database_register $inst]
+    if {$found eq "NULL"} {
+      set found [$block findInst $inst]
+    }
+    if {$found ne "NULL" && [$found findITerm $pin] ne "NULL" && [[$found findITerm $pin] getNet] ne "NULL"} {
+      return [[$found findITerm $pin] getNet]
+    }
+  }
+  set found [$block findNet $net]
+  if {$found eq "NULL"} {
+    utl::error FLW 815 "no database net carries $net"
+  }
+  return $found
+}
+
+proc driver_xy {net} {
+  set driver [driver_iterm $net]
+  if {$driver eq ""} {
+    foreach iterm [$net getITerms] {
+      return [iterm_xy $iterm]
+    }
+    return {0 0}
+  }
+  iterm_xy $driver
+}
+
+# Nets reached from the source through buffers and delay cells. Each entry holds the net, its
+# driver's drive strength (0 for the source and for delay cells) and its driver's place.
+proc copy_tree {root} {
+  set tree [list [list $root 0 [driver_xy $root]]]
+  set frontier [list $root]
+  set seen [dict create [$root getName] 1]
+  while {[llength $frontier] && [llength $tree] < 5000} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![is_buffer [$inst getMaster]]} continue
+        set output [[$inst findITerm X] getNet]
+        if {$output eq "NULL" || [dict exists $seen [$output getName]]} continue
+        dict set seen [$output getName] 1
+        set strength 0
+        regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> strength
+        lappend tree [list $output $strength [iterm_xy [$inst findITerm X]]]
+        lappend next $output
+      }
+    }
+    set frontier $next
+  }
+  return $tree
+}
+
+# Delay cells are left out, because their nets are late by design.
+proc buffered_copies {tree} {
+  set candidates {}
+  foreach entry $tree {
+    lassign $entry net strength xy
+    if {$strength > 0 || $net eq [lindex $tree 0 0]} {
+      lappend candidates [list $net $xy]
+    }
+  }
+  return $candidates
+}
+
+# A net is as near as its nearest pin, so that a new load joins a net where it already passes.
+proc net_distance {net target} {
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    set distance [distance [iterm_xy $iterm] $target]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  return $nearest
+}
+
+proc nearest_copy {candidates target} {
+  set best ""
+  set best_distance 0
+  set full ""
+  set full_distance 0
+  foreach candidate $candidates {
+    lassign $candidate net xy
+    set distance [net_distance $net $target]
+    if {[load_count $net] < 8 && ($best eq "" || $distance < $best_distance)} {
+      set best $net
+      set best_distance $distance
+    }
+    if {$full eq "" || $distance < $full_distance} {
+      set full $net
+      set full_distance $distance
+    }
+  }
+  if {$best ne "" && $best_distance < [ord::microns_to_dbu 200.0]} {
+    return $best
+  }
+  return $full
+}
+
+# A tap buffer takes the strongest copy near the loads that has a free slot.
+set ::tap_count 0
+proc tap_group {net tree group master} {
+  set target [centroid [lmap request $group { lindex $request 1 }]]
+  set ranked {}
+  foreach candidate [buffered_copies $tree] {
+    lassign $candidate candidate_net xy
+    set strength 0
+    set driver [driver_iterm $candidate_net]
+    if {$driver ne ""} {
+      regexp {_(\d+)$} [[[$driver getInst] getMaster] getName] -> strength
+    }
+    # A full net comes last, and beyond 300 um only the distance counts.
+    set distance [net_distance $candidate_net $target]
+    set far [expr {$distance > [ord::microns_to_dbu 300.0]}]
+    set full [expr {[load_count $candidate_net] >= 8}]
+    lappend ranked [list $candidate_net $full $far [expr {$far ? 0 : -$strength}] $distance]
+  }
+  foreach index {4 3 2 1} {
+    set ranked [lsort -integer -index $index $ranked]
+  }
+  set tap [lindex $ranked 0 0]
+  set buffer [create_inst $master eco_mask_tap_$::tap_count]
+  # With no free copy within 300 um, the tap stands beside the source register, so that the
+  # frozen net gains a stub and the long wire is a new net that repair can buffer.
+  if {[lindex $ranked 0 1] || [lindex $ranked 0 2]} {
+    set tap [lindex $tree 0 0]
+    set target [lindex $tree 0 2]
+    dict set ::anchored [$buffer getName] 1
+  }
+  utl::info FLW 818 "[llength $group] loads of $net on [$buffer getName], fed from [$tap getName]\
+    ([[[[driver_iterm $tap] getInst] getMaster] getName])"
+  set_target $buffer $target
+  connect $buffer A $tap
+  set output [create_net eco_mask_tap_net_$::tap_count]
+  connect $buffer X $output
+  incr ::tap_count
+  foreach request $group {
+    [lindex $request 0] connect $output
+  }
+}
+
+set group_span [ord::microns_to_dbu 200.0]
+dict for {net requests} $::boundary {
+  set tree [copy_tree [database_source $net]]
+  set tree_nets [lmap entry $tree { lindex $entry 0 }]
+  set groups {}
+  foreach request $requests {
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      if {[distance [lindex $groups $index 0 1] [lindex $request 1]] < $group_span} {
+        lset groups $index [concat [lindex $groups $index] [list $request]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $request]
+    }
+  }
+  foreach group $groups {
+    if {[llength $group] > 8} {
+      tap_group $net $tree $group sg13g2_buf_8
+      continue
+    }
+    # A load that finds no copy with a free slot near it goes through a tap of its own group.
+    set overflow {}
+    foreach request $group {
+      lassign $request iterm target preferred
+      if {$preferred ne "" && [lsearch -exact $tree_nets $preferred] >= 0} {
+        $iterm connect $preferred
+        continue
+      }
+      set copy [nearest_copy [buffered_copies $tree] $target]
+      if {[load_count $copy] < 8 && [net_distance $copy $target] < [ord::microns_to_dbu 200.0]} {
+        $iterm connect $copy
+      } else {
+        lappend overflow $request
+      }
+    }
+    if {[llength $overflow]} {
+      tap_group $net $tree $overflow sg13g2_buf_4
+    }
+  }
+}
+
+# GATED CLOCKS
+# A gate stands at the register nearest the centroid of its registers, and drives one strong
+# buffer beside it, since the gate itself is weak. That buffer feeds leaf buffers of at most
+# eight registers each, the groups halved along their longer side. A bare centroid can fall on
+# an SRAM, which would leave the gate and its buffer on either side of it.
+proc nearest_point {points} {
+  set centre [centroid $points]
+  set best ""
+  foreach point $points {
+    if {$best eq "" || [distance $point $centre] < [distance $best $centre]} {
+      set best $point
+    }
+  }
+  return $best
+}
+
+proc split_groups {sinks} {
+  if {[llength $sinks] <= 8} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks { lindex $sink 1 0 }]
+  set ys [lmap sink $sinks { lindex $sink 1 1 }]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -command [list apply {{index a b} {
+    expr {[lindex $a 1 $index] - [lindex $b 1 $index]}
+  }} $index] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_groups [lrange $sorted 0 [expr {$half - 1}]]] [split_groups [lrange $sorted $half end]]
+}
+
+set leaf_count 0
+foreach inst $::added_insts {
+  if {![is_clock_gate [$inst getMaster]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [list $iterm [dict get $::targets [[$iterm getInst] getName]]]
+    }
+  }
+  set centre [nearest_point [lmap sink $sinks { lindex $sink 1 }]]
+  set_target $inst $centre
+  dict set ::anchored [$inst getName] 1
+  if {[llength $sinks] <= 8} continue
+  set root [create_inst sg13g2_buf_16 eco_mask_clkroot_$leaf_count]
+  set trunk [create_net eco_mask_clktrunk_$leaf_count]
+  $trunk setSigType CLOCK
+  connect $root A $gated
+  connect $root X $trunk
+  set_target $root $centre
+  dict set ::anchored [$root getName] 1
+  foreach group [split_groups $sinks] {
+    set buffer [create_inst sg13g2_buf_8 eco_mask_clkbuf_$leaf_count]
+    set leaf [create_net eco_mask_clknet_$leaf_count]
+    $leaf setSigType CLOCK
+    connect $buffer A $trunk
+    connect $buffer X $leaf
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    set_target $buffer [nearest_point [lmap sink $group { lindex $sink 1 }]]
+    dict set ::anchored [$buffer getName] 1
+    incr leaf_count
+  }
+}
+
+# CLOCK PINS
+# A new register or gate goes on the leaf of its clock that is nearest and has a free slot.
+foreach request $::clock_requests {
+  lassign $request net iterm
+  set target [dict get $::targets [[$iterm getInst] getName]]
+  set leaves [dict create]
+  foreach load $::netlist_loads($net) {
+    lassign $load name pin
+    if {$pin ne "CLK"} continue
+    set other [database_register $name]
+    if {$other eq "NULL"} continue
+    set leaf [[$other findITerm CLK] getNet]
+    if {$leaf ne "NULL"} {
+      dict set leaves [$leaf getName] $leaf
+    }
+  }
+  if {[dict size $leaves] == 0} {
+    utl::error FLW 816 "no leaf of $net in the database for [[$iterm getInst] getName]"
+  }
+  set candidates {}
+  dict for {name leaf} $leaves {
+    lappend candidates [list $leaf [driver_xy $leaf]]
+  }
+  $iterm connect [nearest_copy $candidates $target]
+}
+
+# DEAD GATES
+# A cut net left without loads takes its driver with it, back to the first register.
+set swept {}
+while {[llength $cut_nets]} {
+  set next {}
+  foreach net $cut_nets {
+    if {[load_count $net] > 0 || [llength [$net getBTerms]] > 0} continue
+    set driver [driver_iterm $net]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    if {[is_sequential [$inst getMaster]] || [$inst isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend next [$iterm getNet]
+      }
+    }
+    lappend swept [$inst getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  set cut_nets [lsort -unique $next]
+}
+
+set added_masters [dict create]
+foreach inst $::added_insts {
+  dict incr added_masters [[$inst getMaster] getName]
+}
+utl::info FLW 817 "logic added: [llength $::added_insts] cells ($added_masters), [llength $swept] swept"
+step_done "boundary, clock and dead gates"
+
+# BANK CHANNELS
+# Channel S lies between banks 6,7 and 4,5, channel N between banks 2,3 and 0,1. The middle 60%
+# of each was blocked for placement as room for this change. Its rows and rails run on under
+# the blockage, so only the blockage is removed.
+set banks [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^g_bank\\\[(\d+)\\\]\.u_bank\.u_sram\.u_macro$} [$inst getName] -> index]} {
+    dict set banks $index [$inst getBBox]
+  }
+}
+if {[dict size $banks] != 8} {
+  utl::error FLW 819 "found [dict size $banks] bank SRAMs"
+}
+set tower_x [[dict get $banks 6] xMin]
+set tower_x2 [[dict get $banks 1] xMax]
+set middles [dict create]
+foreach {channel below above} {S 6 4 N 2 0} {
+  set y1 [[dict get $banks $below] yMax]
+  set y2 [[dict get $banks $above] yMin]
+  set band [expr {($y2 - $y1) / 5}]
+  dict set middles $channel [list $tower_x [expr {$y1 + $band}] $tower_x2 [expr {$y2 - $band}] $y1 $y2]
+}
+set lifted 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  dict for {channel middle} $middles {
+    lassign $middle x1 y1 x2 y2
+    if {![$blockage isSoft] && [$box xMin] == $x1 && [$box xMax] == $x2
+        && abs([$box yMin] - $y1) < 100 && abs([$box yMax] - $y2) < 100} {
+      odb::dbBlockage_destroy $blockage
+      incr lifted
+    }
+  }
+}
+if {$lifted != 2} {
+  utl::error FLW 820 "$lifted channel blockages found, 2 expected"
+}
+
+# PLACEMENT TARGETS
+# A cell copied for an endpoint in a channel stays in that channel's middle. Every cell is drawn
+# to the centroid of the pins that it connects to, a few rounds over.
+proc region_of {xy} {
+  dict for {channel middle} $::middles {
+    lassign $middle x1 - x2 - y1 y2
+    lassign $xy x y
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 - 10000 && $y <= $y2 + 10000} {
+      return $channel
+    }
+  }
+  return ""
+}
+
+proc clamp {xy channel} {
+  if {$channel eq ""} {
+    return $xy
+  }
+  lassign [dict get $::middles $channel] x1 y1 x2 y2
+  lassign $xy x y
+  list [expr {min(max($x, $x1 + 5000), $x2 - 5000)}] [expr {min(max($y, $y1 + 2000), $y2 - 2000)}]
+}
+
+set regions [dict create]
+foreach inst $::added_insts {
+  set name [$inst getName]
+  dict set regions $name [region_of [dict get $::targets $name]]
+  dict set ::targets $name [clamp [dict get $::targets $name] [dict get $regions $name]]
+}
+for {set round 0} {$round < 8} {incr round} {
+  foreach inst $::added_insts {
+    set name [$inst getName]
+    if {[dict exists $::new_register_insts $name] || [dict exists $::anchored $name]} continue
+    set points {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![signal_net $net]} continue
+      set count 0
+      foreach other [$net getITerms] {
+        if {$other eq $iterm || [incr count] > 16} continue
+        set other_name [[$other getInst] getName]
+        if {[dict exists $::targets $other_name]} {
+          lappend points [dict get $::targets $other_name]
+        } else {
+          lappend points [iterm_xy $other]
+        }
+      }
+    }
+    if {[llength $points]} {
+      dict set ::targets $name [clamp [centroid $points] [dict get $regions $name]]
+    }
+  }
+}
+
+# LEGALIZATION
+# Fill comes out everywhere and goes back after routing. The decap cells stay, and with every
+# other cell locked only the new cells move.
+set fill_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+    odb::dbInst_destroy $inst
+    incr fill_count
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+foreach inst $::added_insts {
+  lassign [dict get $::targets [$inst getName]] x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+global_connect
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set displaced 0
+foreach inst $::added_insts {
+  set moved [distance [dict get $::targets [$inst getName]] [iterm_xy [lindex [$inst getITerms] 0]]]
+  set displaced [expr {max($displaced, $moved)}]
+}
+utl::info FLW 821 "$fill_count fill cells removed, [llength $::added_insts] cells placed, at most\
+  [ord::dbu_to_microns $displaced] um from their targets"
+step_done "placement"
+
+# SCAN CHAINS
+# Each chain is traced back from its output mux to its adc_b_data pad, through buffers, delay
+# cells and the lanes. An element is a flop, a lane, or the pad or mux at either end.
+proc pad_net {port pin} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm $pin] getNet]
+    }
+  }
+  utl::error FLW 822 "port $port has no pad cell"
+}
+
+# A lane's chain enters through its scan_in gate, whose other input is scan_en, so the chain
+# joins the gate and never the lane pin itself.
+proc scan_in_pin {inst} {
+  if {[$inst isBlock]} {
+    set driver [driver_iterm [[$inst findITerm scan_in] getNet]]
+    if {$driver ne "" && [string match scan_in_gate_* [[$driver getInst] getName]]} {
+      return [[$driver getInst] findITerm A]
+    }
+  }
+  foreach pin {SCD scan_in A1} {
+    if {[$inst findITerm $pin] ne "NULL"} {
+      return [$inst findITerm $pin]
+    }
+  }
+}
+
+proc scan_out_net {inst} {
+  if {[$inst isBlock]} {
+    return [[$inst findITerm scan_out] getNet]
+  }
+  [$inst findITerm Q] getNet
+}
+
+proc scan_source {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {![is_buffer $master] && ![string match scan_in_gate_* [$inst getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+set handle [open $::env(LANE_NETLIST)]
+set lane_length [regexp -all -line {^\s*sg13g2_s?df\S*\s} [read $handle]]
+close $handle
+if {$lane_length == 0} {
+  utl::error FLW 823 "no flops in $::env(LANE_NETLIST)"
+}
+
+proc element_length {inst} {
+  expr {[$inst isBlock] ? $::lane_length : 1}
+}
+
+proc trace_chains {} {
+  set block [ord::get_db_block]
+  set chains {}
+  for {set chain 0} {$chain < 4} {incr chain} {
+    set mux [$block findInst scan_tail_mux_$chain]
+    set pad [pad_net "adc_b_data\[$chain\]" p2c]
+    set order [list $mux]
+    set net [[$mux findITerm A1] getNet]
+    while {1} {
+      set source [scan_source $net]
+      if {$source eq ""} {
+        utl::error FLW 824 "chain $chain breaks at net [$net getName]"
+      }
+      if {[string match sg13g2_IOPad* [[$source getMaster] getName]]} {
+        if {[[$source findITerm p2c] getNet] ne $pad} {
+          utl::error FLW 825 "chain $chain starts at [$source getName], not at adc_b_data\[$chain\]"
+        }
+        set order [linsert $order 0 $source]
+        break
+      }
+      if {[llength $order] > 10000 || ([[$source getMaster] findMTerm SCD] eq "NULL" && ![$source isBlock])} {
+        utl::error FLW 826 "chain $chain passes [$source getName]"
+      }
+      set order [linsert $order 0 $source]
+      set net [[scan_in_pin $source] getNet]
+    }
+    lappend chains $order
+  }
+  return $chains
+}
+
+proc chain_length {order} {
+  set length 0
+  foreach inst [lrange $order 1 end-1] {
+    incr length [element_length $inst]
+  }
+  return $length
+}
+
+proc element_xy {inst side} {
+  if {[$inst isBlock]} {
+    return [iterm_xy [$inst findITerm [expr {$side eq "in" ? "scan_in" : "scan_out"}]]]
+  }
+  if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+    return [iterm_xy [$inst findITerm p2c]]
+  }
+  iterm_xy [lindex [$inst getITerms] 0]
+}
+
+proc hop {from to} {
+  distance [element_xy $from out] [element_xy $to in]
+}
+
+set chains [trace_chains]
+set lengths_before [lmap order $chains { chain_length $order }]
+utl::info FLW 827 "chains before: $lengths_before flops"
+
+# Old predecessors and the nets at each scan input, before any change.
+set old_predecessor [dict create]
+set old_input [dict create]
+set old_successor [dict create]
+foreach order $chains {
+  for {set position 1} {$position < [llength $order]} {incr position} {
+    set inst [lindex $order $position]
+    set previous [lindex $order [expr {$position - 1}]]
+    dict set old_predecessor [$inst getName] $previous
+    dict set old_successor [$previous getName] $inst
+    dict set old_input [$inst getName] [[scan_in_pin $inst] getNet]
+  }
+}
+
+# A synchronizer's first stage is followed by its second stage, so no change goes in behind it.
+proc first_stage {inst} {
+  string match */stage1\$* [$inst getName]
+}
+
+# NEW FLOPS INTO THE CHAINS
+# Each new flop goes in beside the nearest flop of any chain, on the side that adds less wire.
+# The first and last flop of a chain stay where they are.
+set grid [ord::microns_to_dbu 50.0]
+proc bin_of {xy} {
+  list [expr {[lindex $xy 0] / $::grid}] [expr {[lindex $xy 1] / $::grid}]
+}
+
+set flop_bins [dict create]
+for {set chain 0} {$chain < 4} {incr chain} {
+  foreach inst [lrange [lindex $chains $chain] 2 end-2] {
+    if {![$inst isBlock]} {
+      dict lappend flop_bins [bin_of [element_xy $inst in]] $inst
+    }
+  }
+}
+
+proc nearby_flops {xy reach} {
+  lassign [bin_of $xy] bx by
+  set found {}
+  for {set dx -$reach} {$dx <= $reach} {incr dx} {
+    for {set dy -$reach} {$dy <= $reach} {incr dy} {
+      set key [list [expr {$bx + $dx}] [expr {$by + $dy}]]
+      if {[dict exists $::flop_bins $key]} {
+        set found [concat $found [dict get $::flop_bins $key]]
+      }
+    }
+  }
+  return $found
+}
+
+set chain_of [dict create]
+for {set chain 0} {$chain < 4} {incr chain} {
+  foreach inst [lindex $chains $chain] {
+    dict set chain_of [$inst getName] $chain
+  }
+}
+
+set new_flops [lsort -command {apply {{a b} {
+  expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+}}} [dict values $::new_register_insts]]
+set inserted [dict create]
+foreach flop $new_flops {
+  set xy [element_xy $flop in]
+  set nearest ""
+  for {set reach 1} {$nearest eq "" && $reach < 40} {incr reach} {
+    foreach other [nearby_flops $xy $reach] {
+      set distance [distance $xy [element_xy $other in]]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $other
+        set nearest_distance $distance
+      }
+    }
+  }
+  if {$nearest eq ""} {
+    utl::error FLW 828 "no chain flop near [$flop getName]"
+  }
+  set chain [dict get $chain_of [$nearest getName]]
+  set order [lindex $chains $chain]
+  set position [lsearch -exact $order $nearest]
+  set before [lindex $order [expr {$position - 1}]]
+  set after [lindex $order [expr {$position + 1}]]
+  set cost_before [expr {[hop $before $flop] + [hop $flop $nearest] - [hop $before $nearest]}]
+  set cost_after [expr {[hop $nearest $flop] + [hop $flop $after] - [hop $nearest $after]}]
+  if {([first_stage $before] || $cost_after < $cost_before || $position == 1) && ![first_stage $nearest]
+      && $position < [llength $order] - 2} {
+    set order [linsert $order [expr {$position + 1}] $flop]
+  } elseif {![first_stage $before] && $position > 1} {
+    set order [linsert $order $position $flop]
+  } else {
+    utl::error FLW 829 "no place in chain $chain beside [$nearest getName] for [$flop getName]"
+  }
+  lset chains $chain $order
+  dict set chain_of [$flop getName] $chain
+  dict lappend flop_bins [bin_of $xy] $flop
+  dict incr inserted $chain
+}
+utl::info FLW 830 "new flops by chain: [lmap chain {0 1 2 3} { expr {[dict exists $inserted $chain] ? [dict get $inserted $chain] : 0} }]"
+
+# BALANCE
+# The chains must stay equal within one flop. Runs of consecutive flops move from a long chain
+# into one that passes beside them, which costs three new hops: one closes the gap, and two
+# splice the run in. A move whose longest new hop exceeds 100 um is not taken, and a long chain
+# that meets no short one passes its run through a third chain.
+proc run_move {from_order to_order count} {
+  set reach 2
+  set bins [dict create]
+  for {set position 1} {$position < [llength $to_order] - 2} {incr position} {
+    set inst [lindex $to_order $position]
+    if {[first_stage $inst]} continue
+    dict lappend bins [bin_of [element_xy $inst out]] $position
+  }
+  set best ""
+  for {set start 2} {$start + $count < [llength $from_order] - 1} {incr start} {
+    set run [lrange $from_order $start [expr {$start + $count - 1}]]
+    set previous [lindex $from_order [expr {$start - 1}]]
+    set next [lindex $from_order [expr {$start + $count}]]
+    if {[first_stage $previous] || [first_stage [lindex $run end]]} continue
+    set lanes 0
+    foreach inst $run {
+      incr lanes [$inst isBlock]
+    }
+    if {$lanes} continue
+    set gap [hop $previous $next]
+    if {$gap > [ord::microns_to_dbu 100.0]} continue
+    foreach {head tail} [list [lindex $run 0] [lindex $run end] [lindex $run end] [lindex $run 0]] {
+      lassign [bin_of [element_xy $head in]] bx by
+      for {set dx -$reach} {$dx <= $reach} {incr dx} {
+        for {set dy -$reach} {$dy <= $reach} {incr dy} {
+          set key [list [expr {$bx + $dx}] [expr {$by + $dy}]]
+          if {![dict exists $bins $key]} continue
+          foreach position [dict get $bins $key] {
+            set before [lindex $to_order $position]
+            set after [lindex $to_order [expr {$position + 1}]]
+            set hops [list $gap [hop $before $head] [hop $tail $after]]
+            set cost [list [tcl::mathfunc::max {*}$hops] [tcl::mathop::+ {*}$hops]]
+            if {$best eq "" || [lindex $cost 0] < [lindex $best 0 0]
+                || ([lindex $cost 0] == [lindex $best 0 0] && [lindex $cost 1] < [lindex $best 0 1])} {
+              set best [list $cost $start $position [expr {$head ne [lindex $run 0]}]]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $best
+}
+
+proc apply_move {from to move count} {
+  lassign $move cost start position reversed
+  set from_order [lindex $::chains $from]
+  set to_order [lindex $::chains $to]
+  set run [lrange $from_order $start [expr {$start + $count - 1}]]
+  if {$reversed} {
+    set run [lreverse $run]
+  }
+  lset ::chains $from [lreplace $from_order $start [expr {$start + $count - 1}]]
+  lset ::chains $to [linsert $to_order [expr {$position + 1}] {*}$run]
+  foreach inst $run {
+    dict set ::chain_of [$inst getName] $to
+  }
+  lappend ::moves [list $from $to $count [ord::dbu_to_microns [lindex $cost 0]] [[lindex $run 0] getName] \
+    [[lindex $run end] getName]]
+}
+
+# The chains are taken as a line in which each passes beside the next, and every chain sends its
+# excess on to the next one. The line is the one whose neighbours share the most room, among
+# the lines whose moves all stay within the limit.
+proc chain_bins {order} {
+  set bins [dict create]
+  foreach inst [lrange $order 1 end-1] {
+    lassign [bin_of [element_xy $inst in]] bx by
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        dict set bins [list [expr {$bx + $dx}] [expr {$by + $dy}]] 1
+      }
+    }
+  }
+  return $bins
+}
+
+proc permutations {items} {
+  if {[llength $items] <= 1} {
+    return [list $items]
+  }
+  set result {}
+  foreach item $items {
+    foreach rest [permutations [lsearch -all -inline -not -exact $items $item]] {
+      lappend result [concat [list $item] $rest]
+    }
+  }
+  return $result
+}
+
+set limit [ord::microns_to_dbu 100.0]
+set bins_of [lmap order $chains { chain_bins $order }]
+set shared [dict create]
+foreach a {0 1 2 3} {
+  foreach b {0 1 2 3} {
+    set count 0
+    foreach inst [lrange [lindex $chains $a] 1 end-1] {
+      if {[dict exists [lindex $bins_of $b] [bin_of [element_xy $inst in]]]} {
+        incr count
+      }
+    }
+    dict set shared $a $b $count
+  }
+}
+set lines {}
+foreach line [permutations {0 1 2 3}] {
+  if {[lindex $line 0] > [lindex $line end]} continue
+  set score [tcl::mathfunc::min {*}[lmap a [lrange $line 0 end-1] b [lrange $line 1 end] {
+    expr {min([dict get $shared $a $b], [dict get $shared $b $a])}
+  }]]
+  lappend lines [list $score $line]
+}
+set lines [lsort -integer -decreasing -index 0 $lines]
+
+set lengths [lmap order $chains { chain_length $order }]
+set total [tcl::mathop::+ {*}$lengths]
+set base [expr {$total / 4}]
+set extra [expr {$total % 4}]
+# The chains that were one flop longer before stay so, which keeps the growth equal.
+set targets [lrepeat 4 $base]
+foreach chain [lrange [lsort -integer -decreasing -indices $lengths_before] 0 [expr {$extra - 1}]] {
+  lset targets $chain [expr {$base + 1}]
+}
+set balanced 0
+set ::moves {}
+foreach entry $lines {
+  set line [lindex $entry 1]
+  set flows {}
+  set carried 0
+  foreach chain [lrange $line 0 end-1] {
+    incr carried [expr {[lindex $lengths $chain] - [lindex $targets $chain]}]
+    lappend flows $carried
+  }
+  set saved [list $chains $::chain_of]
+  set steps {}
+  for {set index 0} {$index < 3} {incr index} {
+    if {[lindex $flows $index] > 0} {
+      lappend steps [list [lindex $line $index] [lindex $line [expr {$index + 1}]] [lindex $flows $index]]
+    }
+  }
+  for {set index 2} {$index >= 0} {incr index -1} {
+    if {[lindex $flows $index] < 0} {
+      lappend steps [list [lindex $line [expr {$index + 1}]] [lindex $line $index] [expr {-[lindex $flows $index]}]]
+    }
+  }
+  set ::moves {}
+  set failed 0
+  foreach step $steps {
+    lassign $step from to count
+    set move [run_move [lindex $chains $from] [lindex $chains $to] $count]
+    if {$move eq "" || [lindex $move 0 0] > $limit} {
+      set failed 1
+      break
+    }
+    apply_move $from $to $move $count
+  }
+  if {!$failed} {
+    set balanced 1
+    break
+  }
+  lassign $saved chains ::chain_of
+}
+if {!$balanced} {
+  utl::error FLW 831 "chains $lengths: no line of chains moves its runs within 100 um"
+}
+foreach move $::moves {
+  lassign $move from to count longest first last
+  utl::info FLW 832 "$count flops from chain $from to chain $to, $first to $last, longest new hop $longest um"
+}
+
+# STITCHING
+# A flop with a new predecessor takes the net that the predecessor drove into its old successor,
+# so that the hold delay cells of that hop serve the new hop. A new flop's hop starts at its Q.
+set scan_root [pad_net scan_en p2c]
+set scan_copies [buffered_copies [copy_tree $scan_root]]
+set rewired 0
+set ::new_hops {}
+foreach order $chains {
+  for {set position 1} {$position < [llength $order]} {incr position} {
+    set inst [lindex $order $position]
+    set previous [lindex $order [expr {$position - 1}]]
+    set name [$inst getName]
+    if {[dict exists $old_predecessor $name] && [dict get $old_predecessor $name] eq $previous} continue
+    if {[dict exists $old_successor [$previous getName]]} {
+      set source [dict get $old_input [[dict get $old_successor [$previous getName]] getName]]
+    } else {
+      set source [scan_out_net $previous]
+    }
+    set pin [scan_in_pin $inst]
+    if {[$pin getNet] ne "NULL"} {
+      $pin disconnect
+    }
+    $pin connect $source
+    lappend ::new_hops $pin
+    incr rewired
+  }
+}
+foreach flop $new_flops {
+  [$flop findITerm SCE] connect [nearest_copy $scan_copies [element_xy $flop in]]
+}
+
+set chains_after [trace_chains]
+set lengths_after [lmap order $chains_after { chain_length $order }]
+utl::info FLW 833 "chains after: $lengths_after flops, $rewired scan inputs joined again"
+if {$lengths_after ne $targets} {
+  utl::error FLW 834 "chains of $lengths_after flops, $targets expected"
+}
+for {set chain 0} {$chain < 4} {incr chain} {
+  if {[lindex $chains_after $chain 1] ne [lindex [lindex $chains $chain] 1]
+      || [lindex $chains_after $chain end-1] ne [lindex [lindex $chains $chain] end-1]} {
+    utl::error FLW 835 "chain $chain has another first or last flop"
+  }
+}
+step_done "scan chains"
+
+# HOLD AT THE SRAM DATA PINS
+# access_mask reaches the data pins from the same gated clock as the write word, but through
+# only its gate and the fan-out buffers, which leaves it short of hold at the fast corner. Its
+# output goes through one delay cell before any fan-out, as most data nets already do.
+set delay_count 0
+dict for {name inst} $::new_register_insts {
+  if {![string match *access_mask* $name]} continue
+  set output [[$inst findITerm Q] getNet]
+  set delayed [create_net eco_mask_hold_net_$delay_count]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $delayed
+    }
+  }
+  set delay [create_inst sg13g2_dlygate4sd3_1 eco_mask_hold_$delay_count]
+  connect $delay A $output
+  connect $delay X $delayed
+  lassign [$inst getLocation] x y
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  incr delay_count
+}
+
+# REPAIR
+# repair_design may touch only the nets that the change made, and hold repair also the nets of
+# the frozen design that it cut or tapped. Every other net is held with dont_touch, so that a
+# frozen net which gained one load keeps its buffering. A cell of the frozen design that repair
+# resizes gets its size back, so that no cell of the start moves.
+proc changed_nets {} {
+  set result {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![signal_net $net]} continue
+    set name [$net getName]
+    if {![dict exists $::connections $name] || [dict get $::connections $name] ne [net_pins $net]} {
+      lappend result $net
+    }
+  }
+  return $result
+}
+
+proc hold_frozen {hold {open_cut 0}} {
+  set changed [dict create]
+  foreach net [changed_nets] {
+    if {$open_cut || ![dict exists $::connections [$net getName]]} {
+      dict set changed [$net getName] 1
+    }
+  }
+  set open 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![signal_net $net]} continue
+    if {$hold && [dict exists $changed [$net getName]]} {
+      $net setDoNotTouch 0
+      incr open
+    } else {
+      $net setDoNotTouch $hold
+    }
+  }
+  if {$hold} {
+    utl::info FLW 841 "$open nets open to repair"
+  }
+}
+
+# The new nets get their global routes, which detour round the SRAMs, before repair reads them.
+# The frozen nets keep their extracted parasitics.
+proc repair_parasitics {} {
+  global_route -end_incremental -allow_congestion
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  read_corners before
+}
+
+proc restore_sizes {} {
+  set restored 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::cells $name]} continue
+    set master [lindex [dict get $::cells $name] 0]
+    if {[[$inst getMaster] getName] ne $master} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr restored
+    }
+  }
+  if {$restored} {
+    utl::warn FLW 842 "$restored resized cells of the frozen design restored"
+  }
+}
+
+proc legalize_new {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::cells [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# repair_timing -hold can stop with endpoints still short (RSZ-0064). Each gets a delay cell in
+# front of its pin, unless the cell would cost the pin its setup or the pin lies on a held net.
+set ::hold_cells 0
+proc mend_hold {} {
+  foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $::env(HOLD_SLACK_MARGIN) \
+    -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[$pin is_top_level_port]} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch]} continue
+    if {[get_property $pin slack_max] < 1.0} {
+      utl::warn FLW 837 "hold at [get_full_name $pin] left at [get_property $path slack] ns, too little setup slack"
+      continue
+    }
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+      -buffer_name eco_mask_mend_$::hold_cells -net_name eco_mask_mend_net_$::hold_cells
+    incr ::hold_cells
+  }
+}
+
+hold_frozen 1
+repair_parasitics
+repair_design
+restore_sizes
+legalize_new
+step_done repair_design
+
+hold_frozen 1 1
+repair_parasitics
+repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+mend_hold
+restore_sizes
+legalize_new
+step_done "repair_timing -hold, flow"
+
+# In shift the adc_clk and spi_sck domains run on core_clk, so the scan hops meet hold checks
+# that mode flow does not see.
+load_mode shift
+hold_frozen 1 1
+repair_parasitics
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+mend_hold
+restore_sizes
+legalize_new
+hold_frozen 0
+check_placement
+step_done "repair_timing -hold, shift"
+
+# CHANGED CELLS
+set added {}
+set moved 0
+set removed 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name]} {
+    lappend added [[$inst getMaster] getName]
+    continue
+  }
+  lassign [dict get $cells $name] old_master x y orient
+  if {$old_master ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    incr moved
+  }
+}
+dict for {name cell} $cells {
+  if {[$block findInst $name] eq "NULL" && [lindex $cell 0] ni $::env(FILL_CELLS)} {
+    incr removed
+  }
+}
+set added_masters [dict create]
+foreach master $added {
+  dict incr added_masters $master
+}
+utl::info FLW 838 "cells added [llength $added] ($added_masters), resized $resized, moved $moved,\
+  removed $removed besides fill"
+
+# CHANGED NETS
+set rerouted 0
+set ::touched [dict create]
+foreach net [changed_nets] {
+  incr rerouted
+  dict set ::touched [$net getName] 1
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 839 "$rerouted nets to route"
+global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/mask_eco_congestion.rpt
+step_done "incremental global route"
+
+# DETAILED ROUTE
+# The flow's own arguments, as detail_route.tcl builds them.
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -verbose 1 -drc_report_iter_step 5
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+  set route_args $::env(DETAILED_ROUTE_ARGS)
+}
+set route_args [concat -output_drc $::env(REPORTS_DIR)/mask_eco_drc.rpt $route_args]
+
+# The router can stop on nets that were not touched: DRT-1231 names a pin without an access
+# point, and DRT-1010 a path end at an SRAM or pad pin that it reads back as a non-orthogonal
+# wire. Only the nets named lose their wires before the next attempt.
+set ::router_nets 0
+proc route_eco {arguments} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$arguments} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} return
+    if {$message ni {DRT-1010 DRT-1231} || $attempt == 5} {
+      error $message
+    }
+    set nets {}
+    foreach {line name} [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $log] {
+      lappend nets [$block findNet $name]
+    }
+    foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $log] {
+      foreach word [split $line " "] {
+        set iterm [$block findITerm [string trim $word "()"]]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+    set count 0
+    foreach net $nets {
+      if {$net ne "NULL" && [signal_net $net] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        dict set ::touched [$net getName] 1
+        incr count
+      }
+    }
+    if {$count == 0} {
+      error "$message names no net that is routed"
+    }
+    incr ::router_nets $count
+    utl::warn FLW 840 "$message, $count more nets are routed again"
+  }
+}
+
+route_eco $route_args
+step_done "detailed route"
+
+# ANTENNAS
+# Diodes go in with every other cell locked, and only they are legalized. A net that gains a
+# diode loses its wires and is routed again. The global router's guides are congested by then,
+# which repair_antennas would otherwise refuse.
+write_db $::env(OBJECTS_DIR)/mask_eco/routed.odb
+set antenna_rounds 0
+while {[check_antennas] > 0 && $antenna_rounds < 3} {
+  set present [dict create]
+  set wiring [dict create]
+  foreach inst [$block getInsts] {
+    dict set present [$inst getName] 1
+  }
+  foreach net [$block getNets] {
+    if {[signal_net $net]} {
+      dict set wiring [$net getName] [net_pins $net]
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  repair_antennas -allow_congestion
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set diodes 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $present [$inst getName]]} {
+      incr diodes
+    }
+  }
+  set cut 0
+  foreach net [$block getNets] {
+    if {![signal_net $net] || ([dict exists $wiring [$net getName]]
+        && [dict get $wiring [$net getName]] eq [net_pins $net])} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set ::touched [$net getName] 1
+    incr cut
+  }
+  utl::info FLW 844 "antenna round [incr antenna_rounds]: $diodes diodes, $cut nets routed again"
+  route_eco $route_args
+}
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/mask_eco_antennas.log]
+set router_violations [drt::detailed_route_num_drvs]
+step_done "antennas, $antenna_rounds rounds"
+
+# ROUTER VIOLATIONS
+# The start can bring router violations of its own, such as a short in the hub, and the router
+# reports them again. A violation that names no net or cell of the change is left to the frozen
+# design's sign-off, and any other stops the run.
+proc split_violations {report} {
+  if {![file exists $report]} {
+    utl::error FLW 845 "no router report $report"
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set ours {}
+  set own {}
+  foreach {- type sources box} [regexp -all -inline \
+      {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)} $text] {
+    set changed 0
+    foreach source [split [string trim $sources] " "] {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        set net [[ord::get_db_block] findNet $name]
+        if {[dict exists $::touched $name]
+            || ($net ne "NULL" && [signal_net $net] && ![dict exists $::connections $name])} {
+          set changed 1
+        }
+      } elseif {[regexp {^inst:(.+)$} $source -> name] && ![dict exists $::cells $name]} {
+        set changed 1
+      }
+    }
+    set line "$type, [string trim $sources], $box"
+    if {$changed} {
+      lappend ours $line
+    } else {
+      lappend own $line
+    }
+  }
+  list $ours $own
+}
+
+lassign [split_violations $::env(REPORTS_DIR)/mask_eco_drc.rpt] eco_violations frozen_violations
+if {[llength $eco_violations] + [llength $frozen_violations] != $router_violations} {
+  utl::error FLW 846 "the router counts $router_violations violations, its report\
+    [expr {[llength $eco_violations] + [llength $frozen_violations]}]"
+}
+foreach line $frozen_violations {
+  utl::warn FLW 847 "router violation of the frozen design: $line"
+}
+foreach line $eco_violations {
+  utl::warn FLW 848 "router violation of the change: $line"
+}
+
+# FILL CELLS BACK
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+step_done "fill cells"
+
+# TIMING AFTER
+# The changed nets are routed now, so a fresh extraction covers every net. The new paths are
+# read by their endpoints, setup at the slow corner and hold at the fast one.
+extract_corners after
+foreach mode {shift func flow} {
+  report_mode after $mode after
+}
+
+proc pins_of {insts pattern} {
+  set pins {}
+  foreach inst $insts {
+    foreach pin [get_pins -quiet "[$inst getName]/$pattern"] {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc worst {pins from path_delay scene} {
+  if {[llength $pins] == 0} {
+    return "none"
+  }
+  set arguments [list -to $pins -path_delay $path_delay -scenes $scene -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $from]} {
+    lappend arguments -from $from
+  }
+  set worst ""
+  foreach path [find_timing_paths {*}$arguments] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    return "unconstrained"
+  }
+  format %.3f $worst
+}
+
+set mask_words {}
+set access_masks {}
+dict for {name inst} $::new_register_insts {
+  if {[string match *access_mask* $name]} {
+    lappend access_masks $inst
+  } else {
+    lappend mask_words $inst
+  }
+}
+set read_words [lmap endpoint $register_endpoints { database_register [lindex $endpoint 0] }]
+set sram_pins {}
+foreach endpoint $macro_endpoints {
+  lassign $endpoint name pin
+  foreach found [get_pins -quiet "$name/A_DIN*"] {
+    lappend sram_pins $found
+  }
+}
+set sram_pins [lsort -unique $sram_pins]
+set gates [lmap inst $::added_insts { if {[is_clock_gate [$inst getMaster]]} { set inst } else continue }]
+
+set path_rows {}
+load_mode func
+read_corners after
+foreach {label pins from} [list \
+    "mask word D" [pins_of $mask_words D] {} \
+    "mask word reset" [pins_of $mask_words RESET_B] {} \
+    "mask word clock gate enable" [pins_of $gates GATE] {} \
+    "access_mask D" [pins_of $access_masks D] {} \
+    "access_mask to SRAM data pins" $sram_pins [pins_of $access_masks CLK] \
+    "SRAM data pins, every path" $sram_pins {} \
+    "read word D" [pins_of $read_words D] {}] {
+  lappend path_rows [list func $label [worst $pins $from max slow] [worst $pins $from min fast]]
+}
+load_mode shift
+read_corners after
+set hop_pins [lmap iterm $::new_hops {
+  get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}]
+lappend path_rows [list shift "new scan hops" [worst $hop_pins {} max slow] [worst $hop_pins {} min fast]]
+lappend path_rows [list shift "access_mask to SRAM data pins" [worst $sram_pins [pins_of $access_masks CLK] max slow] \
+  [worst $sram_pins [pins_of $access_masks CLK] min fast]]
+load_mode flow
+read_corners after
+step_done "extraction and timing after"
+
+# SUMMARY
+set summary [open $::env(REPORTS_DIR)/mask_eco.txt w]
+puts $summary [format "%-6s %-8s %9s %9s %6s %9s %6s" mode when setup tns ends hold ends]
+foreach mode {func shift flow} {
+  foreach when {before after} {
+    set row [dict get $::figures $when $mode]
+    puts $summary [format "%-6s %-8s %9s %9s %6s %9s %6s" $mode $when [dict get $row setup] [dict get $row tns] \
+      [dict get $row setup_ends] [dict get $row hold] [dict get $row hold_ends]]
+  }
+}
+puts $summary ""
+puts $summary [format "%-6s %-32s %11s %11s" mode "new paths" "setup slow" "hold fast"]
+foreach row $path_rows {
+  puts $summary [format "%-6s %-32s %11s %11s" {*}$row]
+}
+puts $summary ""
+puts $summary "cells added [llength $added] ($added_masters), resized $resized, moved $moved, removed $removed besides fill"
+puts $summary "nets routed $rerouted, and $::router_nets more after router stops, router violations\
+  [llength $eco_violations] of the change and [llength $frozen_violations] of the frozen design"
+foreach line $frozen_violations {
+  puts $summary "frozen design: $line"
+}
+puts $summary "antenna rounds $antenna_rounds, antenna nets left $antenna_nets"
+puts $summary "scan chains $lengths_before before, $lengths_after after"
+foreach move $::moves {
+  puts $summary "moved: $move"
+}
+close $summary
+puts [exec cat $::env(REPORTS_DIR)/mask_eco.txt]
+
+# RESULTS
+# Mode flow is loaded last, so the written constraints are the flow's. The final report and the
+# GDS merge read 6_1_fill.
+write_db $::env(OBJECTS_DIR)/mask_eco/final.odb
+if {![design_is_routed] || [llength $eco_violations] > 0 || $antenna_nets > 0} {
+  error "routing not clean after the ECO: [llength $eco_violations] violations, $antenna_nets antenna nets"
+}
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_final.odb
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
