@@ -74,13 +74,14 @@ ci-early: bf_lane-place bf_lane-abstract-place ## signoff --early on the placed 
 # target fails at the end if any of them failed.
 SIGNOFF_CHECKS := fourstate fourstate-bad clock-report clock-report-bad floorplan-check-top floorplan-check-top-bad scan-shift scan-shift-bad \
   flat-timing flat-timing-bad utilization utilization-bad idle-power-final idle-power-bad ir-sum ir-sum-bad \
-  routing-layers routing-layers-bad lane-fill-test
+  routing-layers routing-layers-bad lane-fill-test pad-list pad-list-bad handoff
 
-signoff: ## every level to GDS, signoff at both levels and the project's own checks
-	$(MAKE) bf_lane-abstract simcoe_bf-chip-gds
+signoff: ## every level to GDS, the mask ECO included, signoff on each and the project's own checks
+	$(MAKE) bf_lane-abstract simcoe_bf-chip-gds simcoe_bf_eco-final
 	@failed=""; \
 	signoff run signoff/bf_lane.toml -j $(THREADS) --out $(SIGNOFF_OUT)/bf_lane || failed="$$failed bf_lane"; \
 	signoff run signoff/simcoe_bf.toml -j $(THREADS) --out $(SIGNOFF_OUT)/simcoe_bf || failed="$$failed simcoe_bf"; \
+	signoff run signoff/simcoe_bf_eco.toml -j $(THREADS) --out $(SIGNOFF_OUT)/simcoe_bf_eco || failed="$$failed simcoe_bf_eco"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check > $(BUILD)/signoff_$$check.log 2>&1 || failed="$$failed $$check"; \
 	  tail -3 $(BUILD)/signoff_$$check.log; \
