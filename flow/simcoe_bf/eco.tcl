@@ -207,6 +207,123 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# CLOCK DRIVERS
+# The sequencer's and env_out's root gates (sg13g2_slgcp_1) sit with bf_clocks at the top of the
+# core and drive their branch's first buffer across it. In route run 3 their outputs had 1.17 and
+# 1.56 ns of slew and took 1.3 and 1.6 ns with the next buffer, which put env_out's port
+# registers 0.72 ns after the mean clock arrival and cost the crossbar stage of the lane-bank
+# loop about 0.9 ns, while the SRAM read stage into the sequencer branch kept 1.95 ns of slack.
+# SRAM clock pins at the end of a long leaf wire (bank 3: 0.87 ns of slew, 0.99 ns of hold time)
+# are treated alike. Each gets a buf_16 of its own beside it.
+proc sta_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} {
+    set pin [get_pins -quiet $name]
+  }
+  return $pin
+}
+
+set ::edited_nets {}
+proc add_clock_driver {cell net place loads} {
+  set x 0
+  set y 0
+  foreach iterm $place {
+    set box [$iterm getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set count [llength $place]
+  set location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
+  set name [$net getName]
+  insert_buffer -buffer_cell $cell -net $name -load_pins [lmap load $loads { sta_pin $load }] \
+    -location $location -buffer_name eco_clock_driver_$::clock_drivers -net_name eco_clock_driver_net_$::clock_drivers
+  utl::info FLW 708 "eco_clock_driver_$::clock_drivers ($cell) on $name for [llength $loads] loads"
+  incr ::clock_drivers
+  if {$name ni $::edited_nets} {
+    lappend ::edited_nets $name
+  }
+}
+set ::clock_drivers 0
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || ![regexp {u_(seq|env)_gate} [$inst getName]]} continue
+  set output [$inst findITerm GCLK]
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  add_clock_driver sg13g2_buf_16 [$output getNet] [list $output] $loads
+}
+
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  set clock [$inst findITerm A_CLK]
+  set slew [get_property [sta_pin $clock] slew_max_rise]
+  if {$slew > 0.3} {
+    add_clock_driver sg13g2_buf_16 [$clock getNet] [list $clock] [list $clock]
+  }
+}
+
+# Registers at the end of a long leaf wire broke the clock slew limit (150 ps at the typical
+# corner, 190 ps on u_lane_seq.mf_slot in route run 3). Those over 170 ps at the slow corner get a
+# buf_8 for each group of up to eight on one net.
+set late {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+  if {[get_property [sta_pin $clock] slew_max_rise] > 0.17} {
+    dict lappend late [[$clock getNet] getName] $clock
+  }
+}
+dict for {name pins} $late {
+  while {[llength $pins]} {
+    set group [lrange $pins 0 7]
+    add_clock_driver sg13g2_buf_8 [[lindex $group 0] getNet] $group $group
+    set pins [lrange $pins 8 end]
+  }
+}
+
+# The edited nets' extracted parasitics describe their old loads, so their SPEF entries are
+# dropped and they are read from their placement estimates like every other changed net.
+proc drop_edited_nets {stem} {
+  foreach corner {slow fast} {
+    set file [open $::env(OBJECTS_DIR)/eco/${stem}_$corner.spef]
+    set text [read $file]
+    close $file
+    foreach name $::edited_nets {
+      set plain [string map {\\ ""} $name]
+      set escaped [string map {[ \\[ ] \\] . \\. / \\/} $plain]
+      set index ""
+      foreach candidate [list $name $plain $escaped] {
+        set at [string first " $candidate\n" $text]
+        if {$at >= 0} {
+          set line_start [string last "\n" $text $at]
+          set index [string range $text [expr {$line_start + 1}] [expr {$at - 1}]]
+          break
+        }
+      }
+      if {$index eq ""} {
+        utl::error FLW 709 "net $name not found in ${stem}_$corner.spef"
+      }
+      set start [string first "*D_NET $index " $text]
+      set end [string first "*END\n" $text $start]
+      if {$start < 0 || $end < 0} {
+        utl::error FLW 710 "no parasitics of net $name ($index) in ${stem}_$corner.spef"
+      }
+      set text [string replace $text $start [expr {$end + 4}]]
+    }
+    set file [open $::env(OBJECTS_DIR)/eco/${stem}_edited_$corner.spef w]
+    puts -nonewline $file $text
+    close $file
+  }
+}
+drop_edited_nets 5_route
+step_done "$::clock_drivers clock drivers on [llength $::edited_nets] nets"
+
 # GLOBAL ROUTE START
 # The layer settings of groute_setup.tcl, whose lane diodes must not be placed again.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -218,10 +335,12 @@ step_done "fill removal and incremental global route start"
 
 # FUNC REPAIR
 # Every unchanged net keeps its extracted parasitics, and a net that repair changes falls back
-# to its global route. With the SPEF alone, changed nets were read without wire (EST-0027) and
-# repair_design left the lane address nets across the bank tower unbuffered.
-estimate_parasitics -global_routing
-read_corners 5_route
+# to its placement estimate. With the SPEF alone, changed nets were read without wire (EST-0027)
+# and repair_design left the lane address nets across the bank tower unbuffered. Estimates from
+# the global route stopped on a net whose route reaches four of its five pins (RSZ-0074, route
+# run 3), so the placement estimate is used.
+estimate_parasitics -placement
+read_corners 5_route_edited
 set footprint [expr {[env_var_equals MATCH_CELL_FOOTPRINT 1] ? "-match_cell_footprint" : ""}]
 repair_design {*}$footprint
 step_done repair_design
@@ -249,9 +368,10 @@ step_done "repair_timing -hold, func"
 # SHIFT HOLD
 # In shift the adc_clk and spi_sck domains run on core_clk and the tester's inputs have no
 # minimum delay, so chain hops and input paths meet hold checks that mode flow does not see.
-# Changed nets have no extraction, so every net is read from its global route here.
+# load_mode drops the parasitics, so they are read again as in mode flow.
 load_mode shift
-estimate_parasitics -global_routing
+estimate_parasitics -placement
+read_corners 5_route_edited
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$footprint
 mend_hold
 step_done "repair_timing -hold, shift"
@@ -323,6 +443,19 @@ utl::info FLW 706 "$rerouted nets to route again"
 global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 step_done "incremental global route"
+
+# WHOLE CHIP
+# The detailed router cannot read back its own path ends (DRT-1010 below), so every net is
+# routed again in any case. From the incremental guides, ECO run 2 sent an upsized crossbar
+# gate's net around the hub (288 fF to 835 fF, -3.54 ns) and left one new clock net without a
+# guide. Every signal wire goes, and the chip is routed globally afresh.
+foreach net [$block getNets] {
+  if {[signal_net $net] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -verbose -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion_chip.rpt
+step_done "global route of the chip"
 
 # DETAILED ROUTE
 # The flow's own arguments, as detail_route.tcl builds them.
