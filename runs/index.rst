@@ -26,9 +26,13 @@ route_3 place (1-4)    simcoe_bf  placement     -6.083    -426.98  -0.580    -- 
 route_3 gather         simcoe_bf  global route  -0.864    -10.59   +0.050    9,821     --     --         WNS at the tree; GRT did not converge
 simcoe_bf_cts_2        simcoe_bf  clock tree    -0.016    -0.016   +0.050    --        --     --         lane clocks, leaf and divider buffers
 simcoe_bf_route_3      simcoe_bf  sign-off      -2.049    -16.72   -0.449    0         1      617,722    bank gap, pad exits; no ECO yet
+eco_2                  simcoe_bf  ECO           -3.541    -11.06   -0.105    --        0      --         clock drivers; hub detour, one net unrouted
+eco_3                  simcoe_bf  ECO           --        --       --        0         13     --         whole-chip global route; hotspot at bank 7, stopped
 =====================  =========  ============  ========  =======  ========  ========  =====  =========  =======================================
 
-Records: eco_1 in runs/simcoe_bf_route_3.rst (ECO stage), the route_3 rows in the same record.
+Records: eco_1 in runs/simcoe_bf_route_3.rst (ECO stage), the route_3 rows in the same record,
+eco_2 and eco_3 in runs/simcoe_bf_eco_2.rst. The ECO rows' figures are the stage's own extraction
+(reports/5_4_eco.txt), not sign-off's.
 The clock tree row simcoe_bf_cts_2 is the tree of route run 3, read with both corners in one
 session.
 
