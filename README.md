@@ -67,7 +67,10 @@ Closed:
 - Self-checking chip testbench (12 runs) and lane testbench (`tb/`), which
   pass `signoff run --only lock,design,bench,mutants,coverage` at both levels
   (chip mutants 28 of 30 and the control draw, at commit 0056d17).
-- `bf_lane` routed, filled at its own level, and signed off (SIGNOFF PASS).
+- `bf_lane` routed, filled at its own level, and signed off (SIGNOFF PASS);
+  `signoff run signoff/bf_lane.toml --release` also gives SIGNOFF PASS at
+  commit 08151b5. The chip's and the ECO's release runs were not made, since
+  their open items fail the release bar.
 - The top routed with the bank rows apart, a metal exit at every pad, buffered
   and balanced lane clocks, and each lane's scan input gated with `scan_en`:
   equivalence and the RTL comparison pass.
