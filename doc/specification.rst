@@ -407,9 +407,9 @@ bank tower         west: banks 6,7 (MX) / channel S / banks 4,5 (R0), then
                    banks 2,3 (MX) / channel N / banks 0,1 (R0); each 120 um
                    channel holds its banks' address and read registers, the
                    bank write port and reserved room
-crossbar hub       a 120 um column east of the tower: ``bank_xbar`` and
-                   ``lane_seq``
-lane column        east of the hub, 50 um clear of the east core edge: the
+crossbar hub       a column of about 175 um east of the tower: ``bank_xbar``
+                   and ``lane_seq``
+lane column        east of the hub, 25 um clear of the east core edge: the
                    lanes stacked, each 570 x 280 um, R0, pins west
 south band         about 400 um: ``adc_front`` A (south-west), ``adc_front``
                    B and ``snap_write`` (south), ``env_out`` (south-east)

@@ -255,9 +255,13 @@ if {$level eq "simcoe_bf"} {
 }
 
 # MACRO SPACING
-# SRAMs draw metal up to their edges, so no two macros may touch. Each pair stands at least the
-# largest minimum spacing of the layers that either obstructs.
+# SRAMs draw metal and NWell up to their edges, so no two macros may touch. Each pair stands at
+# least the largest minimum spacing of the layers that either obstructs, and at least the kit's
+# NWell spacing (NW.b1, read from the kit's rule table). No row of standard cells, which carry
+# NWell over their width, starts within that NWell spacing of a macro.
 if {$level eq "simcoe_bf"} {
+  source [file join [file dirname [info script]] .. flow common kit_rules.tcl]
+  set nwell_gap [ord::microns_to_dbu [kit_rule NW_b1]]
   set macros {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros $inst }
@@ -266,7 +270,7 @@ if {$level eq "simcoe_bf"} {
   foreach first $macros {
     foreach second $macros {
       if {[string compare [$first getName] [$second getName]] >= 0} continue
-      set least 0
+      set least $nwell_gap
       foreach inst [list $first $second] {
         foreach box [[$inst getMaster] getObstructions] {
           set layer [$box getTechLayer]
@@ -281,7 +285,20 @@ if {$level eq "simcoe_bf"} {
     }
   }
   report [expr {![llength $close]}] \
-    "macros apart by their layers' spacing ([llength $close] too close[expr {[llength $close] ? ", first [lindex $close 0]" : ""}])"
+    "macros apart by their layers' and the NWell spacing ([llength $close] too close[expr {[llength $close] ? ", first [lindex $close 0]" : ""}])"
+  set near {}
+  foreach row [$block getRows] {
+    set r [$row getBBox]
+    foreach inst $macros {
+      set m [$inst getBBox]
+      if {[$r xMin] < [$m xMax] + $nwell_gap && [$r xMax] > [$m xMin] - $nwell_gap &&
+          [$r yMin] < [$m yMax] + $nwell_gap && [$r yMax] > [$m yMin] - $nwell_gap} {
+        lappend near "[$row getName] at [$inst getName]"
+      }
+    }
+  }
+  report [expr {![llength $near]}] \
+    "rows clear of macros by the NWell spacing ([llength $near] too close[expr {[llength $near] ? ", first [lindex $near 0]" : ""}])"
 }
 
 # KEEP-OUTS
@@ -300,7 +317,7 @@ if {$level eq "simcoe_bf"} {
   foreach {south north} {6 4 2 0} {
     set y1 [[dict get $banks $south] yMax]
     set y2 [[dict get $banks $north] yMin]
-    set margin [expr {($y2 - $y1) / 5 + [ord::microns_to_dbu 4.0]}]
+    set margin [expr {int(0.3 * ($y2 - $y1)) + [ord::microns_to_dbu 4.0]}]
     lappend bands [list [[dict get $banks $south] xMin] [expr {$y1 + $margin}] \
       [[dict get $banks [expr {$south + 1}]] xMax] [expr {$y2 - $margin}]]
   }

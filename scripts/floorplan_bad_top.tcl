@@ -1,5 +1,5 @@
 # A copy of the placed chip with chain 2 cut after its first flop, bank 0 mirrored and bank 2
-# moved down onto bank 4, as a bad input that check_floorplan.tcl must reject.
+# moved down onto bank 4 and a row laid against bank 6's top edge, as a bad input that check_floorplan.tcl must reject.
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 
@@ -37,4 +37,13 @@ foreach inst [$block getInsts] {
 $upper setPlacementStatus PLACED
 $upper setLocation [lindex [$upper getLocation] 0] [[$lower getBBox] yMax]
 $upper setPlacementStatus FIRM
+foreach inst [$block getInsts] {
+  if {[regexp {g_bank\\?\[6\\?\][./]u_bank[./]u_sram[./]u_macro$} [$inst getName]]} {
+    set edge [$inst getBBox]
+    set row [lindex [$block getRows] 0]
+    set site [$row getSite]
+    odb::dbRow_create $block check_near_row $site [$edge xMin] [$edge yMax] R0 HORIZONTAL \
+      [expr {([$edge xMax] - [$edge xMin]) / [$site getWidth]}] [$site getWidth]
+  }
+}
 write_db $::env(CHECK_BAD_ODB)

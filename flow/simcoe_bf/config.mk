@@ -70,6 +70,7 @@ export MAX_ROUTING_LAYER = Metal5
 export DONT_BUFFER_PORTS = 1
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/lane_names.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
+export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 
 # PLACEMENT

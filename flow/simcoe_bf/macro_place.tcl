@@ -18,7 +18,11 @@ set south_least [ord::microns_to_dbu 250.0]    ;# south band below the tower and
 set lane_gap [ord::microns_to_dbu 7.56]        ;# two rows between lanes
 set bank_gap [ord::microns_to_dbu 20.0]        ;# between the two banks of a row
 set bank_channel [ord::microns_to_dbu 120.0]   ;# channels N and S
-set lane_east [ord::microns_to_dbu 50.0]       ;# lanes clear of the east core edge
+# In route run 3 the crossbar hub was filled to 80 to 100% in 20 um bins after repair, and the
+# detailed route and both ECOs stalled where channel S opens into it. The lanes stand 25 um clear
+# of the east core edge rather than 50, which widens the hub by 25 um; the strip still carries
+# the east pads' out_data wires past the lanes.
+set lane_east [ord::microns_to_dbu 25.0]       ;# lanes clear of the east core edge
 set hub_least [ord::microns_to_dbu 120.0]      ;# crossbar hub column
 
 # MACROS BY QUERY
@@ -103,9 +107,12 @@ for {set index 0} {$index < $lane_count} {incr index} {
 # with banks 2,3 (pins up), channel N, banks 0,1 (pins down). Even banks are on the west.
 set bank_width [width [dict get $banks 0]]
 set bank_height [height [dict get $banks 0]]
-# Rows 4,5 and 2,3 stand back to back. The SRAM draws metal up to its edge, so abutted rows
-# break the kit's spacing rules. The rows stand apart by the largest minimum spacing of the
-# layers that the SRAM obstructs, which leaves no room for a row of cells.
+# Rows 4,5 and 2,3 stand back to back. The SRAM draws metal up to its edge, and both SRAMs
+# carry NWell at the facing edges, so the rows stand apart by the larger of the kit's NWell
+# spacing (NW.b1, by query from the kit's rule table) and the largest minimum spacing of the
+# layers that the SRAM obstructs. Route run 3 stood them 0.21 um apart (the metal spacing
+# alone) and the chip DRC read 898 NW.b1 markers there. The gap leaves no room for a row.
+source [file join [file dirname [info script]] .. common kit_rules.tcl]
 set back_gap 0
 foreach box [[[dict get $banks 0] getMaster] getObstructions] {
   set layer [$box getTechLayer]
@@ -114,6 +121,7 @@ foreach box [[[dict get $banks 0] getMaster] getObstructions] {
   }
 }
 if {$back_gap == 0} { utl::error FLW 207 "no spacing rule found for the SRAM's obstruction layers" }
+set back_gap [expr {max($back_gap, [ord::microns_to_dbu [kit_rule NW_b1]])}]
 utl::info FLW 208 "banks 4,5 and 2,3 stand [ord::dbu_to_microns $back_gap] um apart"
 set tower_rows [list \
   {6 7} MX $tower_south \

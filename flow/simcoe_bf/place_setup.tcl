@@ -14,10 +14,12 @@ lassign [dict get $banks 1] - - tower_x2
 
 # BANK CHANNELS
 # Channel S lies between banks 6,7 and 4,5, channel N between banks 2,3 and 0,1, with SRAM pins
-# along both of its long edges. Each keeps a band of 20% of its height at either edge for the
+# along both of its long edges. Each keeps a band of 30% of its height at either edge for the
 # address and read registers, and its middle is blocked as reserved room for the late
-# failed-element mask at the bank write port, which holds the channel to 40%. A partial
-# blockage (-max_density 40) was not used because the global placer emptied it completely.
+# failed-element mask at the bank write port. Route run 3 kept bands of 20%; they were filled
+# to 55 to 85% in 20 um bins where channel S opens into the hub. The cells are the same, so the
+# channel's utilization stays under 40% either way. A partial blockage (-max_density 40) was not
+# used because the global placer emptied it completely.
 # The mouths are kept clear for the first placement, because the crossbar wires enter there.
 set channels [dict create \
   S [list [lindex [dict get $banks 6] 3] [lindex [dict get $banks 4] 1]] \
@@ -25,7 +27,7 @@ set channels [dict create \
 set mouth 20.0
 dict for {channel span} $channels {
   lassign $span y1 y2
-  set band [expr {0.2 * ($y2 - $y1)}]
+  set band [expr {0.3 * ($y2 - $y1)}]
   create_blockage -region [list $tower_x [expr {$y1 + $band}] $tower_x2 [expr {$y2 - $band}]]
   create_blockage -region [list $tower_x $y1 [expr {$tower_x + $mouth}] $y2] -soft
   create_blockage -region [list [expr {$tower_x2 - $mouth}] $y1 $tower_x2 $y2] -soft

@@ -21,7 +21,8 @@ SIMCOE_BF_SYNTH_INPUTS = rtl/files.f \
   $(SIMCOE_BF_FLOW)/func.sdc $(SIMCOE_BF_FLOW)/scan_replace.tcl \
   $(SIMCOE_BF_LANE)/bf_lane_slow.lib $(SIMCOE_BF_LANE)/bf_lane_fast.lib
 SIMCOE_BF_FLOORPLAN_INPUTS = $(SIMCOE_BF_CONFIG)@FLOORPLAN \
-  $(addprefix $(SIMCOE_BF_FLOW)/,pad_ring.tcl pad_exits.tcl tracks.tcl fastroute.tcl lane_names.tcl macro_place.tcl pdn.tcl) \
+  $(addprefix $(SIMCOE_BF_FLOW)/,pad_ring.tcl pad_exits.tcl tracks.tcl fastroute.tcl lane_names.tcl macro_place.tcl tapcell.tcl pdn.tcl) \
+  flow/common/kit_rules.tcl \
   $(SIMCOE_BF_LANE)/bf_lane.lef
 SIMCOE_BF_PLACE_INPUTS = $(SIMCOE_BF_CONFIG)@PLACEMENT flow/common/connect_supplies.tcl \
   $(addprefix $(SIMCOE_BF_FLOW)/,place_setup.tcl scan_stitch.tcl spare_cells.tcl) \
@@ -64,9 +65,11 @@ simcoe_bf-route: simcoe_bf-groute ## simcoe_bf: decap, detailed route and fill c
 	@$(SIMCOE_BF_STAGE) route groute $(SIMCOE_BF_WORK)/route.log -- $(SIMCOE_BF_ROUTE_INPUTS) -- \
 	  $(SIMCOE_BF_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-simcoe_bf-final: simcoe_bf-route ## simcoe_bf: final database, parasitics and merged GDS
-	@$(SIMCOE_BF_STAGE) final route $(SIMCOE_BF_WORK)/final.log -- $(SIMCOE_BF_FINAL_INPUTS) -- \
-	  bash -c 'set -e; rm -f $(SIMCOE_BF_WORK)/results/6_*; $(SIMCOE_BF_ORFS) do-finish; $(SIMCOE_BF_ORFS) do-gds'
+# The ECO stage writes results/6_1_fill.odb and .sdc, so the flow's own fill step is left out.
+simcoe_bf-final: simcoe_bf-eco ## simcoe_bf: final database, parasitics and merged GDS
+	@$(SIMCOE_BF_STAGE) final eco $(SIMCOE_BF_WORK)/final.log -- $(SIMCOE_BF_FINAL_INPUTS) -- \
+	  bash -c 'set -e; rm -f $(SIMCOE_BF_WORK)/results/6_final.* $(SIMCOE_BF_WORK)/results/6_1_merged.gds; \
+	    $(SIMCOE_BF_ORFS) do-6_final.sdc do-6_report; $(SIMCOE_BF_ORFS) do-gds'
 
 # PLACED TIMING AND PICTURE
 .PHONY: simcoe_bf-place-timing simcoe_bf-timing simcoe_bf-picture
