@@ -288,38 +288,44 @@ dict for {name pins} $late {
 }
 
 # The edited nets' extracted parasitics describe their old loads, so their SPEF entries are
-# dropped and they are read from their placement estimates like every other changed net.
+# dropped and they are read from their placement estimates like every other changed net. Names
+# are compared without their escapes, which the SPEF name map and the database write apart.
 proc drop_edited_nets {stem} {
-  foreach corner {slow fast} {
-    set file [open $::env(OBJECTS_DIR)/eco/${stem}_$corner.spef]
-    set text [read $file]
-    close $file
-    foreach name $::edited_nets {
-      set plain [string map {\\ ""} $name]
-      set escaped [string map {[ \\[ ] \\] . \\. / \\/} $plain]
-      set index ""
-      foreach candidate [list $name $plain $escaped] {
-        set at [string first " $candidate\n" $text]
-        if {$at >= 0} {
-          set line_start [string last "\n" $text $at]
-          set index [string range $text [expr {$line_start + 1}] [expr {$at - 1}]]
-          break
-        }
-      }
-      if {$index eq ""} {
-        utl::error FLW 709 "net $name not found in ${stem}_$corner.spef"
-      }
-      set start [string first "*D_NET $index " $text]
-      set end [string first "*END\n" $text $start]
-      if {$start < 0 || $end < 0} {
-        utl::error FLW 710 "no parasitics of net $name ($index) in ${stem}_$corner.spef"
-      }
-      set text [string replace $text $start [expr {$end + 4}]]
-    }
-    set file [open $::env(OBJECTS_DIR)/eco/${stem}_edited_$corner.spef w]
-    puts -nonewline $file $text
-    close $file
+  set wanted [dict create]
+  foreach name $::edited_nets {
+    dict set wanted [string map {\\ ""} $name] 1
   }
+  foreach corner {slow fast} {
+    set source [open $::env(OBJECTS_DIR)/eco/${stem}_$corner.spef]
+    set target [open $::env(OBJECTS_DIR)/eco/${stem}_edited_$corner.spef w]
+    set indices [dict create]
+    set dropped 0
+    set skipping 0
+    while {[gets $source line] >= 0} {
+      if {$skipping} {
+        if {[string trim $line] eq "*END"} {
+          set skipping 0
+        }
+        continue
+      }
+      if {[regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+        if {[dict exists $wanted [string map {\\ ""} $name]]} {
+          dict set indices *$index 1
+        }
+      } elseif {[string match {\*D_NET *} $line] && [dict exists $indices [lindex [split $line " "] 1]]} {
+        set skipping 1
+        incr dropped
+        continue
+      }
+      puts $target $line
+    }
+    close $source
+    close $target
+    if {$dropped != [dict size $wanted]} {
+      utl::error FLW 709 "[dict size $wanted] edited nets, [dict size $indices] named and $dropped dropped in ${stem}_$corner.spef"
+    }
+  }
+  utl::info FLW 710 "[dict size $wanted] edited nets read from their placement estimates"
 }
 drop_edited_nets 5_route
 step_done "$::clock_drivers clock drivers on [llength $::edited_nets] nets"
@@ -369,6 +375,16 @@ step_done "repair_timing -hold, func"
 # In shift the adc_clk and spi_sck domains run on core_clk and the tester's inputs have no
 # minimum delay, so chain hops and input paths meet hold checks that mode flow does not see.
 # load_mode drops the parasitics, so they are read again as in mode flow.
+# Nets that func repair split or reconnected lose their extracted parasitics too, or shift
+# reads their old wires against their new loads (STA-1651 on 934 pins in ECO run 2).
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[signal_net $net] && [dict exists $connections $name] && $name ni $::edited_nets &&
+      [dict get $connections $name] ne [net_pins $net]} {
+    lappend ::edited_nets $name
+  }
+}
+drop_edited_nets 5_route
 load_mode shift
 estimate_parasitics -placement
 read_corners 5_route_edited
