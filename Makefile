@@ -12,6 +12,7 @@ help:
 	@grep -hE '^[a-z_-]+:.*## ' $(MAKEFILE_LIST) | sed 's/:.*## /\t/'
 
 include $(wildcard flow/*/rules.mk flow/*/gds.mk flow/*/eco.mk flow/*/handoff.mk)
+include tb/checks.mk
 include $(wildcard tests/*.mk)
 include $(wildcard eco/*.mk)
 
@@ -75,7 +76,7 @@ ci-early: bf_lane-place bf_lane-abstract-place ## signoff --early on the placed 
 # target fails at the end if any of them failed.
 SIGNOFF_CHECKS := fourstate fourstate-bad clock-report clock-report-bad floorplan-check-top floorplan-check-top-bad scan-shift scan-shift-bad \
   flat-timing flat-timing-bad utilization utilization-bad idle-power-final idle-power-bad ir-sum ir-sum-bad \
-  routing-layers routing-layers-bad lane-fill-test pad-list pad-list-bad handoff
+  routing-layers routing-layers-bad lane-fill-test pad-list pad-list-bad handoff mutant-sram-enable-bad
 
 signoff: ## every level to GDS, the mask ECO included, signoff on each and the project's own checks
 	$(MAKE) bf_lane-abstract simcoe_bf-chip-gds simcoe_bf_eco-final
@@ -93,4 +94,4 @@ signoff: ## every level to GDS, the mask ECO included, signoff on each and the p
 ci-top: bf_lane-abstract-place ## the chip placed against the placed lane, with its floorplan check and bad copy
 	$(MAKE) --no-print-directory floorplan-check-top floorplan-check-top-bad SIMCOE_BF_LANE=$(CI_LANE)
 
-ci: model-test ci-function ci-early floorplan-check-lane floorplan-check-bad ci-top ## everything CI runs
+ci: model-test ci-function mutant-sram-enable-bad ci-early floorplan-check-lane floorplan-check-bad ci-top ## everything CI runs

@@ -52,6 +52,7 @@
   "bench": {
     "top": "simcoe_bf_tb",
     "files": [
+      "tb/filter_sram_pkg.sv",
       "tb/spi_host.sv",
       "tb/adc_source.sv",
       "tb/out_monitor.sv",

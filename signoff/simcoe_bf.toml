@@ -39,8 +39,11 @@ sdc = ["flow/simcoe_bf/capture.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The history SRAMs take the kit's behavioural core inside a model that also counts their
+# enabled clock edges for the testbench, because no port shows an enable outside an access.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sram_256x64_model.sv"]
 
 [[macro]]
 name = "bf_lane"

@@ -178,6 +178,48 @@ module simcoe_bf_tb;
     lines_at_irq = u_mon.lines_done;
   end
 
+  // FILTER SRAM ENABLES
+  // The history SRAM model counts enabled clock edges at its pins. A line
+  // must give 96 x 9 of them (eight reads and one write a beam), and every
+  // enable must be low once the filter is idle. The count restarts when a
+  // reset is released, because a reset ends the line in the filter.
+  localparam int FILTER_ENABLES_PER_LINE = 96 * 9;
+
+  int filter_lines = 0;
+  int filter_enables_base = 0;
+  int filter_lines_base = 0;
+
+  always @(posedge out_clk) begin
+    if (rst_n && out_valid && out_line_start)
+      filter_lines++;
+  end
+
+  always @(posedge rst_n) begin
+    filter_enables_base = filter_sram::enables;
+    filter_lines_base = filter_lines;
+    filter_sram::overlaps = 0;
+  end
+
+  task automatic check_filter_enables(string when);
+    int enables;
+    int lines;
+    enables = filter_sram::enables - filter_enables_base;
+    lines = filter_lines - filter_lines_base;
+    if (filter_sram::level.num() != 3)
+      note($sformatf("%0d filter SRAM models seen %s, expected 3", filter_sram::level.num(), when));
+    foreach (filter_sram::level[name])
+      if (filter_sram::level[name] !== 1'b0)
+        note($sformatf("filter SRAM enable %b with the filter idle %s (%s)", filter_sram::level[name], when, name));
+    if (enables != FILTER_ENABLES_PER_LINE * lines)
+      note($sformatf("filter SRAMs enabled on %0d edges for %0d lines %s, expected %0d",
+                     enables, lines, when, FILTER_ENABLES_PER_LINE * lines));
+    if (filter_sram::overlaps > 0)
+      note($sformatf("%0d edges with two filter SRAMs enabled %s", filter_sram::overlaps, when));
+    filter_enables_base = filter_sram::enables;
+    filter_lines_base = filter_lines;
+    filter_sram::overlaps = 0;
+  endtask
+
   // CASE FILES
   function automatic bit readable(string path);
     int fd;
@@ -458,6 +500,7 @@ module simcoe_bf_tb;
     #(8.0 * 4.0 * core_period);
     expect_quiet(GROUP_TIME * 1.2, {"after ", when});
     check_closed(when);
+    check_filter_enables(when);
     u_spi.expect_read(IRQ_STATUS, DONE, '1, {"IRQ_STATUS ", when});
     u_spi.write(IRQ_STATUS, DONE);
     #(50.0);
