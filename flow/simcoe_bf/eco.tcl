@@ -225,7 +225,7 @@ proc sta_pin {iterm} {
 }
 
 set ::edited_nets {}
-proc add_clock_driver {cell net place loads} {
+proc add_clock_driver {cell net place loads {kind clock}} {
   set x 0
   set y 0
   foreach iterm $place {
@@ -236,10 +236,11 @@ proc add_clock_driver {cell net place loads} {
   set count [llength $place]
   set location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
   set name [$net getName]
+  set count [incr ::${kind}_drivers]
   insert_buffer -buffer_cell $cell -net $name -load_pins [lmap load $loads { sta_pin $load }] \
-    -location $location -buffer_name eco_clock_driver_$::clock_drivers -net_name eco_clock_driver_net_$::clock_drivers
-  utl::info FLW 708 "eco_clock_driver_$::clock_drivers ($cell) on $name for [llength $loads] loads"
-  incr ::clock_drivers
+    -location $location -buffer_name eco_${kind}_driver_[expr {$count - 1}] \
+    -net_name eco_${kind}_driver_net_[expr {$count - 1}]
+  utl::info FLW 708 "eco_${kind}_driver_[expr {$count - 1}] ($cell) on $name for [llength $loads] loads"
   if {$name ni $::edited_nets} {
     lappend ::edited_nets $name
   }
@@ -286,6 +287,61 @@ dict for {name pins} $late {
     set pins [lrange $pins 8 end]
   }
 }
+
+# LOAD DRIVERS
+# repair_design judges a net by its placement estimate, and a routed net that runs around the
+# bank tower or the hub is longer than that. In ECO run 4 it left 80 slew and 56 capacitance
+# misses, an a22oi_1 in the hub driving 306 fF to bank 3's address register with 3.9 ns of
+# slew (-0.204 ns of setup). Every net over a limit in the extracted timing gets a buffer
+# beside its driver for each group of up to eight loads, sized by the net's capacitance. Clock
+# nets are left to the clock drivers above.
+set ::load_drivers 0
+set report [open $::env(REPORTS_DIR)/5_4_eco_before_flow_electrical.rpt]
+set over [dict create]
+set loading [dict create]
+set section ""
+foreach line [split [read $report] "\n"] {
+  if {[string match "max slew*" $line]} {
+    set section slew
+  } elseif {[string match "max capacitance*" $line]} {
+    set section cap
+  } elseif {[string match "max fanout*" $line]} {
+    set section fanout
+  } elseif {$section in {slew cap} && [regexp {^(\S+)\s+(\S+)\s+(\S+)\s.*VIOLATED} $line -> name limit value] &&
+            ![string match */pad $name]} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      utl::error FLW 711 "pin $name of the electrical report not found"
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set over [$net getName] $net
+    if {$section eq "cap"} {
+      dict set loading [$net getName] $value
+    }
+  }
+}
+close $report
+dict for {name net} $over {
+  if {![signal_net $net] || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch] || $name in $::edited_nets} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0 ||
+      [lsearch -regexp [lmap load $loads { [$load getMTerm] getName }] {^(A_)?CLK$}] >= 0} continue
+  set capacitance [expr {[dict exists $loading $name] ? [dict get $loading $name] : 0.0}]
+  set cell [expr {$capacitance < 0.6 ? "sg13g2_buf_4" : $capacitance < 1.2 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
+  while {[llength $loads]} {
+    add_clock_driver $cell $net [list $driver] [lrange $loads 0 7] load
+    set loads [lrange $loads 8 end]
+  }
+}
+utl::info FLW 712 "$::load_drivers load drivers on [dict size $over] nets over a limit"
 
 # The edited nets' extracted parasitics describe their old loads, so their SPEF entries are
 # dropped and they are read from their placement estimates like every other changed net. Names
