@@ -292,9 +292,10 @@ dict for {name pins} $late {
 # repair_design judges a net by its placement estimate, and a routed net that runs around the
 # bank tower or the hub is longer than that. In ECO run 4 it left 80 slew and 56 capacitance
 # misses, an a22oi_1 in the hub driving 306 fF to bank 3's address register with 3.9 ns of
-# slew (-0.204 ns of setup). Every net over a limit in the extracted timing gets a buffer
-# beside its driver for each group of up to eight loads, sized by the net's capacitance. Clock
-# nets are left to the clock drivers above.
+# slew (-0.204 ns of setup). Every net over a limit in the extracted timing, and every net
+# with more than 1.2 ns of slew at its driver, gets a buffer beside its driver for each group
+# of up to eight loads, sized by the net's capacitance. Clock nets are left to the clock
+# drivers above.
 set ::load_drivers 0
 set report [open $::env(REPORTS_DIR)/5_4_eco_before_flow_electrical.rpt]
 set over [dict create]
@@ -321,6 +322,24 @@ foreach line [split [read $report] "\n"] {
   }
 }
 close $report
+
+# Slow nets inside the limit count too. In ECO run 5 the worst setup path went through an
+# sg13g2_nand2_1 driving 169 fF of routed wire at 1.57 ns of slew.
+set slow_nets 0
+foreach net [$block getNets] {
+  if {![signal_net $net] || [dict exists $over [$net getName]]} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isCore]} continue
+    set pin [sta_pin $iterm]
+    if {$pin eq ""} continue
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > 1.2} {
+      dict set over [$net getName] $net
+      incr slow_nets
+    }
+  }
+}
+utl::info FLW 713 "$slow_nets nets inside the limits with more than 1.2 ns of slew at their driver"
+
 dict for {name net} $over {
   if {![signal_net $net] || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch] || $name in $::edited_nets} continue
   set driver ""

@@ -136,20 +136,27 @@ proc clock_driver {net} {
 proc clock_input {inst} {
   set input [$inst findITerm CLK]
   if {$input eq "NULL"} { set input [$inst findITerm A] }
+  if {$input eq "NULL"} { return "NULL" }
   return [$input getNet]
 }
-# Without a gate within three cells, the divider joins the output registers' leaf buffer's input.
+# The divider runs on the ungated clock, so its feed is the input of the first clock gate above
+# the output registers, however deep the tree put it. Route run 4 looked only three cells up,
+# missed the gate behind three levels of buffers and clocked the divider from the gated branch:
+# equivalence failed on u_env.phase and out_clk stopped. Without any gate above, the divider
+# joins the output registers' leaf buffer's input.
 set driver [clock_driver [[$output_register findITerm CLK] getNet]]
 if {$driver eq ""} { utl::error FLW 608 "no clock driver for [$output_register getName]" }
 set feed [clock_input $driver]
 set above $driver
-for {set depth 0} {$depth < 3 && $above ne ""} {incr depth} {
+while {$above ne ""} {
   if {[string match *lgcp* [[$above getMaster] getName]]} {
     set driver $above
     set feed [clock_input $above]
     break
   }
-  set above [clock_driver [clock_input $above]]
+  set input [clock_input $above]
+  if {$input eq "NULL"} break
+  set above [clock_driver $input]
 }
 set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] divider_clock_buffer]
 set divider_net [odb::dbNet_create $block divider_clock]
