@@ -52,6 +52,7 @@
   "bench": {
     "top": "simcoe_bf_tb",
     "files": [
+      "build/eco/src/tb/filter_sram_pkg.sv",
       "build/eco/src/tb/spi_host.sv",
       "build/eco/src/tb/adc_source.sv",
       "build/eco/src/tb/out_monitor.sv",

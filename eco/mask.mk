@@ -62,7 +62,7 @@ simcoe_bf_eco-layout: simcoe_bf_eco-synth ## simcoe_bf ECO: the mask cells, scan
 # SPEF, and the merge takes the routed lane's layout as the frozen chip does. The chip GDS then
 # gets the seal ring and fill of the frozen chip. Sign-off runs on signoff/simcoe_bf_eco.toml.
 SIMCOE_BF_ECO_FINAL_INPUTS = flow/simcoe_bf/config.mk@FINISH flow/simcoe_bf/chip_gds.sh flow/simcoe_bf/chip_fill.py \
-  flow/simcoe_bf/well_bridge.py $(SIMCOE_BF_LANE)/../results/6_final.gds
+  $(SIMCOE_BF_LANE)/../results/6_final.gds
 SIMCOE_BF_ECO_RESULTS = $(abspath $(SIMCOE_BF_ECO_LAYOUT))/results
 
 simcoe_bf_eco-final: simcoe_bf_eco-layout ## simcoe_bf ECO: final report, merged GDS, and seal ring and fill

@@ -48,8 +48,11 @@ sdc = ["flow/simcoe_bf/capture.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The history SRAMs take the kit's behavioural core inside a model that also counts their
+# enabled clock edges for the testbench, as in the frozen design's configuration.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["build/eco/src/tb/sram_256x64_model.sv"]
 
 [[macro]]
 name = "bf_lane"
@@ -62,7 +65,7 @@ gds = "build/bf_lane/results/6_final.gds"
 # displaced run here, on the patched design, for coverage and mutants.
 [[extra_bench]]
 top = "simcoe_bf_tb"
-files = ["build/eco/src/tb/spi_host.sv", "build/eco/src/tb/adc_source.sv", "build/eco/src/tb/out_monitor.sv", "build/eco/src/tb/simcoe_bf_tb.sv"]
+files = ["build/eco/src/tb/filter_sram_pkg.sv", "build/eco/src/tb/spi_host.sv", "build/eco/src/tb/adc_source.sv", "build/eco/src/tb/out_monitor.sv", "build/eco/src/tb/simcoe_bf_tb.sv"]
 plusargs = [
   "+test=steer_edges +case=steer_edges", "+test=load_idle +case=load_idle",
   "+test=window_phase +case=workload", "+test=idle_gap +case=load_idle",

@@ -312,6 +312,19 @@ foreach net [$block getNets] {
   }
 }
 
+# A net whose pins differ from the start, or that the start lacks, is changed.
+proc changed_nets {} {
+  set result {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![signal_net $net]} continue
+    set name [$net getName]
+    if {![dict exists $::connections $name] || [dict get $::connections $name] ne [net_pins $net]} {
+      lappend result $net
+    }
+  }
+  return $result
+}
+
 # TIMING BEFORE
 # With both corners in one session, out_clk takes the slow corner's latency up to its divider at
 # the fast corner too, so the hold figures of mode func leave the output ports out, as sign-off
@@ -599,6 +612,19 @@ foreach endpoint $macro_endpoints {
     lappend cut_nets $old
   }
 }
+
+# A zeroing gate that serves the SRAM pins of a merged flop drives up to four pins, so it gets
+# the next drive strength to keep the data pins' slew within their limit.
+foreach endpoint $macro_endpoints {
+  lassign $endpoint name pin
+  set net [[[$block findInst $name] findITerm $pin] getNet]
+  set driver [driver_iterm $net]
+  if {$driver eq "" || [load_count $net] < 2} continue
+  set gate [$driver getInst]
+  if {[regexp {^(sg13g2_\w+)_1$} [[$gate getMaster] getName] -> base] && [$db findMaster ${base}_2] ne "NULL"} {
+    $gate swapMaster [$db findMaster ${base}_2]
+  }
+}
 step_done "cone copy"
 
 # READ-BACK
@@ -872,6 +898,58 @@ dict for {net requests} $::boundary {
   }
 }
 
+# BANK CHANNELS
+# Channel S lies between banks 6,7 and 4,5, channel N between banks 2,3 and 0,1. The middle of
+# each is held by a hard blockage across the tower as room for this change. Its rows and rails
+# run on under the blockage, so only the blockage is removed.
+set banks [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^g_bank\\\[(\d+)\\\]\.u_bank\.u_sram\.u_macro$} [$inst getName] -> index]} {
+    dict set banks $index [$inst getBBox]
+  }
+}
+if {[dict size $banks] != 8} {
+  utl::error FLW 819 "found [dict size $banks] bank SRAMs"
+}
+set tower_x [[dict get $banks 6] xMin]
+set tower_x2 [[dict get $banks 1] xMax]
+set middles [dict create]
+foreach {channel below above} {S 6 4 N 2 0} {
+  set y1 [[dict get $banks $below] yMax]
+  set y2 [[dict get $banks $above] yMin]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft] || [$box xMin] > $tower_x || [$box xMax] < $tower_x2
+        || [$box yMin] < $y1 || [$box yMax] > $y2} continue
+    dict set middles $channel [list $tower_x [$box yMin] $tower_x2 [$box yMax] $y1 $y2]
+    odb::dbBlockage_destroy $blockage
+  }
+}
+if {[dict size $middles] != 2} {
+  utl::error FLW 820 "channel blockages found for [dict keys $middles], S and N expected"
+}
+foreach channel {S N} {
+  lassign [dict get $middles $channel] x1 y1 x2 y2
+  utl::info FLW 849 "channel $channel middle [ord::dbu_to_microns $y1] to [ord::dbu_to_microns $y2] um"
+}
+
+# KEEP-OUT
+# Where channel S opens into the crossbar hub, at the north-east corner of bank 7, the detailed
+# router could not clear the changed nets on route run 3, and its repair there rerouted hundreds
+# of frozen nets. No new cell or antenna diode goes into that corner.
+set corner_x [[dict get $banks 7] xMax]
+set corner_y [[dict get $banks 7] yMax]
+set keep_out [list [expr {$corner_x - [ord::microns_to_dbu 50.0]}] [expr {$corner_y - [ord::microns_to_dbu 6.0]}] \
+  [expr {$corner_x + [ord::microns_to_dbu 60.0]}] [expr {$corner_y + [ord::microns_to_dbu 50.0]}]]
+
+# The blockage stands only while new cells are legalized, because frozen cells lie under it.
+proc place_new_cells {} {
+  lassign $::keep_out x1 y1 x2 y2
+  set blockage [odb::dbBlockage_create [ord::get_db_block] $x1 $y1 $x2 $y2]
+  detailed_placement
+  odb::dbBlockage_destroy $blockage
+}
+
 # GATED CLOCKS
 # A gate stands at the register nearest the centroid of its registers, and drives one strong
 # buffer beside it, since the gate itself is weak. That buffer feeds leaf buffers of at most
@@ -942,7 +1020,19 @@ foreach inst $::added_insts {
 }
 
 # CLOCK PINS
-# A new register or gate goes on the leaf of its clock that is nearest and has a free slot.
+# A new register or gate goes on the leaf of its clock that is nearest and has a free slot, and
+# on none with a pin at bank 7's corner where another leaf serves, since the leaf is routed again.
+proc in_keep_out {net} {
+  lassign $::keep_out x1 y1 x2 y2
+  foreach iterm [$net getITerms] {
+    lassign [iterm_xy $iterm] x y
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
 foreach request $::clock_requests {
   lassign $request net iterm
   set target [dict get $::targets [[$iterm getInst] getName]]
@@ -961,8 +1051,15 @@ foreach request $::clock_requests {
     utl::error FLW 816 "no leaf of $net in the database for [[$iterm getInst] getName]"
   }
   set candidates {}
+  set outside {}
   dict for {name leaf} $leaves {
     lappend candidates [list $leaf [driver_xy $leaf]]
+    if {![in_keep_out $leaf]} {
+      lappend outside [list $leaf [driver_xy $leaf]]
+    }
+  }
+  if {[llength $outside]} {
+    set candidates $outside
   }
   $iterm connect [nearest_copy $candidates $target]
 }
@@ -997,47 +1094,11 @@ foreach inst $::added_insts {
 utl::info FLW 817 "logic added: [llength $::added_insts] cells ($added_masters), [llength $swept] swept"
 step_done "boundary, clock and dead gates"
 
-# BANK CHANNELS
-# Channel S lies between banks 6,7 and 4,5, channel N between banks 2,3 and 0,1. The middle 60%
-# of each was blocked for placement as room for this change. Its rows and rails run on under
-# the blockage, so only the blockage is removed.
-set banks [dict create]
-foreach inst [$block getInsts] {
-  if {[regexp {^g_bank\\\[(\d+)\\\]\.u_bank\.u_sram\.u_macro$} [$inst getName] -> index]} {
-    dict set banks $index [$inst getBBox]
-  }
-}
-if {[dict size $banks] != 8} {
-  utl::error FLW 819 "found [dict size $banks] bank SRAMs"
-}
-set tower_x [[dict get $banks 6] xMin]
-set tower_x2 [[dict get $banks 1] xMax]
-set middles [dict create]
-foreach {channel below above} {S 6 4 N 2 0} {
-  set y1 [[dict get $banks $below] yMax]
-  set y2 [[dict get $banks $above] yMin]
-  set band [expr {($y2 - $y1) / 5}]
-  dict set middles $channel [list $tower_x [expr {$y1 + $band}] $tower_x2 [expr {$y2 - $band}] $y1 $y2]
-}
-set lifted 0
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  dict for {channel middle} $middles {
-    lassign $middle x1 y1 x2 y2
-    if {![$blockage isSoft] && [$box xMin] == $x1 && [$box xMax] == $x2
-        && abs([$box yMin] - $y1) < 100 && abs([$box yMax] - $y2) < 100} {
-      odb::dbBlockage_destroy $blockage
-      incr lifted
-    }
-  }
-}
-if {$lifted != 2} {
-  utl::error FLW 820 "$lifted channel blockages found, 2 expected"
-}
-
 # PLACEMENT TARGETS
-# A cell copied for an endpoint in a channel stays in that channel's middle. Every cell is drawn
-# to the centroid of the pins that it connects to, a few rounds over.
+# A cell copied for an endpoint in a channel stays at its endpoint, in that channel's middle, so
+# that the mask mux and the zeroing gates sit at the bank's write port and only the mask bits
+# travel. Every other cell is drawn to the centroid of the pins that it connects to, a few
+# rounds over. No target stays in the keep-out.
 proc region_of {xy} {
   dict for {channel middle} $::middles {
     lassign $middle x1 - x2 - y1 y2
@@ -1049,14 +1110,57 @@ proc region_of {xy} {
   return ""
 }
 
+# A cell at bank 7's corner goes above the keep-out where the channel middle allows, so that its
+# wires to the SRAM pins below stay short, and otherwise west of it.
 proc clamp {xy channel} {
-  if {$channel eq ""} {
-    return $xy
-  }
-  lassign [dict get $::middles $channel] x1 y1 x2 y2
   lassign $xy x y
-  list [expr {min(max($x, $x1 + 5000), $x2 - 5000)}] [expr {min(max($y, $y1 + 2000), $y2 - 2000)}]
+  set top ""
+  if {$channel ne ""} {
+    lassign [dict get $::middles $channel] x1 y1 x2 y2
+    set x [expr {min(max($x, $x1 + 5000), $x2 - 5000)}]
+    set y [expr {min(max($y, $y1 + 2000), $y2 - 2000)}]
+    set top [expr {$y2 - 2000}]
+  }
+  lassign $::keep_out x1 y1 x2 y2
+  if {$x > $x1 - 5000 && $x < $x2 && $y > $y1 - 2000 && $y < $y2 + 2000} {
+    if {$top ne "" && $y2 + 2000 <= $top} {
+      set y [expr {$y2 + 2000}]
+    } else {
+      set x [expr {$x1 - 5000}]
+    }
+  }
+  list $x $y
 }
+
+# MASK BIT DRIVERS
+# Each mask bit runs from ctrl to its bank's mux, up to 1.3 mm. Its register drives the read-back
+# and the scan hop beside it, and a buffer of its own drives the long wire, so that no weak gate
+# of the mux stands at the far end of it.
+set word_buffers 0
+dict for {name inst} $::new_register_insts {
+  if {![string match u_ctrl.element_mask* $name]} continue
+  set output [[$inst findITerm Q] getNet]
+  set far {}
+  foreach iterm [$output getITerms] {
+    set load [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && [dict exists $::targets $load] && [region_of [dict get $::targets $load]] ne ""} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] == 0} continue
+  set buffer [create_inst sg13g2_buf_4 eco_mask_bit_$word_buffers]
+  set long [create_net eco_mask_bit_net_$word_buffers]
+  connect $buffer A $output
+  connect $buffer X $long
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $long
+  }
+  set_target $buffer [dict get $::targets $name]
+  dict set ::anchored [$buffer getName] 1
+  incr word_buffers
+}
+utl::info FLW 850 "$word_buffers mask bit buffers"
 
 set regions [dict create]
 foreach inst $::added_insts {
@@ -1067,7 +1171,8 @@ foreach inst $::added_insts {
 for {set round 0} {$round < 8} {incr round} {
   foreach inst $::added_insts {
     set name [$inst getName]
-    if {[dict exists $::new_register_insts $name] || [dict exists $::anchored $name]} continue
+    if {[dict exists $::new_register_insts $name] || [dict exists $::anchored $name]
+        || [dict get $regions $name] ne ""} continue
     set points {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -1087,6 +1192,154 @@ for {set round 0} {$round < 8} {incr round} {
       dict set ::targets $name [clamp [centroid $points] [dict get $regions $name]]
     }
   }
+}
+
+# FREE SITES
+# A new cell under a frozen Metal2 wire makes the router rip that wire up, and every net of the
+# start that loses its wires counts as rerouted. Each new cell therefore takes the free sites
+# within 40 um of its target that the fewest Metal2 shapes of unchanged nets cross, where one
+# crossing costs as much as 4 um of distance. The legalizer then only checks the result.
+proc site_map {moving} {
+  set block [ord::get_db_block]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list $row [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getSpacing] [$row getSiteCount]]
+  }
+  set ::site_rows [lsort -integer -index 2 $rows]
+  set ::row_ys [lmap row $::site_rows { lindex $row 2 }]
+
+  set ::site_used [dict create]
+  set ::site_cost [dict create]
+  foreach row $::site_rows {
+    set key [lindex $row 0]
+    dict set ::site_used $key [string repeat 0 [lindex $row 6]]
+    dict set ::site_cost $key [lrepeat [lindex $row 6] 0]
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" || [dict exists $moving [$inst getName]]} continue
+    set box [$inst getBBox]
+    mark_used [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft]} {
+      mark_used [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  mark_used {*}$::keep_out
+
+  set changed [dict create]
+  foreach net [changed_nets] {
+    dict set changed [$net getName] 1
+  }
+  set metal2 [[ord::get_db_tech] findLayer Metal2]
+  set walker [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || ![signal_net $net] || [dict exists $changed [$net getName]]} continue
+    $walker begin $wire
+    while {[$walker getNextPath $path]} {
+      while {[$walker getNextShape $shape]} {
+        set box [$shape cget -shape]
+        if {[$box isVia] || [$box getTechLayer] ne $metal2} continue
+        add_cost [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+}
+
+proc rows_between {y1 y2} {
+  set first [lsearch -integer -sorted -bisect $::row_ys [expr {$y1 - 10000}]]
+  set found {}
+  for {set index [expr {max($first, 0)}]} {$index < [llength $::site_rows]} {incr index} {
+    set row [lindex $::site_rows $index]
+    if {[lindex $row 2] >= $y2} break
+    if {[lindex $row 4] > $y1} {
+      lappend found $row
+    }
+  }
+  return $found
+}
+
+proc site_span {row x1 x2} {
+  lassign $row - rx1 - - - step count
+  list [expr {max(0, ($x1 - $rx1) / $step)}] [expr {min($count - 1, ($x2 - $rx1 - 1) / $step)}]
+}
+
+proc mark_used {x1 y1 x2 y2} {
+  foreach row [rows_between $y1 $y2] {
+    if {[lindex $row 3] <= $x1 || [lindex $row 1] >= $x2} continue
+    lassign [site_span $row $x1 $x2] first last
+    if {$last < $first} continue
+    set key [lindex $row 0]
+    dict set ::site_used $key [string replace [dict get $::site_used $key] $first $last \
+      [string repeat 1 [expr {$last - $first + 1}]]]
+  }
+}
+
+proc add_cost {x1 y1 x2 y2} {
+  foreach row [rows_between $y1 $y2] {
+    if {[lindex $row 3] <= $x1 || [lindex $row 1] >= $x2} continue
+    lassign [site_span $row $x1 $x2] first last
+    set key [lindex $row 0]
+    set costs [dict get $::site_cost $key]
+    for {set site $first} {$site <= $last} {incr site} {
+      lset costs $site [expr {[lindex $costs $site] + 1}]
+    }
+    dict set ::site_cost $key $costs
+  }
+}
+
+set ::picked [dict create]
+proc pick_sites {insts} {
+  set moving [dict create]
+  foreach inst $insts {
+    dict set moving [$inst getName] 1
+  }
+  site_map $moving
+  set reach_y [ord::microns_to_dbu 40.0]
+  set reach_x [ord::microns_to_dbu 40.0]
+  set weight [ord::microns_to_dbu 4.0]
+  set picked 0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    set tx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set ty [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach row [rows_between [expr {$ty - $reach_y}] [expr {$ty + $reach_y}]] {
+      lassign $row key rx1 ry1 rx2 ry2 step count
+      if {[$master getHeight] != $ry2 - $ry1} continue
+      set width [expr {([$master getWidth] + $step - 1) / $step}]
+      lassign [site_span $row [expr {$tx - $reach_x}] [expr {$tx + $reach_x}]] first last
+      set used [dict get $::site_used $key]
+      set costs [dict get $::site_cost $key]
+      set dy [expr {abs($ry1 + ($ry2 - $ry1) / 2 - $ty)}]
+      for {set site $first} {$site + $width - 1 <= $last} {incr site} {
+        set end [expr {$site + $width - 1}]
+        if {[string first 1 [string range $used $site $end]] >= 0} continue
+        set cost [expr {abs($rx1 + $site * $step + [$master getWidth] / 2 - $tx) + $dy
+          + $weight * [tcl::mathop::+ {*}[lrange $costs $site $end]]}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $row $site $end]
+        }
+      }
+    }
+    if {$best eq ""} continue
+    lassign $best cost row site end
+    lassign $row key rx1 ry1 - - step
+    $inst setOrient [[lindex $row 0] getOrient]
+    $inst setLocation [expr {$rx1 + $site * $step}] $ry1
+    dict set ::site_used $key [string replace [dict get $::site_used $key] $site $end [string repeat 1 [expr {$end - $site + 1}]]]
+    incr picked
+  }
+  foreach inst $insts {
+    dict set ::picked [$inst getName] 1
+  }
+  utl::info FLW 851 "$picked of [llength $insts] new cells on free sites by Metal2 crossing"
 }
 
 # LEGALIZATION
@@ -1112,8 +1365,9 @@ foreach inst $::added_insts {
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
 }
+pick_sites $::added_insts
 global_connect
-detailed_placement
+place_new_cells
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -1593,18 +1847,6 @@ dict for {name inst} $::new_register_insts {
 # the frozen design that it cut or tapped. Every other net is held with dont_touch, so that a
 # frozen net which gained one load keeps its buffering. A cell of the frozen design that repair
 # resizes gets its size back, so that no cell of the start moves.
-proc changed_nets {} {
-  set result {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {![signal_net $net]} continue
-    set name [$net getName]
-    if {![dict exists $::connections $name] || [dict get $::connections $name] ne [net_pins $net]} {
-      lappend result $net
-    }
-  }
-  return $result
-}
-
 proc hold_frozen {hold {open_cut 0}} {
   set changed [dict create]
   foreach net [changed_nets] {
@@ -1654,13 +1896,17 @@ proc restore_sizes {} {
 
 proc legalize_new {} {
   set locked {}
+  set fresh {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::cells [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+    } elseif {![dict exists $::cells [$inst getName]] && ![dict exists $::picked [$inst getName]]} {
+      lappend fresh $inst
     }
   }
-  detailed_placement
+  pick_sites $fresh
+  place_new_cells
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -1846,7 +2092,7 @@ while {[check_antennas] > 0 && $antenna_rounds < 3} {
     }
   }
   repair_antennas -allow_congestion
-  detailed_placement
+  place_new_cells
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
