@@ -28,10 +28,15 @@ simcoe_bf_cts_2        simcoe_bf  clock tree    -0.016    -0.016   +0.050    -- 
 simcoe_bf_route_3      simcoe_bf  sign-off      -2.049    -16.72   -0.449    0         1      617,722    bank gap, pad exits; no ECO yet
 eco_2                  simcoe_bf  ECO           -3.541    -11.06   -0.105    --        0      --         clock drivers; hub detour, one net unrouted
 eco_3                  simcoe_bf  ECO           --        --       --        0         13     --         whole-chip global route; hotspot at bank 7, stopped
+route_4 groute         simcoe_bf  global route  -0.349    -1.4     +0.050    0         --     --         NW.b1 gaps, hub 175.68 um, bands 30%
+route_4 route          simcoe_bf  routed        --        --       --        0         0      --         detailed route 32 min, clean
+eco_4                  simcoe_bf  ECO           -0.204    -1.12    +0.016    --        0      --         ECO stage on route run 4
+simcoe_bf_route_4      simcoe_bf  sign-off      -0.214    -0.53    +0.006    0         0      --         ECO run 5 (load drivers); divider on a gated clock, gatesim fails
 =====================  =========  ============  ========  =======  ========  ========  =====  =========  =======================================
 
 Records: eco_1 in runs/simcoe_bf_route_3.rst (ECO stage), the route_3 rows in the same record,
-eco_2 and eco_3 in runs/simcoe_bf_eco_2.rst. The ECO rows' figures are the stage's own extraction
+eco_2 and eco_3 in runs/simcoe_bf_eco_2.rst, the route_4 rows, eco_4 and simcoe_bf_route_4 in
+runs/simcoe_bf_route_4.rst. The ECO rows' figures are the stage's own extraction
 (reports/5_4_eco.txt), not sign-off's.
 The clock tree row simcoe_bf_cts_2 is the tree of route run 3, read with both corners in one
 session.
