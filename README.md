@@ -119,8 +119,13 @@ Open:
   three cells up the tree, and the tree put it four up. Equivalence
   (u_env.phase), the RTL comparison (out_clk), gate-level simulation (no
   line in 9 of 12 runs) and the power and IR runs fail on it. The search
-  climbs to the gate at any depth since commit 0f904fb; route run 5 rebuilds
-  from the clock tree and had not been signed off at this commit.
+  climbs to the gate at any depth since commit 0f904fb. Route run 5 rebuilt
+  from the clock tree with it (ECO run 6: func setup -0.336 ns on 2
+  endpoints, hold +0.001 ns, 5 slew and 15 capacitance misses by the stage's
+  own extraction), and on its final database equivalence, the RTL
+  comparison and gate-level simulation pass (`signoff run --only
+  equiv,rtl,gatesim`, build/signoff/route5_logic); its full sign-off had not
+  finished at this commit.
 - Top sign-off of route run 4 with ECO run 5 (signoff/pending): setup
   -0.214 ns on four snap_write endpoints (a nand2_1 driving 169 fF at
   1.57 ns), 21 pins over slew and 21 over capacitance, one clock buffer with
@@ -172,9 +177,8 @@ placement, `signoff run --early` on the placed lane and on the synthesized
 top, and the floorplan and scan checks of the placed lane and the placed chip,
 each with a planted bad input that must fail. CI synthesizes and places the
 top against views of the placed lane, so it routes nothing. In a clean clone
-at commit d5e2b17, `make ci THREADS=4 LANE_CORES=4` passed in 485 s. CI has
-since also run `make mutant-sram-enable-bad` (96 s here at three threads); it
-has not been timed again in a clean clone.
+at commit 4d89d0b, `make ci THREADS=3 LANE_CORES=3` with an empty HOME passed
+in 654 s.
 
 `make signoff` builds both levels and the mask ECO to GDS, runs `signoff` on
 the lane, the chip and the ECO, then every check of the project's own with
