@@ -136,3 +136,51 @@ Left open
 * ``make flat-timing`` fails: func slow setup -0.444 ns flat and by the lane views alike on the
   same snap_write path (the check scales wire capacitance by 1.12 itself), hold -0.019 to
   -0.023 ns at fast on ``u_ctrl.u_ping.range_sample[3]``.
+
+Route run 5 and ECO run 6
+-------------------------
+
+Route run 5 rebuilds route run 4 from the clock tree with the divider fix (commit 0f904fb, the
+tree step now logs ``2 divider flops on their own buffer from clknet_1_0__leaf_env_clk,
+beside _28609_``, as route run 3 did) and the ECO stage's slow-net drivers. Global route took
+5 min with no overflow, the detailed route 32 min 47 s with 0 violations. ECO run 6 added 328
+load drivers (207 of them for nets inside the limits with more than 1.2 ns of slew) and took
+57 min::
+
+    mode   when         setup       tns   ends      hold   ends   slew    cap
+    func   before      -0.706     -2.58      8     0.006      0     85     69
+    func   after       -0.336     -0.62      2     0.001      0      5     15
+    shift  after        8.557      0.00      0     0.001      0      5     15
+    cells added 463, resized 0, moved 0, removed 0; nets routed again 889; router violations 0
+    antenna rounds 2, diodes added 280, antenna nets left 0
+
+.. image:: simcoe_bf_route_5.png
+
+``signoff run signoff/simcoe_bf.toml -j 10 --record`` on its final database and chip GDS
+(build/signoff/simcoe_bf)::
+
+    SIGNOFF FAIL simcoe_bf (not signed off): 25 passed; failed: clocks; open: routing, drc,
+    slack, electrical; not applicable: frozen, rebuilt, faults, record
+
+The clocks group failed on a miss that had no pending row when the run started (the row was
+written after it). The kit deck read 194 NW.b1, 21,228 M2.d, 2,563 M3.d, 696 M4.d and 3 M2.b.
+Chip power in the workload is 42.66 mW, and the run recorded its figures in runs/signoff.csv.
+
+Equivalence, the RTL comparison, gate-level simulation from every start, power and IR now
+pass. What is left:
+
+* Setup -0.336 ns on the same snap_write path: ``_14640_`` drives 185 fF at 1.72 ns. The ECO
+  stage chooses its slow nets from its extraction before the whole-chip reroute, and the
+  reroute made this net longer, so it was not buffered.
+* 5 slew misses at SRAM address and data inputs (up to 0.715 ns against 0.595 ns), 15
+  capacitance misses at SRAM data outputs (up to 170.7 fF against 64 fF), and
+  ``clkbuf_0__14110_`` with a fanout of 16.
+* Clock slew of 176 ps at typical on four of bank 3's read registers.
+* Minimum-area shapes: sign-off's routing rules read 8,432 on Metal2, 1,011 on Metal3 and 318
+  on Metal4, and 9 Metal2 spacings. Route run 5's own flow route (5_route.odb) passes every
+  routing rule in a scratch sign-off (build/signoff/scratch_r5), so they come from the ECO
+  stage's whole-chip reroute. A scratch ECO on route run 4 with ``pin_access`` ahead of that
+  reroute read the same counts (build/signoff/scratch_pa). The next step is to keep the flow's
+  routes and route only the nets that the ECO changed, which the first ECO runs did before
+  DRT-1010 pushed the stage to a whole-chip reroute; that also stops the reroute from
+  lengthening nets that the stage judged before it.

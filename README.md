@@ -9,28 +9,30 @@ replica, and the 8-bit log envelope leaves on a bus with a forwarded clock.
 The host sets it up over SPI. The chip has 64 pads, twelve SRAMs and two
 levels: the pad-ring top `simcoe_bf` and the lane partition `bf_lane`.
 
-![Routed chip top, three lanes, route run 4](runs/simcoe_bf_route_4.png)
+![Routed chip top, three lanes, route run 5](runs/simcoe_bf_route_5.png)
 
 The lane partition is signed off (`signoff run signoff/bf_lane.toml`: SIGNOFF
 PASS, with its own metal fill). The chip top is routed, with GDS, seal ring
 and fill, and is **not signed off**: its misses stand in `signoff/pending`
-(see Status). The latest routed top, route run 4 with the ECO stage, closes
-hold, recovery and the clock items but its routed netlist clocks the out_clk
-divider from a gated branch; the fix is committed and route run 5 rebuilds
-from the clock tree. The RTL is frozen. The late change, a failed-element
+(see Status). The latest routed top, route run 5 with the ECO stage, passes
+hold, recovery, equivalence, gate-level simulation, power, IR and LVS; it
+misses setup by 0.336 ns, a few electrical limits, clock slew on four
+registers, and DRC and routing rules on minimum-area shapes that the ECO
+stage's reroute leaves. The RTL is frozen. The late change, a failed-element
 mask, is specified, reviewed and written as RTL, model and testbench patches
 in `eco/`; its layout script routes clean on a copy of route run 3 but has not
 finished its antenna step.
 
 ## Targets and results
 
-Figures come from the runs named. The latest routed top is route run 4 with
-ECO run 5 (runs/simcoe_bf_route_4.rst), built by `make simcoe_bf-chip-gds`
-with the flow settings of commit 7c5c31e and signed off in full with the
-testbench of commit ec0d0c2 (build/signoff/simcoe_bf: SIGNOFF FAIL, see
-Status); the pending rows for what it found were written after that run. Figures marked route run 3 come from the previous routed
-top (runs/simcoe_bf_route_3.rst, flow settings of commit 08a8307), since
-route run 4's workload run fails. The lane's figures are from its sign-off on
+Figures come from the runs named. The latest routed top is route run 5 with
+ECO run 6 (runs/simcoe_bf_route_4.rst), built by `make simcoe_bf-chip-gds`
+with the flow settings of commit 0f904fb and signed off in full at commit
+04b1057 (`signoff run signoff/simcoe_bf.toml --record`, build/signoff/simcoe_bf:
+SIGNOFF FAIL, 25 groups passed; clocks failed on a clock slew miss whose
+pending row was written after the run; routing, DRC, slack and electrical
+open). Figures marked route run 3 come from the previous routed top
+(runs/simcoe_bf_route_3.rst, flow settings of commit 08a8307). The lane's figures are from its sign-off on
 the filled lane at commit 08a8307.
 
 | target | specification | measured | run |
@@ -41,15 +43,15 @@ the filled lane at commit 08a8307.
 | lane static IR drop | at most 1.0% | 0.19% | same run |
 | lane DRC and LVS | clean | clean, with the lane's own metal fill | same run |
 | top placed setup, slow corner | WNS no worse than -0.376 ns | -0.016 ns after the clock tree of route run 3 (+0.320 ns at placement in runs/simcoe_bf_place_4.rst) | runs/simcoe_bf_route_3.rst |
-| top setup, func, slow corner, OCV | no violation | -0.214 ns, 4 endpoints on snap_write (**missed**; route run 3: -2.049 ns) | route run 4 sign-off |
-| top hold, every mode and corner | no violation | +0.006 ns (route run 3: -0.449 ns) | route run 4 sign-off |
-| top static IR drop | at most 2.0% | 0.43% (top); 0.47% at the lane cells with the lane's own; not measured on route run 4 (its workload run fails) | route run 3 sign-off, `make ir-sum` |
+| top setup, func, slow corner, OCV | no violation | -0.336 ns, 2 endpoints on snap_write (**missed**; route run 3: -2.049 ns) | route run 5 sign-off |
+| top hold, every mode and corner | no violation | +0.001 ns (route run 3: -0.449 ns) | route run 5 sign-off |
+| top static IR drop | at most 2.0% | passes; 0.45% at the lane cells with the lane's own (`make ir-sum`) | route run 5 sign-off |
 | idle standard-cell power | at most 15% of full load | 10.83% (6.50 of 59.99 mW, routed netlists with SPEF, typical) | `make idle-power-final` on route run 3 |
 | starting utilization | 52% | 52.6% on a 1,663.20 um core (die 2,373.60 um, die_area_um2 goal passes) | `make utilization`, runs/simcoe_bf_place_4.rst |
 | cells, all levels | about 32,000 (estimate) | 36,423 logic cells at three lanes, the nearest to 32,000 within 3 to 5 (signoff all_levels_cells) | route run 3 |
-| chip power | (reported) | 43.0 mW, func workload; not measured on route run 4 | route run 3 |
-| chip LVS | clean | passes (26 items) | route run 4 sign-off |
-| chip DRC | clean | 194 NW.b1 inside banks 3 and 5 (sign-off's black boxes), 24,346 minimum-area markers from the ECO stage's reroute, 1 M2.b (**missed**); route run 3's 902 NW.b1 at the bank row gap are gone | route run 4 sign-off |
+| chip power | (reported) | 42.7 mW, func workload (runs/signoff.csv) | route run 5 sign-off |
+| chip LVS | clean | passes (26 items) | route run 5 sign-off |
+| chip DRC | clean | 194 NW.b1 inside banks 3 and 5 (sign-off's black boxes), 24,487 minimum-area markers from the ECO stage's reroute, 3 M2.b (**missed**); route run 3's 902 NW.b1 at the bank row gap are gone | route run 5 sign-off |
 | scan | four equal chains | 1,602, 1,602, 1,601, 1,601 flops (placed route run 4, `make floorplan-check-top`); shift passes pad to pad on route run 3 | `make scan-shift` on route run 3 |
 | pad list | every pad, side and order as in the interface | 64 pads, matches `doc/interface.rst` (`doc/pad_list.rst`) | `make pad-list` on route run 4 |
 
@@ -69,7 +71,7 @@ Closed:
 - Full RTL of both levels (`rtl/`) at `N_LANES` = 3 (runs/synth_1.rst).
 - Self-checking chip testbench (12 runs) and lane testbench (`tb/`), which
   pass `signoff run --only lock,design,bench,mutants,coverage` at both levels
-  (chip mutants 29 of 30 and the control draw in route run 4's sign-off; the
+  (chip mutants 29 of 30 and the control draw in route run 5's sign-off; the
   filter SRAM enable mutant is now caught by a count of the SRAMs' enabled
   edges, `make mutant-sram-enable-bad`).
 - `bf_lane` routed, filled at its own level, and signed off (SIGNOFF PASS);
@@ -84,9 +86,9 @@ Closed:
 - ECO stage on the routed database (`make simcoe_bf-eco`): clock drivers,
   a driver beside every routed net over a slew or capacitance limit,
   repair with the extracted wires, a whole-chip reroute and antenna rounds.
-  On route run 4 (ECO run 5) hold, recovery, clock slew and port skew pass,
-  setup went from -0.902 to -0.214 ns and slew and capacitance misses from
-  90/62 to 21/21.
+  On route run 5 (ECO run 6) hold, recovery and port skew pass, setup went
+  from -0.706 to -0.336 ns and slew and capacitance misses from 85/69 to
+  5/15 by the stage's own extraction.
 - The late change's specification, plan and review (`doc/eco_mask.rst`), and
   its RTL, model and testbench patches (`eco/`, applied by `make
   eco-source`): `signoff run signoff/simcoe_bf_eco.toml --only
@@ -111,35 +113,32 @@ Closed:
   ring and fill, LEF, Liberty at three corners, netlists, SPEF per corner,
   SDC of every mode, read back into a fresh timing session) and the pad list
   (`make pad-list`, `doc/pad_list.rst`), both from route run 4 with ECO run 5
-  (`make handoff-frozen` passed in 154 s).
+  (`make handoff-frozen` passed in 154 s); not remade from route run 5.
 
 Open:
-- Route run 4's routed netlist clocks the out_clk divider from env_out's
-  gated branch: post_cts.tcl looked for the output registers' clock gate only
-  three cells up the tree, and the tree put it four up. Equivalence
-  (u_env.phase), the RTL comparison (out_clk), gate-level simulation (no
-  line in 9 of 12 runs) and the power and IR runs fail on it. The search
-  climbs to the gate at any depth since commit 0f904fb. Route run 5 rebuilt
-  from the clock tree with it (ECO run 6: func setup -0.336 ns on 2
-  endpoints, hold +0.001 ns, 5 slew and 15 capacitance misses by the stage's
-  own extraction), and on its final database equivalence, the RTL
-  comparison and gate-level simulation pass (`signoff run --only
-  equiv,rtl,gatesim`, build/signoff/route5_logic); its full sign-off had not
-  finished at this commit.
-- Top sign-off of route run 4 with ECO run 5 (signoff/pending): setup
-  -0.214 ns on four snap_write endpoints (a nand2_1 driving 169 fF at
-  1.57 ns), 21 pins over slew and 21 over capacitance, one clock buffer with
-  a fanout of 16, and the bond pads counted as signal wires above Metal5 (a
-  `tool:` row; `make routing-layers` stands in and passes).
-- Chip DRC and routing: the ECO stage's whole-chip reroute leaves bare
-  Via1-Via2 stacks at cell pins (24,346 minimum-area markers in the kit
-  deck, 9,761 in sign-off's routing rules, one Metal2 spacing), where the
-  flow's own route draws a Metal2 segment; the cause is not found. 194 NW.b1
-  markers stand inside banks 3 and 5, between the SRAMs' own NWell strips,
-  which sign-off's black boxes keep without their taps.
-- Flat timing across the levels fails with the setup miss (-0.444 ns, the
-  same path flat and by the lane views) and reads hold -0.019 to -0.023 ns at
-  fast on u_ctrl.u_ping.range_sample[3], which sign-off reads at +0.006 ns.
+- Top sign-off of route run 5 with ECO run 6 (signoff/pending): setup
+  -0.336 ns on two snap_write endpoints (a nand2_1 driving 185 fF at
+  1.72 ns, which the ECO stage judged before its reroute made the net
+  longer), 5 slew misses at SRAM inputs, 15 capacitance misses at SRAM data
+  outputs, a clock buffer with a fanout of 16, clock slew of 176 ps at
+  typical on four of bank 3's read registers, and the bond pads counted as
+  signal wires above Metal5 (a `tool:` row; `make routing-layers` stands in
+  and passes).
+- Chip DRC and routing rules: the ECO stage's whole-chip reroute leaves bare
+  Via1-Via2 stacks at cell pins (21,228 M2.d, 2,563 M3.d and 696 M4.d in the
+  kit deck; 9,761 minimum-area shapes in sign-off's routing rules) and 3
+  Metal2 spacings. Route run 5's own flow route passes every routing rule in
+  a scratch sign-off, so the next ECO keeps the flow's routes and routes only
+  the nets it changes. NW.b1 markers stand inside banks 3 and 5, between the
+  SRAMs' own NWell strips, which sign-off's black boxes keep without their
+  taps; the real SRAM layout was not checked there.
+- Route run 4 clocked the out_clk divider from env_out's gated branch
+  (post_cts.tcl searched three cells up for the clock gate); it was fixed at
+  commit 0f904fb, and route run 5's equivalence, RTL comparison and
+  gate-level simulation pass.
+- Flat timing across the levels fails with the setup miss (-0.572 ns, the
+  same path flat and by the lane views) and reads hold -0.016 ns at fast into
+  bank 3's SRAM, which sign-off reads as passing (route run 5).
 - The mask ECO's layout (`make simcoe_bf_eco-layout`, flow/simcoe_bf/mask_eco.tcl)
   has not finished: on a copy of route run 3 it adds 735 cells, routes to
   0 violations and passes structure, [frozen] and equivalence, but bank 7's
