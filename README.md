@@ -53,7 +53,7 @@ the filled lane at commit 08a8307.
 | chip LVS | clean | passes (26 items) | route run 5 sign-off |
 | chip DRC | clean | 194 NW.b1 inside banks 3 and 5 (sign-off's black boxes), 24,487 minimum-area markers from the ECO stage's reroute, 3 M2.b (**missed**); route run 3's 902 NW.b1 at the bank row gap are gone | route run 5 sign-off |
 | scan | four equal chains | 1,602, 1,602, 1,601, 1,601 flops (placed route run 4, `make floorplan-check-top`); shift passes pad to pad on route run 3 | `make scan-shift` on route run 3 |
-| pad list | every pad, side and order as in the interface | 64 pads, matches `doc/interface.rst` (`doc/pad_list.rst`) | `make pad-list` on route run 4 |
+| pad list | every pad, side and order as in the interface | 64 pads, matches `doc/interface.rst` (`doc/pad_list.rst`) | `make pad-list` on route run 5 |
 
 ## Status
 
@@ -112,8 +112,8 @@ Closed:
 - Hand-off views of the frozen chip (`make handoff-frozen`: GDS with seal
   ring and fill, LEF, Liberty at three corners, netlists, SPEF per corner,
   SDC of every mode, read back into a fresh timing session) and the pad list
-  (`make pad-list`, `doc/pad_list.rst`), both from route run 4 with ECO run 5
-  (`make handoff-frozen` passed in 154 s); not remade from route run 5.
+  (`make pad-list`, `doc/pad_list.rst`), both from route run 5 with ECO run 6
+  (`make handoff-frozen` passed in 123 s).
 
 Open:
 - Top sign-off of route run 5 with ECO run 6 (signoff/pending): setup
