@@ -76,7 +76,8 @@ ci-early: bf_lane-place bf_lane-abstract-place ## signoff --early on the placed 
 # target fails at the end if any of them failed.
 SIGNOFF_CHECKS := fourstate fourstate-bad clock-report clock-report-bad floorplan-check-top floorplan-check-top-bad scan-shift scan-shift-bad \
   flat-timing flat-timing-bad utilization utilization-bad idle-power-final idle-power-bad ir-sum ir-sum-bad \
-  routing-layers routing-layers-bad lane-fill-test pad-list pad-list-bad handoff mutant-sram-enable-bad
+  routing-layers routing-layers-bad drc-wells drc-wells-bad lane-fill-test pad-list pad-list-bad handoff \
+  mutant-sram-enable-bad
 
 signoff: ## every level to GDS, the mask ECO included, signoff on each and the project's own checks
 	$(MAKE) bf_lane-abstract simcoe_bf-chip-gds simcoe_bf_eco-final
