@@ -8,4 +8,7 @@ SIMCOE_BF_ECO_INPUTS = $(addprefix $(SIMCOE_BF_FLOW)/,eco.tcl func.sdc shift.sdc
 simcoe_bf-eco: simcoe_bf-route ## simcoe_bf: repair with extracted parasitics and incremental routing
 	@$(SIMCOE_BF_STAGE) eco route $(SIMCOE_BF_WORK)/eco.log -- $(SIMCOE_BF_ECO_INPUTS) -- \
 	  bash -c 'set -e; rm -f $(SIMCOE_BF_WORK)/results/5_4_eco.* $(SIMCOE_BF_WORK)/results/6_1_fill.*; \
-	    $(SIMCOE_BF_ORFS) run RUN_SCRIPT=$(abspath $(SIMCOE_BF_FLOW)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco'
+	    $(SIMCOE_BF_ORFS) run RUN_SCRIPT=$(abspath $(SIMCOE_BF_FLOW)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract \
+	      SIMCOE_BF_ECO_STEP=extract; \
+	    $(SIMCOE_BF_ORFS) run RUN_SCRIPT=$(abspath $(SIMCOE_BF_FLOW)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	      SIMCOE_BF_ECO_STEP=repair'

@@ -155,8 +155,15 @@ proc signal_net {net} {
 }
 
 # BEFORE
+# Extraction rewrites the routed wires, and the detailed router then reads their ends at SRAM
+# and lane pins back as non-orthogonal wires. In ECO run 7's first try each of three routes
+# stopped on about 50 new such nets. The start is extracted in a session of its own, and this
+# one reads its SPEF.
 define_process_corner -ext_model_index 0 X
-extract_corners 5_route
+if {$::env(SIMCOE_BF_ECO_STEP) eq "extract"} {
+  extract_corners 5_route
+  exit
+}
 set ::figures [dict create]
 foreach mode {shift func flow} {
   report_mode before $mode 5_route
@@ -288,6 +295,69 @@ dict for {name pins} $late {
   }
 }
 
+# CLOCK FANOUT
+# The tree builder left clkbuf_0__14110_ driving 16 buffers of its tree in route run 5, twice
+# the Liberty's fanout limit. A clock buffer over the limit gets a twin of its own cell on its
+# input net, which takes the half of its loads on one side and stands among them. The branch
+# keeps its depth, so no register moves a level in the tree.
+proc pin_center {iterm axis} {
+  set box [$iterm getBBox]
+  expr {$axis eq "x" ? [$box xMin] + [$box xMax] : [$box yMin] + [$box yMax]}
+}
+proc by_x {a b} {
+  expr {[pin_center $a x] - [pin_center $b x]}
+}
+proc by_y {a b} {
+  expr {[pin_center $a y] - [pin_center $b y]}
+}
+set twins 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![signal_net $net]} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= 8} continue
+  set buffer [$driver getInst]
+  set master [$buffer getMaster]
+  if {![string match sg13g2_buf_* [$master getName]]} continue
+  set xs [lmap load $loads { pin_center $load x }]
+  set ys [lmap load $loads { pin_center $load y }]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set loads [lsort -command [expr {$spread_x > $spread_y ? "by_x" : "by_y"}] $loads]
+  set taken [lrange $loads [expr {[llength $loads] / 2}] end]
+  set input [[$buffer findITerm A] getNet]
+  set twin [odb::dbInst_create $block $master eco_clock_twin_$twins]
+  set twin_net [odb::dbNet_create $block eco_clock_twin_net_$twins]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect $input
+  [$twin findITerm X] connect $twin_net
+  foreach load $taken {
+    $load disconnect
+    $load connect $twin_net
+  }
+  # pin_center gives twice the pin's center, so the middle of the taken loads is a quarter of the sum.
+  set xs [lmap load $taken { pin_center $load x }]
+  set ys [lmap load $taken { pin_center $load y }]
+  set x [expr {round(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 4.0)}]
+  set y [expr {round(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 4.0)}]
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  foreach name [list [$net getName] [$input getName]] {
+    if {$name ni $::edited_nets} {
+      lappend ::edited_nets $name
+    }
+  }
+  utl::info FLW 714 "eco_clock_twin_$twins ([$master getName]) beside [$buffer getName] for [llength $taken] of its [llength $loads] loads"
+  incr twins
+}
+
 # LOAD DRIVERS
 # repair_design judges a net by its placement estimate, and a routed net that runs around the
 # bank tower or the hub is longer than that. In ECO run 4 it left 80 slew and 56 capacitance
@@ -295,7 +365,9 @@ dict for {name pins} $late {
 # slew (-0.204 ns of setup). Every net over a limit in the extracted timing, and every net
 # with more than 1.2 ns of slew at its driver, gets a buffer beside its driver for each group
 # of up to eight loads, sized by the net's capacitance. Clock nets are left to the clock
-# drivers above.
+# drivers above. A group of SRAM inputs gets its buffer beside the SRAM pins instead, since
+# their limit is the SRAM's 0.595 ns. In ECO run 6 a buf_4 beside the driver still gave bank 2's
+# A_ADDR[1] 0.69 ns at the end of its wire.
 set ::load_drivers 0
 set report [open $::env(REPORTS_DIR)/5_4_eco_before_flow_electrical.rpt]
 set over [dict create]
@@ -356,7 +428,12 @@ dict for {name net} $over {
   set capacitance [expr {[dict exists $loading $name] ? [dict get $loading $name] : 0.0}]
   set cell [expr {$capacitance < 0.6 ? "sg13g2_buf_4" : $capacitance < 1.2 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
   while {[llength $loads]} {
-    add_clock_driver $cell $net [list $driver] [lrange $loads 0 7] load
+    set group [lrange $loads 0 7]
+    set place [list $driver]
+    if {[llength [lsearch -all -inline -not [lmap load $group { [[$load getInst] getMaster] isBlock }] 1]] == 0} {
+      set place $group
+    }
+    add_clock_driver $cell $net $place $group load
     set loads [lrange $loads 8 end]
   }
 }
@@ -404,15 +481,6 @@ proc drop_edited_nets {stem} {
 }
 drop_edited_nets 5_route
 step_done "$::clock_drivers clock drivers on [llength $::edited_nets] nets"
-
-# GLOBAL ROUTE START
-# The layer settings of groute_setup.tcl, whose lane diodes must not be placed again.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 0.2
-set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal4-Metal5 0.05
-global_route -start_incremental
-step_done "fill removal and incremental global route start"
 
 # FUNC REPAIR
 # Every unchanged net keeps its extracted parasitics, and a net that repair changes falls back
@@ -528,25 +596,29 @@ foreach net [$block getNets] {
 }
 utl::info FLW 706 "$rerouted nets to route again"
 
-# Routes that the incremental router reads back from the guides carry no demand, so its
-# congestion verdict ignores the wiring in place. It stopped with GRT-0116 on the changed nets,
-# which the detailed router then places around the real wires.
-global_route -end_incremental -allow_congestion -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
-step_done "incremental global route"
-
-# WHOLE CHIP
-# The detailed router cannot read back its own path ends (DRT-1010 below), so every net is
-# routed again in any case. From the incremental guides, ECO run 2 sent an upsized crossbar
-# gate's net around the hub (288 fF to 835 fF, -3.54 ns) and left one new clock net without a
-# guide. Every signal wire goes, and the chip is routed globally afresh.
+# GLOBAL ROUTE
+# The whole chip is routed globally, and the detailed router keeps the wires of every net that
+# still has them. The incremental router weighs only the nets that it routes against the old
+# guides, and in ECO run 7's first tries it sent 900 changed nets across the bank rows over the
+# pads (guides from x = 0, 2,247 overflow, over 2,600 shorts with the I/O supply rings after
+# eight passes), even with the ring closed to it. The layer settings are those of
+# groute_setup.tcl, whose lane diodes must not be placed again.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 0.2
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
+global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+set unguided {}
 foreach net [$block getNets] {
-  if {[signal_net $net] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {[signal_net $net] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1 &&
+      [llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
   }
 }
-global_route -verbose -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion_chip.rpt
-step_done "global route of the chip"
+if {[llength $unguided]} {
+  utl::error FLW 715 "[llength $unguided] nets to route have no guide: [lrange $unguided 0 9]"
+}
+step_done "global route"
 
 # DETAILED ROUTE
 # The flow's own arguments, as detail_route.tcl builds them.
@@ -566,13 +638,14 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
 set route_args [concat -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt $route_args]
 
 # An ECO route can stop on nets that were not touched, whose wires are then destroyed before the
-# route runs again. DRT-1231 names a pin without access point. DRT-1010 comes from the router
-# reading back its own extended path ends at SRAM and pad pins as non-orthogonal wires. On route
-# run 1 each retry met new ones, and routing every net with such an end again from the old guides
-# left 320,000 violations after the first pass, so the main route then destroys every signal wire
-# and routes the chip again from the guides. The antenna rounds destroy only the nets named.
+# route runs again from their guides. DRT-1231 names a pin without access point. DRT-1010 came
+# from the router reading back its own extended path ends at SRAM and pad pins as non-orthogonal
+# wires (route runs 1 and 2). Up to ECO run 6 the stage then routed the whole chip again, and
+# that route left 24,487 minimum-area shapes (bare Via1 to Via2 stacks at cell pins) that the
+# flow's own route of the same database does not have. The stage now keeps every wire that it
+# did not change.
 set ::router_nets 0
-proc route_eco {arguments whole_chip} {
+proc route_eco {arguments} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
@@ -583,9 +656,7 @@ proc route_eco {arguments whole_chip} {
       error $message
     }
     set nets {}
-    if {$message eq "DRT-1010" && $whole_chip} {
-      set nets [$block getNets]
-    } elseif {$message eq "DRT-1010"} {
+    if {$message eq "DRT-1010"} {
       foreach {line name} [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $log] {
         lappend nets [$block findNet $name]
       }
@@ -613,14 +684,14 @@ proc route_eco {arguments whole_chip} {
   }
 }
 
-route_eco $route_args 1
+route_eco $route_args
 step_done detailed_route
 
 # ANTENNAS
 set antenna_rounds 0
 while {[check_antennas] > 0 && $antenna_rounds < 3} {
   repair_antennas
-  route_eco $route_args 0
+  route_eco $route_args
   incr antenna_rounds
 }
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]
@@ -632,6 +703,9 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 step_done "fill cells"
+
+# The database is written ahead of its extraction, which rewrites the wires.
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
 
 # AFTER
 # Changed nets are routed now, so a fresh extraction covers every net.
@@ -660,7 +734,6 @@ puts [exec cat $::env(REPORTS_DIR)/5_4_eco.txt]
 
 # RESULTS
 # Mode flow is loaded last, so the written constraints are the flow's, as in 5_route.sdc.
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
 if {![design_is_routed] || $router_violations > 0} {
   error "routing not clean after the ECO: $router_violations violations"
