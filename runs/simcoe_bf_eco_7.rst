@@ -1,0 +1,135 @@
+simcoe_bf ECO run 7
+===================
+
+ECO run 7 starts again from route run 5's routed database (5_route.odb, flow settings of
+commit 0f904fb) with the ECO stage of commit a5a8dbb. Up to ECO run 6 the stage destroyed every
+signal wire and routed the chip again, and sign-off then read 24,487 minimum-area markers
+(bare Via1 to Via2 stacks at cell pins) that the flow's own route of the same database does not
+have. ECO run 7 keeps every wire that the stage does not change.
+
+Experiment
+----------
+
+On a copy of 5_route.odb, every 40th signal net (763 nets) lost its wire and was routed again
+from its old guide, with the stage's detailed route arguments, at four threads. The route took
+562 s and ended with 0 violations, and a scratch sign-off of its routing group read no
+minimum-area shape (rules: 0 violations; top_layer fails as in the tool row).
+
+Three tries
+-----------
+
+1. Incremental global route and a detailed route in the session that had extracted the start:
+   the router stopped three times with DRT-1010 ("Unsupported non-orthogonal wire") on about
+   50 new nets each time, all with an end at an SRAM or lane pin::
+
+       [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(415.2, 855.75) end=(413.76, 861),
+         layer Metal2 on net net481
+
+   The experiment, which did not extract, met none. The start is now extracted in a session of
+   its own (``SIMCOE_BF_ECO_STEP=extract``), and the repair session reads its SPEF. The routed
+   result is written before its own extraction for the same reason.
+
+2. Incremental global route (``-start_incremental`` / ``-end_incremental``): it rerouted 898
+   nets to 793,000 um with 1,144 overflow, and the detailed route stalled at 2,651 violations
+   after seven passes, nearly all shorts with IOVSS and IOVDD over the west pads. The guides of
+   nets such as a reset net of banks 2, 4 and 6 and bank 3's clock leaf ran from x = 0. The
+   incremental router counts the old guides as demand and found no room across the bank rows.
+   Closing the pad ring to it by region adjustments did not help (2,247 overflow, guides still
+   from x = 0, 2,691 violations after five passes). Both runs were stopped.
+
+3. Full global route with the wires in place: the global router routes only the nets without
+   wires (898 nets, 398,433 um, no overflow, 15 s), and the detailed router keeps every other
+   wire. This is what commit a5a8dbb runs.
+
+Result
+------
+
+The stage at eight threads: extraction 1.5 min, repair session 27 min. Thirteen clock drivers,
+three clock buffer twins for buffers over the fanout limit of 8 (``clkbuf_0__14110_`` with 16
+loads, and two core_clk leaf buffers with 12 and 11), and 328 load drivers. The detailed route
+took 349 s to 0 violations from 10,520 after its first pass; three antenna rounds took 898 s
+and left no antenna net. Total wire length 2,180,244 um against 2,140,612 um in the flow's
+route. The stage's own extraction (reports/5_4_eco.txt)::
+
+    mode   when         setup       tns   ends      hold   ends   slew    cap
+    func   before      -0.706     -2.58      8     0.006      0     85     69
+    func   after       -0.002     -0.00      1    -0.017      1      7      3
+    shift  before       8.599      0.00      0    -0.117      5     85     68
+    shift  after        8.597      0.00      0    -0.020      2      7      3
+    cells added 467, resized 0, moved 0, removed 0
+    nets routed again 900, and 0 more after router stops, router violations 0
+    antenna rounds 3, diodes added 104, antenna nets left 0
+
+==============================  ======================  ======================
+item (stage's extraction)       ECO run 6               ECO run 7
+==============================  ======================  ======================
+func setup, slow                -0.336 ns, 2 endpoints  -0.002 ns, 1 endpoint
+func hold, fast                 +0.001 ns               -0.017 ns, 1 endpoint
+shift hold, fast                +0.001 ns               -0.020 ns, 2 endpoints
+slew / capacitance pins         5 / 15                  7 / 3
+nets routed again               every signal net        900
+stage run time                  57 min                  29 min
+==============================  ======================  ======================
+
+What is left by the stage's extraction: setup -0.002 ns into ``u_env.abs_im[32]``, hold
+-0.017 ns on the snap_write data into bank 7's ``access_data[15]`` and -0.020 ns on a scan hop
+from bank 5 to bank 7, the synchroniser output ``u_ctrl.g_adc_sync[2].u_sync/q`` at 3.23 ns of
+slew on 0.51 pF (its rerouted wire is longer), two SRAM data inputs of bank 5 (0.68 ns), and
+two SRAM data outputs just over 64 fF.
+
+.. image:: simcoe_bf_eco_7.png
+
+Sign-off
+--------
+
+``signoff run signoff/simcoe_bf.toml -j 10 --record`` on the final database and chip GDS
+(``make simcoe_bf-chip-gds``, build/signoff/simcoe_bf, 67 min)::
+
+    SIGNOFF FAIL simcoe_bf (not signed off): 25 passed; failed: routing, slack;
+    open: drc, clocks, electrical; not applicable: frozen, rebuilt, faults, record
+
+==========================  ==============================  ==============================
+item                        ECO run 6                       ECO run 7
+==========================  ==============================  ==============================
+setup, func, slow           -0.336 ns, 2 endpoints          -0.002 ns, 1 endpoint
+hold, every mode, fast      +0.001 ns                       -0.017 ns func, -0.020 ns shift
+slew / capacitance, slow    5 / 15, one fanout of 16        7 / 3, fanout passes
+clock slew, typical         176 ps on 4 pins                401 ps on 4 pins
+routing rules               9,761 min. area, 9 spacing      pass
+chip DRC (kit deck)         194 NW.b1, 24,487 min. area,    194 NW.b1
+                            3 M2.b
+LVS, equiv, gatesim, power  pass (42.66 mW)                 pass (42.78 mW)
+IR drop                     pass                            0.72%, pass
+==========================  ==============================  ==============================
+
+The routing group failed only on its pending row for the minimum-area shapes, which now has
+nothing under it, and on the bond pads' tool row. The slack group failed on hold, which had no
+pending row. The DRC left is the 194 NW.b1 markers along the SRAM edges in sign-off's
+black-box view. The kit deck's nwell and nbulay tables with the same switches on the flow's own
+7_chip.gds, which holds the kit's SRAM layout, read none on ECO runs 6 and 7 (``make
+drc-wells``), so they stand as a ``tool:`` row.
+
+* The clock slew miss is new: ``eco_clock_driver_8`` went beside one far register of
+  ``clknet_2_1_0__14129_`` (350 um from the driver, across two bank rows), so the long wire
+  stayed on the net of six of bank 7's access registers, and four of them read 401 ps. The same
+  late clock is the cause of the shift hold miss on their scan hop.
+* ``u_ctrl.g_adc_sync[2].u_sync/q`` drives 512 fF at 3.44 ns: the ECO's hold repair put a
+  delay cell on it 500 um from the driver.
+
+``make flat-timing`` on this database fails with setup -0.265 ns on the setup row's path and
+hold -0.041 ns. Sign-off's timing script reads the flow platform's standard-cell Liberty
+(revision 0.1.3, June 2025); the flat check reads the kit's (revision 0.1.4, November 2025).
+One flat session with the platform's copy in place of the kit's read -0.002 ns on the same path,
+as sign-off does, and the clock latencies of the two agree within 0.04 ns. ``make
+routing-layers`` passes.
+
+Second round (trial)
+--------------------
+
+A second round of the same stage, started from ECO run 7's routed and extracted result in a
+scratch folder at four threads, with the root gates' drivers kept from the first round and far
+late-register groups buffered at the driver, added 44 cells and rerouted 86 nets to
+0 violations. By its own extraction: func setup +0.098 ns, hold +0.028 ns, shift hold
++0.029 ns, 3 slew and 4 capacitance pins (three buf_1 fanout buffers that its repair_design
+added, and one SRAM output at 70 fF). The stage now runs two rounds, and buf_1 is kept from
+its repair_design; that build was running when this record was written.

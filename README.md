@@ -9,16 +9,17 @@ replica, and the 8-bit log envelope leaves on a bus with a forwarded clock.
 The host sets it up over SPI. The chip has 64 pads, twelve SRAMs and two
 levels: the pad-ring top `simcoe_bf` and the lane partition `bf_lane`.
 
-![Routed chip top, three lanes, route run 5](runs/simcoe_bf_route_5.png)
+![Routed chip top, three lanes, route run 5 with ECO run 7](runs/simcoe_bf_eco_7.png)
 
 The lane partition is signed off (`signoff run signoff/bf_lane.toml`: SIGNOFF
 PASS, with its own metal fill). The chip top is routed, with GDS, seal ring
 and fill, and is **not signed off**: its misses stand in `signoff/pending`
-(see Status). The latest routed top, route run 5 with the ECO stage, passes
-hold, recovery, equivalence, gate-level simulation, power, IR and LVS; it
-misses setup by 0.336 ns, a few electrical limits, clock slew on four
-registers, and DRC and routing rules on minimum-area shapes that the ECO
-stage's reroute leaves. The RTL is frozen. The late change, a failed-element
+(see Status). The latest routed top, route run 5 with ECO run 7, passes
+recovery, equivalence, gate-level simulation, power, IR, LVS and the routing
+rules, and the kit's DRC deck reads only NW.b1 markers that come from
+sign-off's black-box SRAMs; it misses setup by 0.002 ns, hold by 0.020 ns,
+seven slew and three capacitance limits and clock slew on four registers.
+The RTL is frozen. The late change, a failed-element
 mask, is specified, reviewed and written as RTL, model and testbench patches
 in `eco/`; its layout script routes clean on a copy of route run 3 but has not
 finished its antenna step.
@@ -26,11 +27,12 @@ finished its antenna step.
 ## Targets and results
 
 Figures come from the runs named. The latest routed top is route run 5 with
-ECO run 6 (runs/simcoe_bf_route_4.rst), built by `make simcoe_bf-chip-gds`
-with the flow settings of commit 0f904fb and signed off in full at commit
-04b1057 (`signoff run signoff/simcoe_bf.toml --record`, build/signoff/simcoe_bf:
-SIGNOFF FAIL, 25 groups passed; clocks failed on a clock slew miss whose
-pending row was written after the run; routing, DRC, slack and electrical
+ECO run 7 (runs/simcoe_bf_eco_7.rst), built by `make simcoe_bf-chip-gds`
+with the flow settings of commit 0f904fb and the ECO stage of commit a5a8dbb,
+and signed off in full at that commit (`signoff run signoff/simcoe_bf.toml
+--record`, build/signoff/simcoe_bf: SIGNOFF FAIL, 25 groups passed; slack
+failed on hold, which had no pending row, and routing on the routing rules'
+pending row, which now has nothing under it; DRC, clocks and electrical
 open). Figures marked route run 3 come from the previous routed top
 (runs/simcoe_bf_route_3.rst, flow settings of commit 08a8307). The lane's figures are from its sign-off on
 the filled lane at commit 08a8307.
@@ -43,17 +45,17 @@ the filled lane at commit 08a8307.
 | lane static IR drop | at most 1.0% | 0.19% | same run |
 | lane DRC and LVS | clean | clean, with the lane's own metal fill | same run |
 | top placed setup, slow corner | WNS no worse than -0.376 ns | -0.016 ns after the clock tree of route run 3 (+0.320 ns at placement in runs/simcoe_bf_place_4.rst) | runs/simcoe_bf_route_3.rst |
-| top setup, func, slow corner, OCV | no violation | -0.336 ns, 2 endpoints on snap_write (**missed**; route run 3: -2.049 ns) | route run 5 sign-off |
-| top hold, every mode and corner | no violation | +0.001 ns (route run 3: -0.449 ns) | route run 5 sign-off |
-| top static IR drop | at most 2.0% | passes; 0.45% at the lane cells with the lane's own (`make ir-sum`) | route run 5 sign-off |
+| top setup, func, slow corner, OCV | no violation | -0.002 ns, 1 endpoint in env_out (**missed**; ECO run 6: -0.336 ns) | ECO run 7 sign-off |
+| top hold, every mode and corner | no violation | -0.020 ns at fast in shift and capture, -0.017 ns in func (**missed**; ECO run 6: +0.001 ns) | ECO run 7 sign-off |
+| top static IR drop | at most 2.0% | 0.72%, passes; 0.45% at the lane cells with the lane's own (`make ir-sum` on route run 5) | ECO run 7 sign-off |
 | idle standard-cell power | at most 15% of full load | 10.83% (6.50 of 59.99 mW, routed netlists with SPEF, typical) | `make idle-power-final` on route run 3 |
 | starting utilization | 52% | 52.6% on a 1,663.20 um core (die 2,373.60 um, die_area_um2 goal passes) | `make utilization`, runs/simcoe_bf_place_4.rst |
 | cells, all levels | about 32,000 (estimate) | 36,423 logic cells at three lanes, the nearest to 32,000 within 3 to 5 (signoff all_levels_cells) | route run 3 |
-| chip power | (reported) | 42.7 mW, func workload (runs/signoff.csv) | route run 5 sign-off |
-| chip LVS | clean | passes (26 items) | route run 5 sign-off |
-| chip DRC | clean | 194 NW.b1 inside banks 3 and 5 (sign-off's black boxes), 24,487 minimum-area markers from the ECO stage's reroute, 3 M2.b (**missed**); route run 3's 902 NW.b1 at the bank row gap are gone | route run 5 sign-off |
+| chip power | (reported) | 42.8 mW, func workload (runs/signoff.csv) | ECO run 7 sign-off |
+| chip LVS | clean | passes (26 items) | ECO run 7 sign-off |
+| chip DRC | clean | 194 NW.b1 along the SRAM edges in sign-off's black-box view (**open**, `tool:` row); the kit's well rules on the chip GDS with the SRAMs' own layout read none (`make drc-wells`); ECO run 6's 24,487 minimum-area and 3 M2.b markers are gone | ECO run 7 sign-off |
 | scan | four equal chains | 1,602, 1,602, 1,601, 1,601 flops (placed route run 4, `make floorplan-check-top`); shift passes pad to pad on route run 3 | `make scan-shift` on route run 3 |
-| pad list | every pad, side and order as in the interface | 64 pads, matches `doc/interface.rst` (`doc/pad_list.rst`) | `make pad-list` on route run 5 |
+| pad list | every pad, side and order as in the interface | 64 pads, matches `doc/interface.rst` (`doc/pad_list.rst`) | `make pad-list` on route run 5 with ECO run 7 |
 
 ## Status
 
@@ -84,11 +86,13 @@ Closed:
   Route run 4's detailed route took 32 min and ended clean (route run 3:
   1 h 43 min, one short left).
 - ECO stage on the routed database (`make simcoe_bf-eco`): clock drivers,
-  a driver beside every routed net over a slew or capacitance limit,
-  repair with the extracted wires, a whole-chip reroute and antenna rounds.
-  On route run 5 (ECO run 6) hold, recovery and port skew pass, setup went
-  from -0.706 to -0.336 ns and slew and capacitance misses from 85/69 to
-  5/15 by the stage's own extraction.
+  clock buffer twins for the fanout limit, a driver beside every routed net
+  over a slew or capacitance limit, repair with the extracted wires, and a
+  route of only the nets it changed, with antenna rounds. On route run 5
+  (ECO run 7) it rerouted 900 nets to 0 violations in 29 min; setup went from
+  -0.706 to -0.002 ns and slew and capacitance misses from 85/69 to 7/3 by
+  sign-off, and the routing rules pass (ECO run 6's whole-chip reroute had
+  left 24,487 minimum-area shapes).
 - The late change's specification, plan and review (`doc/eco_mask.rst`), and
   its RTL, model and testbench patches (`eco/`, applied by `make
   eco-source`): `signoff run signoff/simcoe_bf_eco.toml --only
@@ -102,8 +106,9 @@ Closed:
   clock-report`), flat timing across the levels (`make flat-timing`),
   starting utilization (`make utilization`), idle power on the routed
   netlists (`make idle-power-final`), the drop at the lane cells (`make
-  ir-sum`), routing layers of the routed chip (`make routing-layers`) and the
-  lane's fill (`make lane-fill-test`).
+  ir-sum`), routing layers of the routed chip (`make routing-layers`), the
+  kit's well rules on the chip GDS with the SRAMs' own layout (`make
+  drc-wells`) and the lane's fill (`make lane-fill-test`).
 - Gate-level simulation passes from every start on the synthesized netlist
   (and passed on route run 3's routed netlist). `resets_min` failed there
   because the testbench read registers after core_clk edges with
@@ -112,33 +117,32 @@ Closed:
 - Hand-off views of the frozen chip (`make handoff-frozen`: GDS with seal
   ring and fill, LEF, Liberty at three corners, netlists, SPEF per corner,
   SDC of every mode, read back into a fresh timing session) and the pad list
-  (`make pad-list`, `doc/pad_list.rst`), both from route run 5 with ECO run 6
-  (`make handoff-frozen` passed in 123 s).
+  (`make pad-list`, `doc/pad_list.rst`). The views were made from route run 5
+  with ECO run 6 (`make handoff-frozen` passed in 123 s) and have not been
+  made again from ECO run 7; the pad list passes on ECO run 7.
 
 Open:
-- Top sign-off of route run 5 with ECO run 6 (signoff/pending): setup
-  -0.336 ns on two snap_write endpoints (a nand2_1 driving 185 fF at
-  1.72 ns, which the ECO stage judged before its reroute made the net
-  longer), 5 slew misses at SRAM inputs, 15 capacitance misses at SRAM data
-  outputs, a clock buffer with a fanout of 16, clock slew of 176 ps at
-  typical on four of bank 3's read registers, and the bond pads counted as
-  signal wires above Metal5 (a `tool:` row; `make routing-layers` stands in
-  and passes).
-- Chip DRC and routing rules: the ECO stage's whole-chip reroute leaves bare
-  Via1-Via2 stacks at cell pins (21,228 M2.d, 2,563 M3.d and 696 M4.d in the
-  kit deck; 9,761 minimum-area shapes in sign-off's routing rules) and 3
-  Metal2 spacings. Route run 5's own flow route passes every routing rule in
-  a scratch sign-off, so the next ECO keeps the flow's routes and routes only
-  the nets it changes. NW.b1 markers stand inside banks 3 and 5, between the
-  SRAMs' own NWell strips, which sign-off's black boxes keep without their
-  taps; the real SRAM layout was not checked there.
-- Route run 4 clocked the out_clk divider from env_out's gated branch
-  (post_cts.tcl searched three cells up for the clock gate); it was fixed at
-  commit 0f904fb, and route run 5's equivalence, RTL comparison and
-  gate-level simulation pass.
-- Flat timing across the levels fails with the setup miss (-0.572 ns, the
-  same path flat and by the lane views) and reads hold -0.016 ns at fast into
-  bank 3's SRAM, which sign-off reads as passing (route run 5).
+- Top sign-off of route run 5 with ECO run 7 (signoff/pending): setup
+  -0.002 ns on one env_out endpoint, hold -0.017 ns in func and -0.020 ns in
+  shift and capture into bank 7's access registers, 7 slew and 3
+  capacitance misses (a synchroniser output on 512 fF after the ECO's hold
+  repair placed a cell 500 um away, two SRAM data inputs, one SRAM data
+  output), and clock slew of 401 ps at typical on four of bank 7's registers,
+  whose leaf wire the ECO stage left on their net. A second ECO round on the
+  first round's routed and extracted result is being added to the stage.
+- Two `tool:` rows: the bond pads counted as signal wires above Metal5
+  (`make routing-layers` stands in and passes), and NW.b1 markers that
+  sign-off's black-box SRAMs give along the SRAM edges (`make drc-wells`
+  stands in and passes on the chip GDS with the kit's SRAM layout).
+- Flat timing across the levels fails (setup -0.265 ns, hold -0.041 ns on
+  route run 5 with ECO run 7). It reads the kit's standard-cell Liberty
+  (revision 0.1.4), and the flow and sign-off read the flow platform's copy
+  (revision 0.1.3); with that copy the same flat session reads -0.002 ns,
+  as sign-off does. The flow, sign-off and the lane views have to read one
+  revision, and the kit's is about 4% slower on the worst path. The lane's
+  views are written from the kit's revision, and the comment in
+  flow/bf_lane/abstract.tcl that sign-off reads it too is wrong (sign-off's
+  own timing script reads the platform's copy).
 - The mask ECO's layout (`make simcoe_bf_eco-layout`, flow/simcoe_bf/mask_eco.tcl)
   has not finished: on a copy of route run 3 it adds 735 cells, routes to
   0 violations and passes structure, [frozen] and equivalence, but bank 7's
