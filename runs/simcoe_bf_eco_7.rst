@@ -132,4 +132,26 @@ late-register groups buffered at the driver, added 44 cells and rerouted 86 nets
 0 violations. By its own extraction: func setup +0.098 ns, hold +0.028 ns, shift hold
 +0.029 ns, 3 slew and 4 capacitance pins (three buf_1 fanout buffers that its repair_design
 added, and one SRAM output at 70 fF). The stage now runs two rounds, and buf_1 is kept from
-its repair_design; that build was running when this record was written.
+its repair_design.
+
+ECO run 8 (two rounds, stage only)
+----------------------------------
+
+The two-round stage at eight threads (both rounds 38 min) on route run 5::
+
+    round  mode   when         setup       tns   ends      hold   ends   slew    cap
+    1      func   after        0.049      0.00      0    -0.050      1      3      3
+    2      func   after        0.051      0.00      0    -0.080      7      0      0
+    2      shift  after        8.581      0.00      0    -0.080      8      0      0
+    round 2: cells added 58, nets routed again 111, router violations 0, antenna nets left 0
+
+Setup and every slew and capacitance limit pass by the stage's extraction, but the second round
+gave nine more ``buf_8`` clock drivers to late register groups on the first round's clock
+driver nets. Each adds a level to its registers' clock, and the hold paths into them from
+their unbuffered neighbours in ``u_lane_seq`` (``round_cycle`` to ``mf_lane``, ``round_beam``
+to ``beam_start``, 1.316 ns launch against 1.706 ns capture) miss by up to 0.080 ns. The first
+round also differs from ECO run 7's (hold -0.050 ns), because buf_1 is now kept from its
+repair_design. A late group needs a driver at its own level, a twin of the net's driver as for
+the fanout limit, not a buffer below it. ECO run 8 was not taken to GDS or sign-off, and the
+database of record stays ECO run 7's (its final database and chip GDS are the ones signed off
+above).

@@ -1,6 +1,12 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_route.odb
+# ROUNDS
+# A round starts from the flow's route or from the round before, and new cells take the round's
+# own prefix, since the names of the round before are taken.
+set ::from $::env(SIMCOE_BF_ECO_FROM)
+set ::to $::env(SIMCOE_BF_ECO_TO)
+set ::cell_prefix $::env(SIMCOE_BF_ECO_PREFIX)
+read_db $::env(RESULTS_DIR)/$::from.odb
 set ::clock_tree_built 1
 read_sdc $::env(SIMCOE_BF_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -86,7 +92,7 @@ proc hold_figures {mode} {
 proc report_mode {when mode stem} {
   load_mode $mode
   read_corners $stem
-  set prefix $::env(REPORTS_DIR)/5_4_eco_${when}_$mode
+  set prefix $::env(REPORTS_DIR)/${::to}_${when}_$mode
   set slow [sta::find_scene slow]
   dict set ::figures $when $mode setup [format %.3f [expr {[sta::worst_slack_scene $slow max] * 1e9}]]
   dict set ::figures $when $mode tns [format %.2f [expr {[sta::total_negative_slack_scene_cmd $slow max] * 1e9}]]
@@ -134,7 +140,7 @@ proc mend_hold {} {
       detailed_placement
     }
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
-      -buffer_name eco_hold_$::hold_cells -net_name eco_hold_net_$::hold_cells
+      -buffer_name ${::cell_prefix}_hold_$::hold_cells -net_name ${::cell_prefix}_hold_net_$::hold_cells
     incr ::hold_cells
   }
 }
@@ -161,12 +167,12 @@ proc signal_net {net} {
 # one reads its SPEF.
 define_process_corner -ext_model_index 0 X
 if {$::env(SIMCOE_BF_ECO_STEP) eq "extract"} {
-  extract_corners 5_route
+  extract_corners $::from
   exit
 }
 set ::figures [dict create]
 foreach mode {shift func flow} {
-  report_mode before $mode 5_route
+  report_mode before $mode $::from
 }
 step_done "extraction and timing before"
 
@@ -231,6 +237,12 @@ proc sta_pin {iterm} {
   return $pin
 }
 
+# pin_center gives twice a pin's center, in database units.
+proc pin_center {iterm axis} {
+  set box [$iterm getBBox]
+  expr {$axis eq "x" ? [$box xMin] + [$box xMax] : [$box yMin] + [$box yMax]}
+}
+
 set ::edited_nets {}
 proc add_clock_driver {cell net place loads {kind clock}} {
   set x 0
@@ -245,9 +257,9 @@ proc add_clock_driver {cell net place loads {kind clock}} {
   set name [$net getName]
   set count [incr ::${kind}_drivers]
   insert_buffer -buffer_cell $cell -net $name -load_pins [lmap load $loads { sta_pin $load }] \
-    -location $location -buffer_name eco_${kind}_driver_[expr {$count - 1}] \
-    -net_name eco_${kind}_driver_net_[expr {$count - 1}]
-  utl::info FLW 708 "eco_${kind}_driver_[expr {$count - 1}] ($cell) on $name for [llength $loads] loads"
+    -location $location -buffer_name ${::cell_prefix}_${kind}_driver_[expr {$count - 1}] \
+    -net_name ${::cell_prefix}_${kind}_driver_net_[expr {$count - 1}]
+  utl::info FLW 708 "${::cell_prefix}_${kind}_driver_[expr {$count - 1}] ($cell) on $name for [llength $loads] loads"
   if {$name ni $::edited_nets} {
     lappend ::edited_nets $name
   }
@@ -263,6 +275,8 @@ foreach inst [$block getInsts] {
       lappend loads $iterm
     }
   }
+  # A second round finds the first round's driver alone on the gate.
+  if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] getName] eq "sg13g2_buf_16"} continue
   add_clock_driver sg13g2_buf_16 [$output getNet] [list $output] $loads
 }
 
@@ -277,7 +291,10 @@ foreach inst [$block getInsts] {
 
 # Registers at the end of a long leaf wire broke the clock slew limit (150 ps at the typical
 # corner, 190 ps on u_lane_seq.mf_slot in route run 3). Those over 170 ps at the slow corner get a
-# buf_8 for each group of up to eight on one net.
+# buf_8 for each group of up to eight on one net. A group more than 100 um from the net's
+# driver gets its buffer beside the driver, so that the long wire leaves the net of the nearer
+# registers. In ECO run 7 a buffer beside one far register of clknet_2_1_0__14129_ left the
+# leaf's wire across two bank rows on the net, and six of bank 7's registers read 401 ps.
 set late {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
@@ -288,9 +305,25 @@ foreach inst [$block getInsts] {
   }
 }
 dict for {name pins} $late {
+  set driver ""
+  foreach iterm [[[lindex $pins 0] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
   while {[llength $pins]} {
     set group [lrange $pins 0 7]
-    add_clock_driver sg13g2_buf_8 [[lindex $group 0] getNet] $group $group
+    set place $group
+    if {$driver ne ""} {
+      set x [expr {([tcl::mathop::+ {*}[lmap pin $group { pin_center $pin x }]] / [llength $group] -
+                    [pin_center $driver x]) / 2.0}]
+      set y [expr {([tcl::mathop::+ {*}[lmap pin $group { pin_center $pin y }]] / [llength $group] -
+                    [pin_center $driver y]) / 2.0}]
+      if {abs($x) + abs($y) > [ord::microns_to_dbu 100]} {
+        set place [list $driver]
+      }
+    }
+    add_clock_driver sg13g2_buf_8 [[lindex $group 0] getNet] $place $group
     set pins [lrange $pins 8 end]
   }
 }
@@ -300,10 +333,6 @@ dict for {name pins} $late {
 # the Liberty's fanout limit. A clock buffer over the limit gets a twin of its own cell on its
 # input net, which takes the half of its loads on one side and stands among them. The branch
 # keeps its depth, so no register moves a level in the tree.
-proc pin_center {iterm axis} {
-  set box [$iterm getBBox]
-  expr {$axis eq "x" ? [$box xMin] + [$box xMax] : [$box yMin] + [$box yMax]}
-}
 proc by_x {a b} {
   expr {[pin_center $a x] - [pin_center $b x]}
 }
@@ -333,8 +362,8 @@ foreach net [$block getNets] {
   set loads [lsort -command [expr {$spread_x > $spread_y ? "by_x" : "by_y"}] $loads]
   set taken [lrange $loads [expr {[llength $loads] / 2}] end]
   set input [[$buffer findITerm A] getNet]
-  set twin [odb::dbInst_create $block $master eco_clock_twin_$twins]
-  set twin_net [odb::dbNet_create $block eco_clock_twin_net_$twins]
+  set twin [odb::dbInst_create $block $master ${::cell_prefix}_clock_twin_$twins]
+  set twin_net [odb::dbNet_create $block ${::cell_prefix}_clock_twin_net_$twins]
   $twin_net setSigType CLOCK
   [$twin findITerm A] connect $input
   [$twin findITerm X] connect $twin_net
@@ -354,7 +383,7 @@ foreach net [$block getNets] {
       lappend ::edited_nets $name
     }
   }
-  utl::info FLW 714 "eco_clock_twin_$twins ([$master getName]) beside [$buffer getName] for [llength $taken] of its [llength $loads] loads"
+  utl::info FLW 714 "${::cell_prefix}_clock_twin_$twins ([$master getName]) beside [$buffer getName] for [llength $taken] of its [llength $loads] loads"
   incr twins
 }
 
@@ -369,7 +398,7 @@ foreach net [$block getNets] {
 # their limit is the SRAM's 0.595 ns. In ECO run 6 a buf_4 beside the driver still gave bank 2's
 # A_ADDR[1] 0.69 ns at the end of its wire.
 set ::load_drivers 0
-set report [open $::env(REPORTS_DIR)/5_4_eco_before_flow_electrical.rpt]
+set report [open $::env(REPORTS_DIR)/${::to}_before_flow_electrical.rpt]
 set over [dict create]
 set loading [dict create]
 set section ""
@@ -479,7 +508,7 @@ proc drop_edited_nets {stem} {
   }
   utl::info FLW 710 "[dict size $wanted] edited nets read from their placement estimates"
 }
-drop_edited_nets 5_route
+drop_edited_nets $::from
 step_done "$::clock_drivers clock drivers on [llength $::edited_nets] nets"
 
 # FUNC REPAIR
@@ -489,9 +518,13 @@ step_done "$::clock_drivers clock drivers on [llength $::edited_nets] nets"
 # the global route stopped on a net whose route reaches four of its five pins (RSZ-0074, route
 # run 3), so the placement estimate is used.
 estimate_parasitics -placement
-read_corners 5_route_edited
+read_corners ${::from}_edited
 set footprint [expr {[env_var_equals MATCH_CELL_FOOTPRINT 1] ? "-match_cell_footprint" : ""}]
+# repair_design sizes its buffers by placement estimates, and the buf_1 fanout buffers that it
+# put in the second round of a trial drove up to 0.39 pF of routed wire against 0.3 pF.
+set_dont_use sg13g2_buf_1
 repair_design {*}$footprint
+unset_dont_use sg13g2_buf_1
 step_done repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   {*}$footprint
@@ -527,10 +560,10 @@ foreach net [$block getNets] {
     lappend ::edited_nets $name
   }
 }
-drop_edited_nets 5_route
+drop_edited_nets $::from
 load_mode shift
 estimate_parasitics -placement
-read_corners 5_route_edited
+read_corners ${::from}_edited
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$footprint
 mend_hold
 step_done "repair_timing -hold, shift"
@@ -607,7 +640,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.2
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4-Metal5 0.05
-global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/${::to}_congestion.rpt
 set unguided {}
 foreach net [$block getNets] {
   if {[signal_net $net] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1 &&
@@ -635,7 +668,7 @@ lappend route_args -verbose 1 -drc_report_iter_step 5
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
   set route_args $::env(DETAILED_ROUTE_ARGS)
 }
-set route_args [concat -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt $route_args]
+set route_args [concat -output_drc $::env(REPORTS_DIR)/${::to}_drc.rpt $route_args]
 
 # An ECO route can stop on nets that were not touched, whose wires are then destroyed before the
 # route runs again from their guides. DRT-1231 names a pin without access point. DRT-1010 came
@@ -694,7 +727,7 @@ while {[check_antennas] > 0 && $antenna_rounds < 3} {
   route_eco $route_args
   incr antenna_rounds
 }
-set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/${::to}_antennas.log]
 set router_violations [drt::detailed_route_num_drvs]
 step_done "antenna repair, $antenna_rounds rounds"
 
@@ -705,18 +738,18 @@ check_placement
 step_done "fill cells"
 
 # The database is written ahead of its extraction, which rewrites the wires.
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_db $::env(RESULTS_DIR)/$::to.odb
 
 # AFTER
 # Changed nets are routed now, so a fresh extraction covers every net.
-extract_corners 5_4_eco
+extract_corners $::to
 foreach mode {shift func flow} {
-  report_mode after $mode 5_4_eco
+  report_mode after $mode $::to
 }
 step_done "extraction and timing after"
 
 # SUMMARY
-set summary [open $::env(REPORTS_DIR)/5_4_eco.txt w]
+set summary [open $::env(REPORTS_DIR)/$::to.txt w]
 puts $summary [format "%-6s %-8s %9s %9s %6s %9s %6s %6s %6s" mode when setup tns ends hold ends slew cap]
 foreach mode {flow func shift} {
   foreach when {before after} {
@@ -730,13 +763,13 @@ puts $summary "cells added [llength $added] ($added_masters), resized $resized, 
 puts $summary "nets routed again $rerouted, and $::router_nets more after router stops, router violations $router_violations"
 puts $summary "antenna rounds $antenna_rounds, diodes added [expr {[count_diodes] - $diodes}], antenna nets left $antenna_nets"
 close $summary
-puts [exec cat $::env(REPORTS_DIR)/5_4_eco.txt]
+puts [exec cat $::env(REPORTS_DIR)/$::to.txt]
 
 # RESULTS
 # Mode flow is loaded last, so the written constraints are the flow's, as in 5_route.sdc.
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$::to.sdc
 if {![design_is_routed] || $router_violations > 0} {
   error "routing not clean after the ECO: $router_violations violations"
 }
-file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/5_4_eco.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/$::to.odb $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/$::to.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

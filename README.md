@@ -128,8 +128,15 @@ Open:
   capacitance misses (a synchroniser output on 512 fF after the ECO's hold
   repair placed a cell 500 um away, two SRAM data inputs, one SRAM data
   output), and clock slew of 401 ps at typical on four of bank 7's registers,
-  whose leaf wire the ECO stage left on their net. A second ECO round on the
-  first round's routed and extracted result is being added to the stage.
+  whose leaf wire the ECO stage left on their net.
+- The ECO stage now runs a second round on the first round's routed and
+  extracted result (commit after bdcdb5b). Its run on route run 5 (ECO run 8,
+  runs/simcoe_bf_eco_7.rst) passes setup (+0.051 ns) and every slew and
+  capacitance limit by the stage's own extraction, but misses hold by
+  0.080 ns on eight `u_lane_seq` endpoints, because the second round hangs
+  its clock drivers below the first round's. It has not been taken to GDS or
+  sign-off; the signed-off database stays ECO run 7's, and a late register
+  group is to get a twin of its net's driver instead.
 - Two `tool:` rows: the bond pads counted as signal wires above Metal5
   (`make routing-layers` stands in and passes), and NW.b1 markers that
   sign-off's black-box SRAMs give along the SRAM edges (`make drc-wells`
