@@ -43,8 +43,8 @@ SIMCOE_BF_ECO_LAYOUT_ORFS = $(SIMCOE_BF_ECO_ORFS) WORK_HOME=$(abspath $(SIMCOE_B
 SIMCOE_BF_ECO_LAYOUT_INPUTS = flow/simcoe_bf/mask_eco.tcl flow/simcoe_bf/func.sdc flow/simcoe_bf/shift.sdc \
   $(SIMCOE_BF_ECO_NETLIST) $(SIMCOE_BF_ECO_START)
 
-# The start is extracted in a step of its own (see the script). A failed run leaves no result
-# behind, only its database in objects/mask_eco.
+# The start is extracted in a step of its own (see the script). A run that fails before its
+# route is written leaves no result behind, only its databases in objects/mask_eco.
 simcoe_bf_eco-layout: simcoe_bf_eco-synth ## simcoe_bf ECO: the mask cells, scan, repair and incremental route on the routed chip
 	@test -f $(SIMCOE_BF_ECO_START) || { echo "simcoe_bf_eco-layout: FAIL, no routed database $(SIMCOE_BF_ECO_START)"; exit 1; }
 	@flow/common/stage.sh $(abspath $(SIMCOE_BF_ECO_LAYOUT))/stamps layout "" \
