@@ -289,12 +289,48 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CLOCK TWINS
+# A twin is a copy of a clock buffer on the same input net, which takes some of its loads and
+# stands among them. Its loads keep their depth in the tree, so no register moves a level.
+set ::twins 0
+proc add_clock_twin {buffer loads} {
+  set block [ord::get_db_block]
+  set master [$buffer getMaster]
+  set net [[$buffer findITerm X] getNet]
+  set input [[$buffer findITerm A] getNet]
+  set name ${::cell_prefix}_clock_twin_$::twins
+  set twin [odb::dbInst_create $block $master $name]
+  set twin_net [odb::dbNet_create $block ${::cell_prefix}_clock_twin_net_$::twins]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect $input
+  [$twin findITerm X] connect $twin_net
+  foreach load $loads {
+    $load disconnect
+    $load connect $twin_net
+  }
+  # pin_center gives twice the pin's center, so the middle of the loads is a quarter of the sum.
+  set xs [lmap load $loads { pin_center $load x }]
+  set ys [lmap load $loads { pin_center $load y }]
+  set x [expr {round(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 4.0)}]
+  set y [expr {round(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 4.0)}]
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  foreach edited [list [$net getName] [$input getName]] {
+    if {$edited ni $::edited_nets} {
+      lappend ::edited_nets $edited
+    }
+  }
+  utl::info FLW 714 "$name ([$master getName]) beside [$buffer getName] for [llength $loads] loads"
+  incr ::twins
+}
+
+# LATE REGISTERS
 # Registers at the end of a long leaf wire broke the clock slew limit (150 ps at the typical
 # corner, 190 ps on u_lane_seq.mf_slot in route run 3). Those over 170 ps at the slow corner get a
-# buf_8 for each group of up to eight on one net. A group more than 100 um from the net's
-# driver gets its buffer beside the driver, so that the long wire leaves the net of the nearer
-# registers. In ECO run 7 a buffer beside one far register of clknet_2_1_0__14129_ left the
-# leaf's wire across two bank rows on the net, and six of bank 7's registers read 401 ps.
+# twin of their leaf buffer for each group of up to eight on one net. A buf_8 below the leaf,
+# as up to ECO run 8, put its registers a level later than their neighbours: a second round
+# of them missed hold by 0.080 ns from u_lane_seq's unbuffered registers. A leaf driven by
+# anything but a buffer gets the buf_8 still.
 set late {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
@@ -305,41 +341,46 @@ foreach inst [$block getInsts] {
   }
 }
 dict for {name pins} $late {
-  set driver ""
+  set buffer ""
   foreach iterm [[[lindex $pins 0] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
+    if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  # A leaf buffer left without loads has a pin that no guide visits (DRT-0222 in ECO run 9's
+  # first try), so it keeps at least the load nearest to it.
+  if {$buffer ne ""} {
+    set loads [lsearch -all -inline -not [lmap iterm [[[lindex $pins 0] getNet] getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : ""} }] ""]
+    if {[llength $loads] <= [llength $pins]} {
+      set output [$buffer findITerm X]
+      set nearest [lindex [lsort -real -index 0 [lmap pin $pins {
+        list [expr {abs([pin_center $pin x] - [pin_center $output x]) +
+                    abs([pin_center $pin y] - [pin_center $output y])}] $pin }]] 0 1]
+      set pins [lsearch -all -inline -not -exact $pins $nearest]
     }
   }
   while {[llength $pins]} {
     set group [lrange $pins 0 7]
-    set place $group
-    if {$driver ne ""} {
-      set x [expr {([tcl::mathop::+ {*}[lmap pin $group { pin_center $pin x }]] / [llength $group] -
-                    [pin_center $driver x]) / 2.0}]
-      set y [expr {([tcl::mathop::+ {*}[lmap pin $group { pin_center $pin y }]] / [llength $group] -
-                    [pin_center $driver y]) / 2.0}]
-      if {abs($x) + abs($y) > [ord::microns_to_dbu 100]} {
-        set place [list $driver]
-      }
+    if {$buffer ne ""} {
+      add_clock_twin $buffer $group
+    } else {
+      add_clock_driver sg13g2_buf_8 [[lindex $group 0] getNet] $group $group
     }
-    add_clock_driver sg13g2_buf_8 [[lindex $group 0] getNet] $place $group
     set pins [lrange $pins 8 end]
   }
 }
 
 # CLOCK FANOUT
 # The tree builder left clkbuf_0__14110_ driving 16 buffers of its tree in route run 5, twice
-# the Liberty's fanout limit. A clock buffer over the limit gets a twin of its own cell on its
-# input net, which takes the half of its loads on one side and stands among them. The branch
-# keeps its depth, so no register moves a level in the tree.
+# the Liberty's fanout limit. A clock buffer over the limit gets a twin for the half of its
+# loads on one side.
 proc by_x {a b} {
   expr {[pin_center $a x] - [pin_center $b x]}
 }
 proc by_y {a b} {
   expr {[pin_center $a y] - [pin_center $b y]}
 }
-set twins 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || ![signal_net $net]} continue
   set driver ""
@@ -353,38 +394,13 @@ foreach net [$block getNets] {
   }
   if {$driver eq "" || [llength $loads] <= 8} continue
   set buffer [$driver getInst]
-  set master [$buffer getMaster]
-  if {![string match sg13g2_buf_* [$master getName]]} continue
+  if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
   set xs [lmap load $loads { pin_center $load x }]
   set ys [lmap load $loads { pin_center $load y }]
   set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set loads [lsort -command [expr {$spread_x > $spread_y ? "by_x" : "by_y"}] $loads]
-  set taken [lrange $loads [expr {[llength $loads] / 2}] end]
-  set input [[$buffer findITerm A] getNet]
-  set twin [odb::dbInst_create $block $master ${::cell_prefix}_clock_twin_$twins]
-  set twin_net [odb::dbNet_create $block ${::cell_prefix}_clock_twin_net_$twins]
-  $twin_net setSigType CLOCK
-  [$twin findITerm A] connect $input
-  [$twin findITerm X] connect $twin_net
-  foreach load $taken {
-    $load disconnect
-    $load connect $twin_net
-  }
-  # pin_center gives twice the pin's center, so the middle of the taken loads is a quarter of the sum.
-  set xs [lmap load $taken { pin_center $load x }]
-  set ys [lmap load $taken { pin_center $load y }]
-  set x [expr {round(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 4.0)}]
-  set y [expr {round(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 4.0)}]
-  $twin setLocation $x $y
-  $twin setPlacementStatus PLACED
-  foreach name [list [$net getName] [$input getName]] {
-    if {$name ni $::edited_nets} {
-      lappend ::edited_nets $name
-    }
-  }
-  utl::info FLW 714 "${::cell_prefix}_clock_twin_$twins ([$master getName]) beside [$buffer getName] for [llength $taken] of its [llength $loads] loads"
-  incr twins
+  add_clock_twin $buffer [lrange $loads [expr {[llength $loads] / 2}] end]
 }
 
 # LOAD DRIVERS
