@@ -155,3 +155,24 @@ repair_design. A late group needs a driver at its own level, a twin of the net's
 the fanout limit, not a buffer below it. ECO run 8 was not taken to GDS or sign-off, and the
 database of record stays ECO run 7's (its final database and chip GDS are the ones signed off
 above).
+
+ECO run 9
+---------
+
+A late register group now gets a twin of its leaf buffer on the same input net, placed among
+its registers, so its registers keep their depth in the tree; a leaf keeps its nearest load,
+since a buffer left without loads has a pin that no guide visits (DRT-0222, which stopped the
+first try after its global route). The root gates' drivers stay from the first round. Both
+rounds at eight threads took 36 min in their repair sessions::
+
+    round  mode   when         setup       tns   ends      hold   ends   slew    cap
+    1      func   after        0.061      0.00      0    -0.067      1      2      5
+    2      func   after        0.053      0.00      0     0.051      0      1      0
+    2      shift  after        8.610      0.00      0    -0.007      1      1      0
+    round 1: cells added 471 (14 clock twins, 2 clock drivers at the root gates, 328 load
+             drivers, 123 hold cells), nets routed again 914, antenna nets left 0
+    round 2: cells added 50 (1 clock twin), nets routed again 94, router violations 0
+
+By the stage's extraction what is left is one shift hold path (-0.007 ns, from
+``u_snap_write.u_fifo_b.store[0][36]`` into ``u_lane_seq.beam_sample[4]``) and bank 5's
+SRAM ``A_MEN`` at 0.60 ns of slew against 0.595 ns.

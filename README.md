@@ -21,8 +21,8 @@ sign-off's black-box SRAMs; it misses setup by 0.002 ns, hold by 0.020 ns,
 seven slew and three capacitance limits and clock slew on four registers.
 The RTL is frozen. The late change, a failed-element
 mask, is specified, reviewed and written as RTL, model and testbench patches
-in `eco/`; its layout script routes clean on a copy of route run 3 but has not
-finished its antenna step.
+in `eco/`. Its layout on the signed-off frozen database (ECO run 7) routes
+clean with GDS, seal ring and fill, and is not signed off either.
 
 ## Targets and results
 
@@ -130,7 +130,7 @@ Open:
   output), and clock slew of 401 ps at typical on four of bank 7's registers,
   whose leaf wire the ECO stage left on their net.
 - The ECO stage now runs a second round on the first round's routed and
-  extracted result (commit after bdcdb5b). Its run on route run 5 (ECO run 8,
+  extracted result (commit e698e2d). Its run on route run 5 (ECO run 8,
   runs/simcoe_bf_eco_7.rst) passes setup (+0.051 ns) and every slew and
   capacitance limit by the stage's own extraction, but misses hold by
   0.080 ns on eight `u_lane_seq` endpoints, because the second round hangs
@@ -150,13 +150,18 @@ Open:
   views are written from the kit's revision, and the comment in
   flow/bf_lane/abstract.tcl that sign-off reads it too is wrong (sign-off's
   own timing script reads the platform's copy).
-- The mask ECO's layout (`make simcoe_bf_eco-layout`, flow/simcoe_bf/mask_eco.tcl)
-  has not finished: on a copy of route run 3 it adds 735 cells, routes to
-  0 violations and passes structure, [frozen] and equivalence, but bank 7's
-  select path misses setup by 1.354 ns, the mask registers miss shift hold
-  by 0.118 ns, 2,291 nets are rerouted against the goal of 2,200, and its
-  antenna step stalls at bank 7's north-east corner. It has not run on route
-  run 4. No ECO GDS, hand-off views or sign-off of the ECO exist yet, and
+- The mask ECO (`make simcoe_bf_eco-final`, runs/simcoe_bf_mask_eco_1.rst)
+  runs on route run 5 with ECO run 7: 772 cells added, none moved, resized or
+  removed, 1,876 nets rerouted (goal 2,200), routed clean with GDS, seal ring
+  and fill. Its sign-off (signoff/simcoe_bf_eco.toml, figures below) passes
+  structure, [frozen], equivalence against the patched RTL, bench, mutants,
+  gate-level simulation, LVS, power and IR; its own paths pass (mask word
+  recovery +2.050 ns, bank select path +1.743 ns, new scan hops +0.058 ns).
+  It carries the frozen design's misses and adds a few: setup 14 ps worse on
+  the same endpoint, four more clock pins on bank 7's late leaf, slew on eight
+  coefficient SRAM data inputs, capacitance on two SRAM outputs and one mask
+  register, and a fanout of 9 on five nets. It was built on ECO run 7's
+  database and has to be built again on any later frozen database.
   `signoff run --release` has not been run for the chip or the ECO.
 - Weaknesses: `u_mf.term`'s reset survives in the control draw (it shows at
   no port), and `u_ctrl.u_ping.overrun_event`'s reset
