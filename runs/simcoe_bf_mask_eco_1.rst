@@ -65,3 +65,20 @@ Weaknesses: the router's hotspot on this floorplan is at channel S's north-east 
 bank 5 (x 1,225 to 1,275 um, y 950 to 1,000 um), not at bank 7's corner where the keep-out
 stands, and four new cells stand there; the layout step warns (FLW-0854) instead of stopping
 on router or antenna misses and leaves the verdict to sign-off.
+
+Sign-off
+--------
+
+``signoff run signoff/simcoe_bf_eco.toml -j 6`` on record B (build/signoff/simcoe_bf_eco,
+77 min, without ``--record``)::
+
+    SIGNOFF FAIL simcoe_bf_eco (not signed off): 26 passed; failed: routing, drc, slack,
+    clocks, electrical, record; not applicable: rebuilt, faults
+
+Goals pass (cells added 772 of at most 1,100, none removed or moved, nets rerouted 1,876 of at
+most 2,200, range_cycles 2,139, lane_latency 7, die area), as do structure, [frozen],
+equivalence against the patched RTL, bench with the masked-array runs, mutants, coverage,
+gate-level simulation, LVS, power (42.84 mW) and IR (0.73%). Routing failed on the bond pads'
+top_layer item and DRC on the 194 NW.b1 markers, the frozen design's two ``tool:`` items, for
+which the pending list had no ECO rows then; record failed because the run was made without
+``--record``.

@@ -9,31 +9,31 @@ replica, and the 8-bit log envelope leaves on a bus with a forwarded clock.
 The host sets it up over SPI. The chip has 64 pads, twelve SRAMs and two
 levels: the pad-ring top `simcoe_bf` and the lane partition `bf_lane`.
 
-![Routed chip top, three lanes, route run 5 with ECO run 7](runs/simcoe_bf_eco_7.png)
+![Routed chip top, three lanes, route run 5 with ECO run 9](runs/simcoe_bf_eco_9.png)
 
 The lane partition is signed off (`signoff run signoff/bf_lane.toml`: SIGNOFF
 PASS, with its own metal fill). The chip top is routed, with GDS, seal ring
 and fill, and is **not signed off**: its misses stand in `signoff/pending`
-(see Status). The latest routed top, route run 5 with ECO run 7, passes
-recovery, equivalence, gate-level simulation, power, IR, LVS and the routing
-rules, and the kit's DRC deck reads only NW.b1 markers that come from
-sign-off's black-box SRAMs; it misses setup by 0.002 ns, hold by 0.020 ns,
-seven slew and three capacitance limits and clock slew on four registers.
-The RTL is frozen. The late change, a failed-element
-mask, is specified, reviewed and written as RTL, model and testbench patches
-in `eco/`. Its layout on the signed-off frozen database (ECO run 7) routes
-clean with GDS, seal ring and fill, and is not signed off either.
+(see Status). The latest routed top, route run 5 with ECO run 9, passes
+setup, func hold, recovery, equivalence, gate-level simulation, power, IR,
+LVS and the routing rules, and the kit's DRC deck reads only NW.b1 markers
+that come from sign-off's black-box SRAMs. It misses hold by 0.007 ns on one
+scan hop in shift, one SRAM input's slew limit by 5 ps and clock slew on two
+registers. The RTL is frozen. The late change, a failed-element mask, is
+specified, reviewed and written as RTL, model and testbench patches in
+`eco/`. Its layout on the previous frozen database (ECO run 7) routes clean
+with GDS, seal ring and fill, passes its goals, [frozen] and equivalence, and
+is not signed off either.
 
 ## Targets and results
 
 Figures come from the runs named. The latest routed top is route run 5 with
-ECO run 7 (runs/simcoe_bf_eco_7.rst), built by `make simcoe_bf-chip-gds`
-with the flow settings of commit 0f904fb and the ECO stage of commit a5a8dbb,
-and signed off in full at that commit (`signoff run signoff/simcoe_bf.toml
---record`, build/signoff/simcoe_bf: SIGNOFF FAIL, 25 groups passed; slack
-failed on hold, which had no pending row, and routing on the routing rules'
-pending row, which now has nothing under it; DRC, clocks and electrical
-open). Figures marked route run 3 come from the previous routed top
+ECO run 9 (runs/simcoe_bf_eco_7.rst), built by `make simcoe_bf-chip-gds`
+with the flow settings of commit 0f904fb and the ECO stage of commit df3c0ea,
+and signed off in full at commit 724e5d9 (`signoff run signoff/simcoe_bf.toml
+--record`, build/signoff/simcoe_bf; verdict in Status). ECO run 7, the
+previous routed top, was signed off at commit a5a8dbb and is the start of the
+mask ECO (runs/simcoe_bf_mask_eco_1.rst). Figures marked route run 3 come from the previous routed top
 (runs/simcoe_bf_route_3.rst, flow settings of commit 08a8307). The lane's figures are from its sign-off on
 the filled lane at commit 08a8307.
 
@@ -45,8 +45,8 @@ the filled lane at commit 08a8307.
 | lane static IR drop | at most 1.0% | 0.19% | same run |
 | lane DRC and LVS | clean | clean, with the lane's own metal fill | same run |
 | top placed setup, slow corner | WNS no worse than -0.376 ns | -0.016 ns after the clock tree of route run 3 (+0.320 ns at placement in runs/simcoe_bf_place_4.rst) | runs/simcoe_bf_route_3.rst |
-| top setup, func, slow corner, OCV | no violation | -0.002 ns, 1 endpoint in env_out (**missed**; ECO run 6: -0.336 ns) | ECO run 7 sign-off |
-| top hold, every mode and corner | no violation | -0.020 ns at fast in shift and capture, -0.017 ns in func (**missed**; ECO run 6: +0.001 ns) | ECO run 7 sign-off |
+| top setup, func, slow corner, OCV | no violation | passes (ECO run 7: -0.002 ns; ECO run 6: -0.336 ns) | ECO run 9 sign-off |
+| top hold, every mode and corner | no violation | -0.007 ns at fast on one scan hop in shift and capture (**missed**); func passes (ECO run 7: -0.020 ns) | ECO run 9 sign-off |
 | top static IR drop | at most 2.0% | 0.72%, passes; 0.45% at the lane cells with the lane's own (`make ir-sum` on route run 5) | ECO run 7 sign-off |
 | idle standard-cell power | at most 15% of full load | 10.83% (6.50 of 59.99 mW, routed netlists with SPEF, typical) | `make idle-power-final` on route run 3 |
 | starting utilization | 52% | 52.6% on a 1,663.20 um core (die 2,373.60 um, die_area_um2 goal passes) | `make utilization`, runs/simcoe_bf_place_4.rst |
@@ -55,7 +55,7 @@ the filled lane at commit 08a8307.
 | chip LVS | clean | passes (26 items) | ECO run 7 sign-off |
 | chip DRC | clean | 194 NW.b1 along the SRAM edges in sign-off's black-box view (**open**, `tool:` row); the kit's well rules on the chip GDS with the SRAMs' own layout read none (`make drc-wells`); ECO run 6's 24,487 minimum-area and 3 M2.b markers are gone | ECO run 7 sign-off |
 | scan | four equal chains | 1,602, 1,602, 1,601, 1,601 flops (placed route run 4, `make floorplan-check-top`); shift passes pad to pad on route run 3 | `make scan-shift` on route run 3 |
-| pad list | every pad, side and order as in the interface | 64 pads, matches `doc/interface.rst` (`doc/pad_list.rst`) | `make pad-list` on route run 5 with ECO run 7 |
+| pad list | every pad, side and order as in the interface | 64 pads, matches `doc/interface.rst` (`doc/pad_list.rst`) | `make pad-list` on route run 5 with ECO run 9 |
 
 ## Status
 
@@ -85,14 +85,16 @@ Closed:
   SRAM, held by the floorplan check; the crossbar hub is 175.68 um wide.
   Route run 4's detailed route took 32 min and ended clean (route run 3:
   1 h 43 min, one short left).
-- ECO stage on the routed database (`make simcoe_bf-eco`): clock drivers,
-  clock buffer twins for the fanout limit, a driver beside every routed net
-  over a slew or capacitance limit, repair with the extracted wires, and a
-  route of only the nets it changed, with antenna rounds. On route run 5
-  (ECO run 7) it rerouted 900 nets to 0 violations in 29 min; setup went from
-  -0.706 to -0.002 ns and slew and capacitance misses from 85/69 to 7/3 by
-  sign-off, and the routing rules pass (ECO run 6's whole-chip reroute had
-  left 24,487 minimum-area shapes).
+- ECO stage on the routed database (`make simcoe_bf-eco`), in two rounds,
+  the second from the first's routed and extracted result: clock drivers at
+  the root gates, twins of clock buffers for late register groups and for
+  the fanout limit, a driver beside every routed net over a slew or
+  capacitance limit, repair with the extracted wires, and a route of only
+  the nets it changed, with antenna rounds. On route run 5 (ECO run 9) it
+  rerouted 914 and then 94 nets to 0 violations; setup went from -0.706 ns to
+  passing and slew and capacitance misses from 85/69 to one pin by sign-off,
+  and the routing rules pass (ECO run 6's whole-chip reroute had left 24,487
+  minimum-area shapes).
 - The late change's specification, plan and review (`doc/eco_mask.rst`), and
   its RTL, model and testbench patches (`eco/`, applied by `make
   eco-source`): `signoff run signoff/simcoe_bf_eco.toml --only
@@ -119,33 +121,23 @@ Closed:
   SDC of every mode, read back into a fresh timing session) and the pad list
   (`make pad-list`, `doc/pad_list.rst`). The views were made from route run 5
   with ECO run 6 (`make handoff-frozen` passed in 123 s) and have not been
-  made again from ECO run 7; the pad list passes on ECO run 7.
+  made again since; the pad list passes on ECO run 9.
 
 Open:
-- Top sign-off of route run 5 with ECO run 7 (signoff/pending): setup
-  -0.002 ns on one env_out endpoint, hold -0.017 ns in func and -0.020 ns in
-  shift and capture into bank 7's access registers, 7 slew and 3
-  capacitance misses (a synchroniser output on 512 fF after the ECO's hold
-  repair placed a cell 500 um away, two SRAM data inputs, one SRAM data
-  output), and clock slew of 401 ps at typical on four of bank 7's registers,
-  whose leaf wire the ECO stage left on their net.
-- The ECO stage now runs a second round on the first round's routed and
-  extracted result (commit e698e2d). Its run on route run 5 (ECO run 8,
-  runs/simcoe_bf_eco_7.rst) passes setup (+0.051 ns) and every slew and
-  capacitance limit by the stage's own extraction, but misses hold by
-  0.080 ns on eight `u_lane_seq` endpoints, because the second round hangs
-  its clock drivers below the first round's. It has not been taken to GDS or
-  sign-off; the signed-off database stays ECO run 7's, and a late register
-  group is to get a twin of its net's driver instead.
+- Top sign-off of route run 5 with ECO run 9 (signoff/pending): hold
+  -0.007 ns at fast on one scan hop in shift and capture
+  (`u_snap_write.u_fifo_b.store[0][36]` to `u_lane_seq.beam_sample[4]`),
+  bank 5's SRAM `A_MEN` at 0.6005 ns of slew against 0.5952 ns, and clock
+  slew of 276 ps at typical on two of bank 5's access registers.
 - Two `tool:` rows: the bond pads counted as signal wires above Metal5
   (`make routing-layers` stands in and passes), and NW.b1 markers that
   sign-off's black-box SRAMs give along the SRAM edges (`make drc-wells`
   stands in and passes on the chip GDS with the kit's SRAM layout).
-- Flat timing across the levels fails (setup -0.265 ns, hold -0.041 ns on
-  route run 5 with ECO run 7). It reads the kit's standard-cell Liberty
+- Flat timing across the levels fails (setup -0.210 ns, hold -0.064 ns on
+  route run 5 with ECO run 9). It reads the kit's standard-cell Liberty
   (revision 0.1.4), and the flow and sign-off read the flow platform's copy
-  (revision 0.1.3); with that copy the same flat session reads -0.002 ns,
-  as sign-off does. The flow, sign-off and the lane views have to read one
+  (revision 0.1.3); with that copy the same flat sessions read +0.053 ns and
+  -0.007 ns, as sign-off does. The flow, sign-off and the lane views have to read one
   revision, and the kit's is about 4% slower on the worst path. The lane's
   views are written from the kit's revision, and the comment in
   flow/bf_lane/abstract.tcl that sign-off reads it too is wrong (sign-off's
@@ -153,10 +145,14 @@ Open:
 - The mask ECO (`make simcoe_bf_eco-final`, runs/simcoe_bf_mask_eco_1.rst)
   runs on route run 5 with ECO run 7: 772 cells added, none moved, resized or
   removed, 1,876 nets rerouted (goal 2,200), routed clean with GDS, seal ring
-  and fill. Its sign-off (signoff/simcoe_bf_eco.toml, figures below) passes
-  structure, [frozen], equivalence against the patched RTL, bench, mutants,
-  gate-level simulation, LVS, power and IR; its own paths pass (mask word
-  recovery +2.050 ns, bank select path +1.743 ns, new scan hops +0.058 ns).
+  and fill. Its sign-off (`signoff run signoff/simcoe_bf_eco.toml -j 6`,
+  build/signoff/simcoe_bf_eco: SIGNOFF FAIL, 26 groups passed) passes its
+  goals, structure, [frozen], equivalence against the patched RTL, bench,
+  mutants, gate-level simulation, LVS, power (42.84 mW) and IR (0.73%); its
+  own paths pass (mask word recovery +2.050 ns, bank select path +1.743 ns,
+  new scan hops +0.058 ns). Routing and DRC failed on the frozen design's two
+  `tool:` items, which had no rows for the ECO then, and record because the
+  run was made without `--record`.
   It carries the frozen design's misses and adds a few: setup 14 ps worse on
   the same endpoint, four more clock pins on bank 7's late leaf, slew on eight
   coefficient SRAM data inputs, capacitance on two SRAM outputs and one mask
