@@ -176,3 +176,30 @@ rounds at eight threads took 36 min in their repair sessions::
 By the stage's extraction what is left is one shift hold path (-0.007 ns, from
 ``u_snap_write.u_fifo_b.store[0][36]`` into ``u_lane_seq.beam_sample[4]``) and bank 5's
 SRAM ``A_MEN`` at 0.60 ns of slew against 0.595 ns.
+
+.. image:: simcoe_bf_eco_9.png
+
+``signoff run signoff/simcoe_bf.toml -j 10 --record`` on ECO run 9's final database and chip
+GDS at commit 724e5d9 (build/signoff/simcoe_bf, 77 min)::
+
+    SIGNOFF FAIL simcoe_bf (not signed off): 25 passed; failed: slack; open: routing, drc,
+    clocks, electrical; not applicable: frozen, rebuilt, faults, record
+
+==========================  ==========================  ==========================
+item                        ECO run 7                   ECO run 9
+==========================  ==========================  ==========================
+setup, func, slow           -0.002 ns, 1 endpoint       +0.053 ns, passes
+hold, fast                  -0.017 func, -0.020 shift   passes in func, -0.007 shift
+slew / capacitance, slow    7 / 3                       1 (A_MEN, 5 ps over) / 0
+clock slew, typical         401 ps on 4 pins            276 ps on 2 pins
+routing rules               pass                        pass
+chip DRC                    194 NW.b1                   194 NW.b1
+LVS, equiv, gatesim         pass                        pass
+power, IR drop              42.78 mW, 0.72%             42.79 mW, 0.72%
+==========================  ==========================  ==========================
+
+The slack group failed only on the setup row of the pending list, which had nothing left
+under it; the hold miss stood under its row. ``make drc-wells``, ``make routing-layers`` and
+``make pad-list`` pass on this database; ``make flat-timing`` fails with -0.210 ns of setup
+and -0.064 ns of shift hold by the kit's Liberty revision, and the same sessions with the flow
+platform's copy read +0.053 ns and -0.007 ns, as sign-off does.

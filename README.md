@@ -47,13 +47,13 @@ the filled lane at commit 08a8307.
 | top placed setup, slow corner | WNS no worse than -0.376 ns | -0.016 ns after the clock tree of route run 3 (+0.320 ns at placement in runs/simcoe_bf_place_4.rst) | runs/simcoe_bf_route_3.rst |
 | top setup, func, slow corner, OCV | no violation | passes (ECO run 7: -0.002 ns; ECO run 6: -0.336 ns) | ECO run 9 sign-off |
 | top hold, every mode and corner | no violation | -0.007 ns at fast on one scan hop in shift and capture (**missed**); func passes (ECO run 7: -0.020 ns) | ECO run 9 sign-off |
-| top static IR drop | at most 2.0% | 0.72%, passes; 0.45% at the lane cells with the lane's own (`make ir-sum` on route run 5) | ECO run 7 sign-off |
+| top static IR drop | at most 2.0% | 0.72%, passes; 0.45% at the lane cells with the lane's own (`make ir-sum` on route run 5) | ECO run 9 sign-off |
 | idle standard-cell power | at most 15% of full load | 10.83% (6.50 of 59.99 mW, routed netlists with SPEF, typical) | `make idle-power-final` on route run 3 |
 | starting utilization | 52% | 52.6% on a 1,663.20 um core (die 2,373.60 um, die_area_um2 goal passes) | `make utilization`, runs/simcoe_bf_place_4.rst |
 | cells, all levels | about 32,000 (estimate) | 36,423 logic cells at three lanes, the nearest to 32,000 within 3 to 5 (signoff all_levels_cells) | route run 3 |
-| chip power | (reported) | 42.8 mW, func workload (runs/signoff.csv) | ECO run 7 sign-off |
-| chip LVS | clean | passes (26 items) | ECO run 7 sign-off |
-| chip DRC | clean | 194 NW.b1 along the SRAM edges in sign-off's black-box view (**open**, `tool:` row); the kit's well rules on the chip GDS with the SRAMs' own layout read none (`make drc-wells`); ECO run 6's 24,487 minimum-area and 3 M2.b markers are gone | ECO run 7 sign-off |
+| chip power | (reported) | 42.8 mW, func workload (runs/signoff.csv) | ECO run 9 sign-off |
+| chip LVS | clean | passes (26 items) | ECO run 9 sign-off |
+| chip DRC | clean | 194 NW.b1 along the SRAM edges in sign-off's black-box view (**open**, `tool:` row); the kit's well rules on the chip GDS with the SRAMs' own layout read none (`make drc-wells`); ECO run 6's 24,487 minimum-area and 3 M2.b markers are gone | ECO run 9 sign-off |
 | scan | four equal chains | 1,602, 1,602, 1,601, 1,601 flops (placed route run 4, `make floorplan-check-top`); shift passes pad to pad on route run 3 | `make scan-shift` on route run 3 |
 | pad list | every pad, side and order as in the interface | 64 pads, matches `doc/interface.rst` (`doc/pad_list.rst`) | `make pad-list` on route run 5 with ECO run 9 |
 
@@ -124,7 +124,11 @@ Closed:
   made again since; the pad list passes on ECO run 9.
 
 Open:
-- Top sign-off of route run 5 with ECO run 9 (signoff/pending): hold
+- Top sign-off of route run 5 with ECO run 9 at commit 724e5d9 (`signoff run
+  signoff/simcoe_bf.toml -j 10 --record`): SIGNOFF FAIL, 25 groups passed;
+  slack failed only because its setup row had nothing left under it (the row
+  is removed now); hold, routing, DRC, clocks and electrical open on their
+  pending rows. What is left (signoff/pending): hold
   -0.007 ns at fast on one scan hop in shift and capture
   (`u_snap_write.u_fifo_b.store[0][36]` to `u_lane_seq.beam_sample[4]`),
   bank 5's SRAM `A_MEN` at 0.6005 ns of slew against 0.5952 ns, and clock
