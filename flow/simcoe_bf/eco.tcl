@@ -324,6 +324,24 @@ proc add_clock_twin {buffer loads} {
   incr ::twins
 }
 
+# A moved buffer stands in the middle of the loads that it keeps; detailed placement legalizes
+# it, since the cell no longer matches its start and is left unlocked. Its input and output
+# nets are read from their estimates and routed again.
+proc move_clock_buffer {buffer loads} {
+  set xs [lmap load $loads { pin_center $load x }]
+  set ys [lmap load $loads { pin_center $load y }]
+  set x [expr {round(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 4.0)}]
+  set y [expr {round(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 4.0)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach edited [list [[$buffer findITerm X] getNet] [[$buffer findITerm A] getNet]] {
+    if {[$edited getName] ni $::edited_nets} {
+      lappend ::edited_nets [$edited getName]
+    }
+  }
+  utl::info FLW 716 "[$buffer getName] moved among [llength $loads] late loads"
+}
+
 # LATE REGISTERS
 # Registers at the end of a long leaf wire broke the clock slew limit (150 ps at the typical
 # corner, 190 ps on u_lane_seq.mf_slot in route run 3). Those over 170 ps at the slow corner get a
@@ -348,16 +366,16 @@ dict for {name pins} $late {
     }
   }
   # A leaf buffer left without loads has a pin that no guide visits (DRT-0222 in ECO run 9's
-  # first try), so it keeps at least the load nearest to it.
+  # first try). A buffer whose every load is late therefore keeps its first group and moves
+  # among it. Up to ECO run 9 it kept the load nearest to it, which in ECO run 9 was
+  # g_bank[5].u_bank.access_data[9], 280 um from clkbuf_2_2_0__14135_ with 276 ps of clock
+  # slew at the typical corner.
   if {$buffer ne ""} {
     set loads [lsearch -all -inline -not [lmap iterm [[[lindex $pins 0] getNet] getITerms] {
       expr {[$iterm isInputSignal] ? $iterm : ""} }] ""]
     if {[llength $loads] <= [llength $pins]} {
-      set output [$buffer findITerm X]
-      set nearest [lindex [lsort -real -index 0 [lmap pin $pins {
-        list [expr {abs([pin_center $pin x] - [pin_center $output x]) +
-                    abs([pin_center $pin y] - [pin_center $output y])}] $pin }]] 0 1]
-      set pins [lsearch -all -inline -not -exact $pins $nearest]
+      move_clock_buffer $buffer [lrange $pins 0 7]
+      set pins [lrange $pins 8 end]
     }
   }
   while {[llength $pins]} {
@@ -547,13 +565,14 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::en
 step_done "repair_timing -setup"
 
 # LOCKED CELLS
-# Only new and resized cells may move, in the legalization that hold repair runs and in the
-# detailed placement below. Hold repair otherwise moved 923 routed cells.
+# Only new, resized and moved cells may move, in the legalization that hold repair runs and in
+# the detailed placement below. Hold repair otherwise moved 923 routed cells.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} continue
-  if {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} continue
+  lassign [dict get $cells $name] master x y
+  if {$master ne [[$inst getMaster] getName] || [list $x $y] ne [$inst getLocation]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
