@@ -52,6 +52,23 @@ proc load_count {net} {
   return $count
 }
 
+# A net with a free slot has fewer than eight loads and drives no SRAM or lane pin. A new load
+# that joins a macro's net lengthens the wire ahead of the macro's pin: in mask ECO run 1 the mask
+# words' data pins on write_data put the coefficient SRAM's A_DIN[0] and A_DIN[21:27] over their
+# slew limit.
+proc drives_macro {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc free_slot {net} {
+  expr {[load_count $net] < 8 && ![drives_macro $net]}
+}
+
 proc iterm_xy {iterm} {
   set box [$iterm getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -815,7 +832,7 @@ proc nearest_copy {candidates target} {
   foreach candidate $candidates {
     lassign $candidate net xy
     set distance [net_distance $net $target]
-    if {[load_count $net] < 8 && ($best eq "" || $distance < $best_distance)} {
+    if {[free_slot $net] && ($best eq "" || $distance < $best_distance)} {
       set best $net
       set best_distance $distance
     }
@@ -861,7 +878,7 @@ proc tap_group {net tree group master} {
     # A full net comes last, and beyond 300 um only the distance counts.
     set distance [net_distance $candidate_net $target]
     set far [expr {$distance > [ord::microns_to_dbu 300.0]}]
-    set full [expr {[load_count $candidate_net] >= 8}]
+    set full [expr {![free_slot $candidate_net]}]
     lappend ranked [list $candidate_net $full $far [expr {$far ? 0 : -$strength}] $distance]
   }
   foreach index {4 3 2 1} {
@@ -870,10 +887,23 @@ proc tap_group {net tree group master} {
   set tap [lindex $ranked 0 0]
   set buffer [create_inst $master eco_mask_tap_$::tap_count]
   # With no free copy within 300 um, the tap stands beside the source register, so that the
-  # frozen net gains a stub and the long wire is a new net that repair can buffer.
+  # frozen net gains a stub and the long wire is a new net that repair can buffer. A source with
+  # eight loads already gives the place to the nearest copy with a free slot, however far: in
+  # mask ECO run 1 a tap on u_snap_write.word_element[3] gave it a fanout of 9.
   if {[lindex $ranked 0 1] || [lindex $ranked 0 2]} {
     set tap [lindex $tree 0 0]
-    set target [lindex $tree 0 2]
+    if {[load_count $tap] >= 8} {
+      foreach entry $ranked {
+        if {![lindex $entry 1]} {
+          set tap [lindex $entry 0]
+          break
+        }
+      }
+      if {[load_count $tap] >= 8} {
+        utl::warn FLW 855 "no copy of $net has a free slot for [$buffer getName]"
+      }
+    }
+    set target [driver_xy $tap]
     dict set ::anchored [$buffer getName] 1
   }
   utl::info FLW 818 "[llength $group] loads of $net on [$buffer getName], fed from [$tap getName]\
@@ -938,7 +968,7 @@ dict for {net requests} $::boundary {
         continue
       }
       set copy [nearest_copy [buffered_copies $tree] $target]
-      if {[load_count $copy] < 8 && [net_distance $copy $target] < [ord::microns_to_dbu 200.0]} {
+      if {[free_slot $copy] && [net_distance $copy $target] < [ord::microns_to_dbu 200.0]} {
         $iterm connect $copy
       } else {
         lappend overflow $request
@@ -1173,15 +1203,24 @@ proc clamp {xy channel} {
 # MASK BIT DRIVERS
 # Each mask bit runs from ctrl to its bank's mux, up to 1.3 mm. Its register drives the read-back
 # and the scan hop beside it, and a buffer of its own drives the long wire, so that no weak gate
-# of the mux stands at the far end of it.
+# of the mux stands at the far end of it. A load counts as far when it stands in a bank channel
+# or more than 150 um from the register: in mask ECO run 1 a mux outside the channels, 620 um
+# from u_ctrl.element_mask[21], left that register driving 340 fF.
 set word_buffers 0
+set near_span [ord::microns_to_dbu 150.0]
 dict for {name inst} $::new_register_insts {
   if {![string match u_ctrl.element_mask* $name]} continue
   set output [[$inst findITerm Q] getNet]
   set far {}
   foreach iterm [$output getITerms] {
     set load [[$iterm getInst] getName]
-    if {[$iterm isInputSignal] && [dict exists $::targets $load] && [region_of [dict get $::targets $load]] ne ""} {
+    if {![$iterm isInputSignal]} continue
+    if {[dict exists $::targets $load]} {
+      set point [dict get $::targets $load]
+    } else {
+      set point [iterm_xy $iterm]
+    }
+    if {[region_of $point] ne "" || [distance $point [dict get $::targets $name]] > $near_span} {
       lappend far $iterm
     }
   }
@@ -1417,6 +1456,65 @@ foreach inst $::added_insts {
 utl::info FLW 821 "$fill_count fill cells removed, [llength $::added_insts] cells placed, at most\
   [ord::dbu_to_microns $displaced] um from their targets"
 step_done "placement"
+
+# LEAF GROUPS BY PLACE
+# The mask words' registers have no clock neighbour in the start, so each takes the place of its
+# data's source as target, and the leaf groups above were drawn from nearly one point. Placed,
+# the 32 registers of a word spread over up to 270 um, and in a trial on ECO run 9 their leaves
+# reached 170 ps of clock slew at the typical corner (limit 150 ps). Once placed, each gate's
+# registers are grouped again by where they stand, as many groups as leaves, and each leaf
+# buffer moves to the register nearest its group's centroid and is legalized with the others
+# locked.
+set regrouped {}
+foreach root $::added_insts {
+  if {![string match eco_mask_clkroot_* [$root getName]]} continue
+  set leaves {}
+  set sinks {}
+  foreach iterm [[[$root findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set leaf [$iterm getInst]
+    lappend leaves $leaf
+    foreach sink [[[$leaf findITerm X] getNet] getITerms] {
+      if {[$sink isInputSignal]} {
+        lappend sinks [list $sink [iterm_xy $sink]]
+      }
+    }
+  }
+  set groups [split_groups $sinks]
+  if {[llength $groups] != [llength $leaves]} {
+    utl::error FLW 856 "[$root getName]: [llength $groups] groups by place for [llength $leaves] leaves"
+  }
+  foreach leaf $leaves group $groups {
+    set net [[$leaf findITerm X] getNet]
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      if {[$iterm getNet] ne $net} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    lassign [nearest_point [lmap sink $group { lindex $sink 1 }]] x y
+    set master [$leaf getMaster]
+    $leaf setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    dict set ::targets [$leaf getName] [list $x $y]
+    lappend regrouped $leaf
+  }
+}
+if {[llength $regrouped]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $regrouped} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  pick_sites $regrouped
+  place_new_cells
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+utl::info FLW 857 "[llength $regrouped] mask clock leaves regrouped by place"
 
 # SCAN CHAINS
 # Each chain is traced back from its output mux to its adc_b_data pad, through buffers, delay
