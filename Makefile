@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 THREADS ?= 8
 BUILD := build
 
-.PHONY: all help lint bench model cases place signoff clean
+.PHONY: all help lint bench model cases place signoff clean doc-figures
 
 all: place
 
@@ -89,8 +89,23 @@ signoff: ## every level to GDS, the mask ECO included, signoff on each and the p
 	  $(MAKE) --no-print-directory $$check > $(BUILD)/signoff_$$check.log 2>&1 || failed="$$failed $$check"; \
 	  tail -3 $(BUILD)/signoff_$$check.log; \
 	done; \
+	$(MAKE) --no-print-directory doc-figures || failed="$$failed doc-figures"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every run and check passed"
+
+# SIGN-OFF FIGURES
+# doc/figures.rst is generated from the report.json of each level's last sign-off run, and each
+# FIGURES_RUN_* names the run that made it.
+FIGURES_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)
+FIGURES_RUN_LANE ?= signoff run signoff/bf_lane.toml at commit $(FIGURES_COMMIT)
+FIGURES_RUN_CHIP ?= signoff run signoff/simcoe_bf.toml at commit $(FIGURES_COMMIT)
+FIGURES_RUN_ECO ?= signoff run signoff/simcoe_bf_eco.toml at commit $(FIGURES_COMMIT)
+
+doc-figures: ## doc/figures.rst from the sign-off reports of the lane, the chip and the mask ECO
+	python3 scripts/signoff_figures.py doc/figures.rst \
+	  "bf_lane=$(SIGNOFF_OUT)/bf_lane/report.json=$(FIGURES_RUN_LANE)" \
+	  "simcoe_bf (frozen chip)=$(SIGNOFF_OUT)/simcoe_bf/report.json=$(FIGURES_RUN_CHIP)" \
+	  "simcoe_bf_eco (mask ECO)=$(SIGNOFF_OUT)/simcoe_bf_eco/report.json=$(FIGURES_RUN_ECO)"
 
 ci-top: bf_lane-abstract-place ## the chip placed against the placed lane, with its floorplan check and bad copy
 	$(MAKE) --no-print-directory floorplan-check-top floorplan-check-top-bad SIMCOE_BF_LANE=$(CI_LANE)
