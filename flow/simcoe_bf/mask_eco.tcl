@@ -1101,6 +1101,22 @@ proc in_keep_out {net} {
   return 0
 }
 
+# A leaf whose sinks reach more than 250 um from its driver is already near the clock slew
+# limit: in mask ECO run 2's first build, g_bank[5].u_bank.access_mask joined
+# clknet_2_0_0__14135_, whose sinks reach 460 um, and three of its registers went to 176 ps at
+# the typical corner. Such a leaf takes a new register only when no other serves.
+set ::leaf_span [ord::microns_to_dbu 250.0]
+proc leaf_reach {net} {
+  set origin [driver_xy $net]
+  set reach 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set reach [expr {max($reach, [distance [iterm_xy $iterm] $origin])}]
+    }
+  }
+  return $reach
+}
+
 foreach request $::clock_requests {
   lassign $request net iterm
   set target [dict get $::targets [[$iterm getInst] getName]]
@@ -1120,13 +1136,19 @@ foreach request $::clock_requests {
   }
   set candidates {}
   set outside {}
+  set compact {}
   dict for {name leaf} $leaves {
     lappend candidates [list $leaf [driver_xy $leaf]]
     if {![in_keep_out $leaf]} {
       lappend outside [list $leaf [driver_xy $leaf]]
+      if {[leaf_reach $leaf] <= $::leaf_span} {
+        lappend compact [list $leaf [driver_xy $leaf]]
+      }
     }
   }
-  if {[llength $outside]} {
+  if {[llength $compact]} {
+    set candidates $compact
+  } elseif {[llength $outside]} {
     set candidates $outside
   }
   $iterm connect [nearest_copy $candidates $target]
@@ -1203,24 +1225,17 @@ proc clamp {xy channel} {
 # MASK BIT DRIVERS
 # Each mask bit runs from ctrl to its bank's mux, up to 1.3 mm. Its register drives the read-back
 # and the scan hop beside it, and a buffer of its own drives the long wire, so that no weak gate
-# of the mux stands at the far end of it. A load counts as far when it stands in a bank channel
-# or more than 150 um from the register: in mask ECO run 1 a mux outside the channels, 620 um
-# from u_ctrl.element_mask[21], left that register driving 340 fF.
+# of the mux stands at the far end of it. Loads that end up far from the register outside the
+# channels move to that buffer once placed (see FAR MASK BIT LOADS).
 set word_buffers 0
-set near_span [ord::microns_to_dbu 150.0]
+set ::bit_buffers [dict create]
 dict for {name inst} $::new_register_insts {
   if {![string match u_ctrl.element_mask* $name]} continue
   set output [[$inst findITerm Q] getNet]
   set far {}
   foreach iterm [$output getITerms] {
     set load [[$iterm getInst] getName]
-    if {![$iterm isInputSignal]} continue
-    if {[dict exists $::targets $load]} {
-      set point [dict get $::targets $load]
-    } else {
-      set point [iterm_xy $iterm]
-    }
-    if {[region_of $point] ne "" || [distance $point [dict get $::targets $name]] > $near_span} {
+    if {[$iterm isInputSignal] && [dict exists $::targets $load] && [region_of [dict get $::targets $load]] ne ""} {
       lappend far $iterm
     }
   }
@@ -1235,6 +1250,7 @@ dict for {name inst} $::new_register_insts {
   }
   set_target $buffer [dict get $::targets $name]
   dict set ::anchored [$buffer getName] 1
+  dict set ::bit_buffers $name $buffer
   incr word_buffers
 }
 utl::info FLW 850 "$word_buffers mask bit buffers"
@@ -1515,6 +1531,67 @@ if {[llength $regrouped]} {
   }
 }
 utl::info FLW 857 "[llength $regrouped] mask clock leaves regrouped by place"
+
+# FAR MASK BIT LOADS
+# A mask register's load that stands more than 150 um from it once placed moves to the bit's
+# buffer, which stands beside the register; a bit without a buffer gets one there. In mask ECO
+# run 1 a mux outside the channels, 620 um from u_ctrl.element_mask[21], left that register
+# driving 340 fF. The rule runs on placed cells, because applied to targets before placement
+# (mask ECO run 2's first build) it pulled the bank select muxes towards ctrl and cost
+# g_bank[5].u_bank.access_mask 0.73 ns of setup.
+set far_span [ord::microns_to_dbu 150.0]
+set far_moved 0
+set far_buffers {}
+dict for {name inst} $::new_register_insts {
+  if {![string match u_ctrl.element_mask* $name]} continue
+  set output [[$inst findITerm Q] getNet]
+  set origin [iterm_xy [$inst findITerm Q]]
+  set far {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[dict exists $::bit_buffers $name] && [$iterm getInst] eq [dict get $::bit_buffers $name]} continue
+    if {[distance [iterm_xy $iterm] $origin] > $far_span} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] == 0} continue
+  if {![dict exists $::bit_buffers $name]} {
+    set buffer [create_inst sg13g2_buf_4 eco_mask_bit_$word_buffers]
+    set long [create_net eco_mask_bit_net_$word_buffers]
+    connect $buffer A $output
+    connect $buffer X $long
+    lassign $origin x y
+    set master [$buffer getMaster]
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    dict set ::targets [$buffer getName] $origin
+    dict set ::anchored [$buffer getName] 1
+    dict set ::bit_buffers $name $buffer
+    lappend far_buffers $buffer
+    incr word_buffers
+  }
+  set long [[[dict get $::bit_buffers $name] findITerm X] getNet]
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $long
+    incr far_moved
+  }
+}
+if {[llength $far_buffers]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $far_buffers} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  pick_sites $far_buffers
+  place_new_cells
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+utl::info FLW 858 "$far_moved far mask bit loads moved to bit buffers, [llength $far_buffers] of them new"
 
 # SCAN CHAINS
 # Each chain is traced back from its output mux to its adc_b_data pad, through buffers, delay
@@ -2076,8 +2153,11 @@ set ::hold_cells 0
 # The paths are read before the first insertion, which invalidates them.
 proc mend_hold {margin} {
   set ends {}
+  # Every endpoint is read: in shift, frozen chain hops under the 0.25 ns margin filled the
+  # first 1,000 paths, and mask ECO run 2's first build left the new hop into
+  # u_ctrl.element_mask[61] at -0.016 ns.
   foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $margin \
-    -group_path_count 1000 -endpoint_path_count 1] {
+    -group_path_count 100000 -endpoint_path_count 1] {
     lappend ends [list [get_property $path endpoint] [get_property $path slack]]
   }
   set inserted 0
