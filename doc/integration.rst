@@ -289,3 +289,80 @@ valid in that cycle. On ``ctrl`` the two ports are ``slope_coef_*`` and
 port first, then the shading port, then SPI. An access takes three cycles,
 because the SRAM's output is registered beside the macro before the
 acknowledge.
+
+Chip integration
+----------------
+
+This section is for the board and test integrator of the packaged chip. The
+specification (sections "Clocks", "Clock gating", "Test" and "Resets") and
+the interface (sections "Pads", "Pad timing", "SPI" and "Registers") hold
+the rules; only what the hand-off views assume is repeated here.
+
+Clocks
+~~~~~~
+
+``core_clk`` (7.518 ns), ``adc_clk`` (130.2 ns, asynchronous to
+``core_clk``) and ``spi_sck`` (at most 20 MHz, only during a transfer) come
+in on pads. ``out_clk`` is ``core_clk`` divided by four inside ``env_out``
+and leaves with ``out_data``, ``out_valid`` and ``out_line_start``; the host
+samples those on ``out_clk``. The func SDC defines ``out_clk`` as a clock
+generated from ``core_clk`` (divide by 4) on its port, and times the output
+bus against it with a multicycle of three ``core_clk`` periods (setup). The root clock gates
+close the lanes', sequencer's, filter's and output branches when the chip is
+idle, so ``out_clk`` stops low between pings; a host must not use it as a
+free-running clock.
+
+Resets
+~~~~~~
+
+``rst_n`` is the only reset, asserted asynchronously in every domain and
+released by two-flop synchronizers in the ``core_clk`` and ``adc_clk``
+domains. Hold it low for at least two ``adc_clk`` periods and start the first
+SPI transfer at least 100 ns after it rises. A reset leaves the SRAM contents
+as they were, so the coefficient SRAM is loaded again after power-up.
+
+Scan and test modes
+~~~~~~~~~~~~~~~~~~~
+
+Three timing modes come with the views, each with its own SDC:
+
+=========  ==========================================================================
+mode       what it times
+=========  ==========================================================================
+func       operation: ``test_mode`` and ``scan_en`` at 0, every clock from its pad
+shift      ``test_mode`` and ``scan_en`` at 1: ``core_clk`` clocks every domain, the
+           four chains shift from ``adc_b_data[3:0]`` to ``out_data[3:0]`` at 25 MHz
+capture    ``test_mode`` at 1 and ``scan_en`` at 0: one capture edge on ``core_clk``
+=========  ==========================================================================
+
+The frozen chip's chains hold 1,602, 1,602, 1,601 and 1,601 flops (chains 0
+to 3), with the lanes' own chains stitched in; the mask ECO adds 18 to each.
+``test_mode`` opens every clock gate and makes the reset synchronizers
+transparent, so capture leaves an undefined state: reset the part with
+``test_mode`` at 0 after any scan test. No on-chip test controller, memory
+BIST port or boundary scan is provided; the SRAMs' BIST pins are tied off.
+
+Failed-element mask (ECO netlist only)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO adds ``ELEMENT_MASK`` at SPI addresses 0x00A and 0x00B (word ``k``
+holds elements ``32k`` to ``32k + 31``), read back at the same addresses and
+cleared by ``rst_n`` (no element masked). A masked element's samples are
+written as zero, I and Q, at its bank's write port, from the next sample
+group on; a line in progress is not affected, and a change is fully in force
+30 lines later (the matched filter's output 45 lines later). The rules are in
+the specification, section "Failed-element mask (late change)", and
+doc/eco_mask.rst. On the frozen chip these addresses read 0 and ignore
+writes.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` writes, for the frozen chip (build/handoff/simcoe_bf) and
+for the mask ECO (build/handoff/simcoe_bf_eco): the chip GDS with seal ring
+and fill, an abstract LEF, Liberty at the slow, typical and fast corners, the
+logical and the physical netlist, SPEF at each corner and the SDC of each
+mode, with a MANIFEST of their checksums and the database they came from.
+The pad list is doc/pad_list.rst (``make pad-list``), and the sign-off
+figures of each design by mode and corner are in doc/figures.rst (``make
+doc-figures``).

@@ -37,12 +37,14 @@ simcoe_bf_route_5      simcoe_bf  sign-off      -0.336    -0.62    +0.001    0  
 eco_7                  simcoe_bf  sign-off      -0.002    -0.002   -0.020    0         0      625,480    ECO keeps the flow's wires; routing rules pass
 eco_8                  simcoe_bf  ECO           +0.051    0.000    -0.080    --        0      --         two rounds; clock drivers below drivers, hold
 eco_9                  simcoe_bf  sign-off      +0.053    0.000    -0.007    0         0      626,660    two rounds; late registers get leaf twins
+eco_10                 simcoe_bf  sign-off      +0.019    0.000    +0.050    0         0      626,787    three rounds, moved leaves; signoff OPEN
 =====================  =========  ============  ========  =======  ========  ========  =====  =========  =======================================
 
 Records: eco_1 in runs/simcoe_bf_route_3.rst (ECO stage), the route_3 rows in the same record,
 eco_2 and eco_3 in runs/simcoe_bf_eco_2.rst, the route_4 and route_5 rows, eco_4, simcoe_bf_route_4 and
-simcoe_bf_route_5 in runs/simcoe_bf_route_4.rst, eco_7, eco_8 and eco_9 in runs/simcoe_bf_eco_7.rst. The ECO rows' figures, eco_7 and eco_9 aside, are the stage's own extraction
-(reports/5_4_eco.txt and 5_5_eco.txt), not sign-off's; the eco_7 and eco_9 rows are sign-off's.
+simcoe_bf_route_5 in runs/simcoe_bf_route_4.rst, eco_7, eco_8 and eco_9 in runs/simcoe_bf_eco_7.rst, eco_10 in runs/simcoe_bf_eco_10.rst. The ECO rows' figures,
+eco_7, eco_9 and eco_10 aside, are the stage's own extraction (reports/5_4_eco.txt to 5_6_eco.txt), not
+sign-off's; the eco_7, eco_9 and eco_10 rows are sign-off's.
 The clock tree row simcoe_bf_cts_2 is the tree of route run 3, read with both corners in one
 session.
 
