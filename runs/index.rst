@@ -37,7 +37,7 @@ simcoe_bf_route_5      simcoe_bf  sign-off      -0.336    -0.62    +0.001    0  
 eco_7                  simcoe_bf  sign-off      -0.002    -0.002   -0.020    0         0      625,480    ECO keeps the flow's wires; routing rules pass
 eco_8                  simcoe_bf  ECO           +0.051    0.000    -0.080    --        0      --         two rounds; clock drivers below drivers, hold
 eco_9                  simcoe_bf  sign-off      +0.053    0.000    -0.007    0         0      626,660    two rounds; late registers get leaf twins
-eco_10                 simcoe_bf  sign-off      +0.019    0.000    +0.050    0         0      626,787    three rounds, moved leaves; signoff OPEN
+eco_10                 simcoe_bf  sign-off      +0.019    0.000    +0.050    0         0      626,786    three rounds, moved leaves; signoff OPEN
 =====================  =========  ============  ========  =======  ========  ========  =====  =========  =======================================
 
 Records: eco_1 in runs/simcoe_bf_route_3.rst (ECO stage), the route_3 rows in the same record,
