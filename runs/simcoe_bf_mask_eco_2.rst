@@ -65,6 +65,10 @@ moved, 1,324 nets routed, 0 router violations of the change and of the frozen de
 antenna nets after three rounds; 35 far mask-bit loads moved to bit buffers (8 of them new);
 chains 1,620, 1,620, 1,619 and 1,619 flops.
 
+.. image:: simcoe_bf_mask_eco_2.png
+
+``make handoff-eco`` passes on it (14 views, 128 s).
+
 The scratch sign-off of its 6_1_fill.odb (``--only slack,electrical,clocks``) read: setup
 -0.002 ns on the frozen design's own endpoint ``u_env.abs_im[32]`` (+0.019 ns on the frozen
 chip; the launch clock arrives 10 ps later, since the new clock gates load ``core_clk``'s pad,
@@ -74,3 +78,27 @@ coefficient SRAM's ``A_DIN[27]`` at 0.629 ns against 0.595 ns (a tap beside the 
 register joins that register's net, which drives the SRAM pin 360 um away), and bank 5's
 ``A_DOUT[20]`` and ``A_DOUT[22]`` at 72.5 and 66.8 fF against 64 fF (frozen nets, not rerouted,
 whose coupling rose with the ECO's wires in channel S).
+
+Sign-off
+--------
+
+``signoff run signoff/simcoe_bf_eco.toml -j 5 --record`` on the final database and chip GDS,
+started at commit f6093df (build/signoff/simcoe_bf_eco, 80 min)::
+
+    SIGNOFF OPEN simcoe_bf_eco (not signed off): 26 passed; open: routing, drc, slack, clocks,
+    electrical; not applicable: rebuilt, faults, record
+
+Goals pass: cells added 894 (at most 1,100), none removed or moved, 1,864 nets rerouted by
+sign-off's count (at most 2,200), range_cycles 2,139, lane_latency 7, die area. [frozen]
+passes: ports, pins, pin order, outline and placement unchanged. Equivalence against the
+patched RTL, bench (with the masked-array runs), mutants, coverage, gate-level simulation, LVS,
+power 42.85 mW and IR 0.72% pass. Open, each on its pending row: setup -0.002 ns on
+``u_env.abs_im[32]``, clock slew 350 ps on ``g_bank[5].u_bank.access_mask``, ``A_DIN[27]``
+of the coefficient SRAM at 0.629 ns, bank 5's ``A_DOUT[20]`` and ``A_DOUT[22]`` at 72.5 and
+66.8 fF, and the frozen design's two ``tool:`` items. Hold passes (+0.059 ns). ``make
+drc-wells WELLS_GDS=build/simcoe_bf_eco/results/7_chip.gds`` passes on its GDS.
+
+``signoff run signoff/simcoe_bf_eco.toml -j 4 --release`` beside it
+(build/signoff/simcoe_bf_eco_release): SIGNOFF FAIL, 26 passed; routing, drc, slack, clocks
+and electrical fail on the open items, and record because the recorded run had not yet
+written its row.

@@ -136,8 +136,8 @@ def main(argv):
         "   report.json of each sign-off run named below. Do not edit it by hand.",
         "",
         "The figures are sign-off's own, from `signoff run` on each design's final database",
-        "and chip GDS, with the flow platform's standard-cell Liberty that sign-off reads, the",
-        "lanes' routed views, and parasitics that sign-off extracts at each corner.",
+        "and chip GDS, with the flow platform's standard-cell Liberty that sign-off reads, at the top",
+        "the lanes' routed views, and parasitics that sign-off extracts at each corner.",
         "",
     ]
     for argument in argv[2:]:
