@@ -20,10 +20,13 @@ rules) except two items on `tool:` rows of `signoff/pending`, where the
 command misreads this design (the bond pads counted as signal nets above
 Metal5, and NW.b1 markers from its black-box view of the kit's SRAMs); the
 project's own checks that stand in for them pass. Only SIGNOFF PASS is signed
-off, so the chip is **not signed off**. The RTL is frozen. The late change, a
-failed-element mask, is specified, reviewed and written as RTL, model and
-testbench patches in `eco/`, and laid out as an ECO on ECO run 10's routed
-database (mask ECO run 2); its sign-off is in Status.
+off, so the chip is **not signed off**. The project's flat timing check still
+fails, since it reads the kit's newer standard-cell Liberty revision (Status).
+The RTL is frozen. The late change, a failed-element mask, is specified,
+reviewed and written as RTL, model and testbench patches in `eco/`, and laid
+out as an ECO on ECO run 10's routed database (mask ECO run 2); its sign-off
+gives SIGNOFF OPEN with three misses of its own and a 2 ps setup miss on the
+frozen design's endpoint (Status), so it is not signed off either.
 
 ## Targets and results
 
