@@ -102,3 +102,30 @@ drc-wells WELLS_GDS=build/simcoe_bf_eco/results/7_chip.gds`` passes on its GDS.
 (build/signoff/simcoe_bf_eco_release): SIGNOFF FAIL, 26 passed; routing, drc, slack, clocks
 and electrical fail on the open items, and record because the recorded run had not yet
 written its row.
+
+Trial of the named fixes, after the record
+------------------------------------------
+
+Two changes, kept as runs/simcoe_bf_mask_eco_3_trial.patch against the script of commit
+5278a0e and not applied to it: a new register with no compact leaf with a free slot within
+200 um gets a twin of the nearest leaf's driver beside it, on that driver's input net; and a
+frozen net that gains a load and drives an SRAM pin gets a ``buf_4`` beside that pin. The
+change step ran from a copy of the patched script in a scratch folder at eight threads (33
+min), from this run's start step, on the same start and netlist. It added two clock twins
+(``g_bank[5].u_bank.access_mask`` and one mask word clock gate) and 13 SRAM pin buffers: 911
+cells, 1,340 nets routed, 0 router violations, 0 antenna nets. By ``signoff run --only
+slack,electrical,clocks`` on its 6_1_fill.odb:
+
+==========================================  ==========================  ==========================
+item (sign-off)                             mask ECO run 2              trial
+==========================================  ==========================  ==========================
+setup, func, slow, u_env.abs_im[32]         -0.002 ns                   -0.006 ns
+hold, fast, every mode                      +0.059 ns                   +0.039 ns
+clock slew, typical                         350 ps, access_mask         128 ps, passes
+slew, slow                                  A_DIN[27] 0.629 ns          passes
+capacitance, slow                           A_DOUT[20] 72.5, [22] 66.8  A_DOUT[20] 71.0 fF
+==========================================  ==========================  ==========================
+
+The trial was not taken to GDS or to a full sign-off, and its database is not the ECO's of
+record. What it leaves is the frozen endpoint's setup, 6 ps short, and bank 5's A_DOUT[20]
+over capacitance by coupling.

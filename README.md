@@ -176,9 +176,12 @@ Open:
   `u_env.abs_im[32]` (+0.019 ns alone), 350 ps of clock slew on the new
   register `g_bank[5].u_bank.access_mask`, the coefficient SRAM's
   `A_DIN[27]` 34 ps over slew, and bank 5's `A_DOUT[20]` and `A_DOUT[22]`
-  over capacitance by coupling to the ECO's new wires. Fixes named in the
-  record (a clock twin beside the new register, a buffer at SRAM pins whose
-  nets gain a tap) were not built. `signoff run signoff/simcoe_bf_eco.toml
+  over capacitance by coupling to the ECO's new wires. A scratch trial of two
+  fixes (a clock twin beside the new register, a buffer at SRAM pins whose
+  nets gain a load; runs/simcoe_bf_mask_eco_3_trial.patch, not applied)
+  read clock slew and SRAM input slew within their limits by sign-off's
+  timing groups, but setup -0.006 ns and `A_DOUT[20]` at 71 fF; it was not
+  built through make, taken to GDS or signed off. `signoff run signoff/simcoe_bf_eco.toml
   -j 4 --release` on it (build/signoff/simcoe_bf_eco_release, started at
   commit f6093df, beside the recorded run): SIGNOFF FAIL, 26 groups passed;
   routing, DRC, slack, clocks and electrical fail on their open items, and
