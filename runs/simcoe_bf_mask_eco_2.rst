@@ -110,7 +110,7 @@ Two changes, kept as runs/simcoe_bf_mask_eco_3_trial.patch against the script of
 5278a0e and not applied to it: a new register with no compact leaf with a free slot within
 200 um gets a twin of the nearest leaf's driver beside it, on that driver's input net; and a
 frozen net that gains a load and drives an SRAM pin gets a ``buf_4`` beside that pin. The
-change step ran from a copy of the patched script in a scratch folder at eight threads (33
+change step ran from a copy of the patched script in a scratch folder at eight threads (26
 min), from this run's start step, on the same start and netlist. It added two clock twins
 (``g_bank[5].u_bank.access_mask`` and one mask word clock gate) and 13 SRAM pin buffers: 911
 cells, 1,340 nets routed, 0 router violations, 0 antenna nets. By ``signoff run --only
