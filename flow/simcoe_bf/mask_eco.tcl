@@ -396,6 +396,68 @@ if {[env_var_equals SIMCOE_BF_ECO_STEP before]} {
   puts $file [list set ::figures $::figures]
   close $file
   step_done "extraction and timing before"
+
+  # MARGINS OF THE START
+  # The change's wires couple into frozen nets that they pass. In mask ECO run 2 that cost the
+  # start's closest path (u_env.input_im[2] to u_env.abs_im[32], +0.019 ns) 21 ps, and bank
+  # 5's A_DOUT[20] rose from 62.5 to 72.5 fF against the SRAM's 64 fF. Two lists are
+  # therefore written here, from the start's own extraction at the slow corner in mode func:
+  # - a weak driver (size 1 or 2) on a path with under 0.1 ns of setup slack whose net carries
+  #   over 40 fF gets a buffer beside it, since such a stage is the path's longest;
+  # - a bank SRAM output whose net carries over 56 fF (seven eighths of the pin's limit) gets a
+  #   buffer beside the pin, which the read path's slack of over 2 ns allows.
+  load_mode func
+  read_corners before
+  proc slow_cap {pin} {
+    sta::redirect_string_begin
+    report_net -corner slow -digits 5 [get_full_name [get_nets -of_objects $pin]]
+    set text [sta::redirect_string_end]
+    if {![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $text -> cap]} {
+      utl::error FLW 861 "no capacitance for [get_full_name $pin]: $text"
+    }
+    return $cap
+  }
+  set setup_drivers [dict create]
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0.1 -group_path_count 10000 \
+      -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$inst isBlock] || ![regexp {_[12]$} $master]} continue
+      set net [$iterm getNet]
+      if {[$net getSigType] eq "CLOCK" || [drives_macro $net]} continue
+      set cap [slow_cap $pin]
+      if {$cap > 0.040} {
+        dict set setup_drivers [list [$inst getName] [[$iterm getMTerm] getName]] \
+          [format "%.3f ns, %.1f fF" [get_property $path slack] [expr {$cap * 1000}]]
+      }
+    }
+  }
+  set sram_outputs [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match g_bank* [$inst getName]] || ![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set cap [slow_cap [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+      if {$cap > 0.056} {
+        dict set sram_outputs [list [$inst getName] [[$iterm getMTerm] getName]] [format "%.1f fF" [expr {$cap * 1000}]]
+      }
+    }
+  }
+  dict for {pin why} $setup_drivers {
+    utl::info FLW 862 "setup margin: [join $pin /] ($why)"
+  }
+  dict for {pin why} $sram_outputs {
+    utl::info FLW 863 "SRAM output: [join $pin /] ($why)"
+  }
+  set file [open $figures_file a]
+  puts $file [list set ::setup_drivers $setup_drivers]
+  puts $file [list set ::sram_outputs $sram_outputs]
+  close $file
+  step_done "margins of the start"
   exit
 }
 foreach corner {slow fast} {
@@ -1106,6 +1168,7 @@ proc in_keep_out {net} {
 # clknet_2_0_0__14135_, whose sinks reach 460 um, and three of its registers went to 176 ps at
 # the typical corner. Such a leaf takes a new register only when no other serves.
 set ::leaf_span [ord::microns_to_dbu 250.0]
+set ::clock_twins 0
 proc leaf_reach {net} {
   set origin [driver_xy $net]
   set reach 0
@@ -1146,12 +1209,40 @@ foreach request $::clock_requests {
       }
     }
   }
+  # A compact leaf with a free slot within 200 um takes the register. Otherwise the register
+  # gets a twin of the nearest leaf's driver beside it, on the driver's input net, so that its
+  # clock pin sees a short wire at the leaf's depth in the tree.
+  set chosen ""
   if {[llength $compact]} {
-    set candidates $compact
-  } elseif {[llength $outside]} {
-    set candidates $outside
+    set near [nearest_copy $compact $target]
+    if {[load_count $near] < 8 && [net_distance $near $target] < [ord::microns_to_dbu 200.0]} {
+      set chosen $near
+    }
   }
-  $iterm connect [nearest_copy $candidates $target]
+  if {$chosen eq ""} {
+    set pool [expr {[llength $outside] ? $outside : $candidates}]
+    set near [nearest_copy $pool $target]
+    set driver [driver_iterm $near]
+    set twin_input ""
+    if {$driver ne "" && [[$driver getInst] findITerm A] ne "NULL"} {
+      set twin_input [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$twin_input ne "" && $twin_input ne "NULL" && [load_count $twin_input] < 8} {
+      set twin [create_inst [[[$driver getInst] getMaster] getName] eco_mask_clktwin_$::clock_twins]
+      set twin_net [create_net eco_mask_clktwin_net_$::clock_twins]
+      $twin_net setSigType CLOCK
+      connect $twin A $twin_input
+      connect $twin X $twin_net
+      set_target $twin $target
+      dict set ::anchored [$twin getName] 1
+      incr ::clock_twins
+      set chosen $twin_net
+      utl::info FLW 859 "[$twin getName] on [$twin_input getName] for [[$iterm getInst] getName]"
+    } else {
+      set chosen $near
+    }
+  }
+  $iterm connect $chosen
 }
 
 # DEAD GATES
@@ -1183,6 +1274,64 @@ foreach inst $::added_insts {
 }
 utl::info FLW 817 "logic added: [llength $::added_insts] cells ($added_masters), [llength $swept] swept"
 step_done "boundary, clock and dead gates"
+
+# SRAM PIN BUFFERS
+# A frozen net that gains a load and drives an SRAM pin gets a buffer beside that pin, so that
+# the pin's slew no longer depends on the longer net (mask ECO run 2: the coefficient SRAM's
+# A_DIN[27] at 0.629 ns against 0.595 ns after a tap joined write_data[27]).
+set sram_buffers 0
+foreach net [$block getNets] {
+  if {![signal_net $net] || ![dict exists $::connections [$net getName]]} continue
+  if {[dict get $::connections [$net getName]] eq [net_pins $net]} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    set buffer [create_inst sg13g2_buf_4 eco_mask_sram_pin_$sram_buffers]
+    set pin_net [create_net eco_mask_sram_pin_net_$sram_buffers]
+    $iterm disconnect
+    $iterm connect $pin_net
+    connect $buffer A $net
+    connect $buffer X $pin_net
+    set_target $buffer [iterm_xy $iterm]
+    dict set ::anchored [$buffer getName] 1
+    incr sram_buffers
+  }
+}
+utl::info FLW 860 "$sram_buffers SRAM pins on frozen nets with new loads get a buffer"
+
+# MARGIN BUFFERS
+# The drivers and SRAM outputs listed from the start (see MARGINS OF THE START) get a buf_4
+# beside their pin. The pin keeps a short net to the buffer, and the buffer drives the frozen
+# net's loads, antenna diodes included.
+proc buffer_driver {iterm stem index} {
+  set net [$iterm getNet]
+  set buffer [create_inst sg13g2_buf_4 ${stem}_$index]
+  set pin_net [create_net ${stem}_net_$index]
+  $iterm disconnect
+  $iterm connect $pin_net
+  connect $buffer A $pin_net
+  connect $buffer X $net
+  set_target $buffer [iterm_xy $iterm]
+  dict set ::anchored [$buffer getName] 1
+}
+set margin_buffers 0
+foreach {list stem} [list $::setup_drivers eco_mask_setup $::sram_outputs eco_mask_sram_out] {
+  dict for {pin why} $list {
+    lassign $pin inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+      utl::error FLW 864 "margin buffer: no pin $inst_name/$pin_name in the start"
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {[$iterm getNet] eq "NULL" || [driver_iterm [$iterm getNet]] ne $iterm} {
+      utl::error FLW 865 "margin buffer: $inst_name/$pin_name no longer drives its net"
+    }
+    buffer_driver $iterm $stem $margin_buffers
+    incr margin_buffers
+  }
+}
+utl::info FLW 866 "$margin_buffers margin buffers ([dict size $::setup_drivers] setup, [dict size $::sram_outputs] SRAM output)"
 
 # PLACEMENT TARGETS
 # A cell copied for an endpoint in a channel stays at its endpoint, in that channel's middle, so
