@@ -7,7 +7,7 @@ fail() {
   exit 1
 }
 
-usage="options: --name --work --top-netlist --top-odb --top-spef (or none) --extract-from --lane-netlist --lane-spef --lane-abstract --modes --corners --jobs"
+usage="options: --name --cells (signoff or kit) --work --top-netlist --top-odb --top-spef (or none) --extract-from --lane-netlist --lane-spef --lane-abstract --modes --corners --jobs"
 name=final
 work_root=build/checks/flat
 top_netlist=build/simcoe_bf/results/6_final.v
@@ -20,10 +20,12 @@ lane_abstract=build/bf_lane/abstract
 modes="func shift capture"
 corners="slow fast"
 jobs=4
+cells=signoff
 while [ $# -gt 0 ]; do
   [ $# -ge 2 ] || fail "$1 needs a value ($usage)"
   case $1 in
     --name) name=$2 ;;
+    --cells) cells=$2 ;;
     --work) work_root=$2 ;;
     --top-netlist) top_netlist=$2 ;;
     --top-odb) top_odb=$2 ;;
@@ -41,6 +43,7 @@ while [ $# -gt 0 ]; do
 done
 [[ $name =~ ^[A-Za-z0-9_-]+$ ]] || fail "--name $name: letters, digits, _ and - only"
 [[ $jobs =~ ^[1-4]$ ]] || fail "--jobs $jobs: 1 to 4"
+[[ $cells =~ ^(signoff|kit)$ ]] || fail "--cells $cells: signoff or kit"
 work=$work_root/$name
 for file in $top_netlist $top_spef $top_odb $extract_from $lane_netlist $lane_spef; do
   case $(realpath -m $file) in
@@ -55,6 +58,7 @@ for tool in sta awk timeout; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 for mode in $modes; do
   [ -f flow/simcoe_bf/$mode.sdc ] || fail "no SDC for mode $mode (flow/simcoe_bf/$mode.sdc)"
 done
@@ -153,7 +157,7 @@ run_session() {
   local spef=none
   [ "$top_spef" = none ] || spef=$work/spef/simcoe_bf_$corner.spef
   mkdir -p $session
-  FLAT_VIEW=$view FLAT_MODE=$mode FLAT_CORNER=$corner \
+  FLAT_CELLS=$cells FLAT_VIEW=$view FLAT_MODE=$mode FLAT_CORNER=$corner \
     FLAT_TOP_NETLIST=$top_netlist FLAT_TOP_SPEF=$spef FLAT_LANE_NETLIST=$lane_netlist \
     FLAT_LANE_SPEF=$work/spef/bf_lane_$corner.spef FLAT_LANE_LIBERTY=$lane_abstract/bf_lane_$corner.lib \
     FLAT_LANES="$lanes" FLAT_REPORTS=$session FLAT_THREADS=1 \
@@ -235,6 +239,7 @@ pair() {
 
 echo "flat_timing: top $top_netlist, SPEF $top_spef"
 echo "flat_timing: lane $lane_netlist, SPEF $lane_spef, at $lanes"
+echo "flat_timing: standard cells as read by $([ $cells = kit ] && echo "the kit (revision 0.1.4)" || echo "sign-off (the flow platform's copy, revision 0.1.3)")"
 echo "flat_timing: wire capacitance scaled by 1.12 at slow and 0.88 at fast, lane abstracts from $lane_abstract"
 [ -z "$development" ] || echo "flat_timing: $development"
 echo

@@ -33,8 +33,20 @@ if {$view ni {flat abstract}} {
 sta::set_thread_count [setting FLAT_THREADS 1]
 
 # LIBERTY
+# The cells are read as sign-off reads them (its timing scripts name the files): the standard
+# cells and the 256x64 SRAM from the flow platform's copy (standard-cell revision 0.1.3), the
+# pads and the 256x32 SRAM, which the platform lacks, from the kit. FLAT_CELLS=kit reads the
+# kit's own standard cells and SRAMs instead (revision 0.1.4), for comparison only.
 # The kit has no SRAM view at -40 C, so the fast corner takes the -55 C one, as the flow does.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+if {![info exists ::env(FLOW_HOME)]} {
+  fail "FLOW_HOME is not set"
+}
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set cells [setting FLAT_CELLS signoff]
+if {$cells ni {signoff kit}} {
+  fail "unknown FLAT_CELLS $cells (signoff or kit)"
+}
 set corners {
   slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
   fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}
@@ -43,10 +55,18 @@ if {![dict exists $corners $corner]} {
   fail "unknown corner $corner (slow or fast)"
 }
 lassign [dict get $corners $corner] cell_corner pad_corner sram_corner
-set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib \
-  $kit/sg13g2_io/lib/sg13g2_io_$pad_corner.lib]
+if {$cells eq "kit"} {
+  set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib]
+} else {
+  set libraries [list $platform/sg13g2_stdcell_$cell_corner.lib]
+}
+lappend libraries $kit/sg13g2_io/lib/sg13g2_io_$pad_corner.lib
 foreach sram {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
-  lappend libraries $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
+  set library $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
+  if {$cells eq "signoff" && [file exists $platform/${sram}_$sram_corner.lib]} {
+    set library $platform/${sram}_$sram_corner.lib
+  }
+  lappend libraries $library
 }
 if {$view eq "abstract"} {
   lappend libraries $lane_liberty
