@@ -20,8 +20,9 @@ rules) except two items on `tool:` rows of `signoff/pending`, where the
 command misreads this design (the bond pads counted as signal nets above
 Metal5, and NW.b1 markers from its black-box view of the kit's SRAMs); the
 project's own checks that stand in for them pass. Only SIGNOFF PASS is signed
-off, so the chip is **not signed off**. The project's flat timing check still
-fails, since it reads the kit's newer standard-cell Liberty revision (Status).
+off, so the chip is **not signed off**. The project's flat timing check
+passes, reading the cells that sign-off reads; at the kit's newer
+standard-cell revision the same path misses setup by 0.243 ns (Status).
 The RTL is frozen. The late change, a failed-element mask, is specified,
 reviewed and written as RTL, model and testbench patches in `eco/`, and laid
 out as an ECO on ECO run 10's routed database (mask ECO run 2); its sign-off
@@ -144,19 +145,25 @@ Open:
   29 groups passed (the record group compares the figures with
   runs/signoff.csv); routing and DRC fail, since the release bar admits no
   open item, `tool:` rows included.
-- Flat timing across the levels (`make flat-timing`) fails on ECO run 10:
-  setup -0.243 ns on `u_env.input_im[2]` to `u_env.abs_im[32]`, flat and by
-  the lane views alike; hold passes. The check reads the kit's standard-cell
-  Liberty (revision 0.1.4), while the flow and sign-off read the flow
-  platform's copy (revision 0.1.3); the same flat and abstract sessions with
-  that copy read +0.019 ns of setup and +0.050 ns of shift hold, as sign-off
-  does (scratch sessions). The flow, sign-off (`corner[].lib`) and the lane
-  views have to read one revision; at the kit's the worst path is about 4%
-  slower and the chip would need closing again. The lane's views are written
-  from the kit's revision, and the comment in flow/bf_lane/abstract.tcl that
-  sign-off reads it too is wrong (sign-off's own timing script reads the
-  platform's copy); the comment stays, since editing the script would rebuild
-  every stage after the lane's views.
+- Standard-cell Liberty revision. Sign-off's timing scripts read the
+  standard cells and the 256x64 SRAM from the flow platform's copy
+  (standard-cell revision 0.1.3), and the pads and the 256x32 SRAM from the
+  kit; the flow reads the same files. `make flat-timing` now reads those
+  files too and passes on ECO run 10 (func slow setup +0.019 ns, hold
+  +0.055 ns in func and +0.050 ns in shift and capture at fast, flat and by
+  the lane views alike, equal to sign-off; 68 s, commit bcddcdc). With the
+  kit's own revision 0.1.4 (`scripts/flat_timing.sh --cells kit`) the same
+  sessions read setup -0.243 ns on `u_env.input_im[2]` to
+  `u_env.abs_im[32]`, so at 0.1.4 the chip would need closing again. The
+  lane's timing views are written from the kit's revision 0.1.4, not from the
+  files sign-off reads for the top; flat (0.1.3 lane cells) and abstract
+  (0.1.4 views) agree on every mode's worst slack, and differ by up to
+  0.28 ns at the lane boundaries, where the least slack is 1.64 ns of setup
+  and 0.170 ns of hold at fast (the views read 0.192 ns there, 22 ps
+  optimistic). The comment
+  in flow/bf_lane/abstract.tcl that sign-off reads the kit's revision is
+  wrong; it stays, since editing the script would rebuild every stage after
+  the lane's views.
 - The mask ECO, mask ECO run 2 on ECO run 10 (`make simcoe_bf_eco-final`,
   runs/simcoe_bf_mask_eco_2.rst): 894 cells added (goal 1,100), none moved,
   resized or removed, 1,864 nets rerouted by sign-off's count (goal 2,200),
