@@ -404,8 +404,11 @@ if {[env_var_equals SIMCOE_BF_ECO_STEP before]} {
   # therefore written here, from the start's own extraction at the slow corner in mode func:
   # - a weak driver (size 1 or 2) on a path with under 0.1 ns of setup slack whose net carries
   #   over 40 fF gets a buffer beside it, since such a stage is the path's longest;
-  # - a bank SRAM output whose net carries over 56 fF (seven eighths of the pin's limit) gets a
-  #   buffer beside the pin, which the read path's slack of over 2 ns allows.
+  # - an SRAM output whose net carries over 48 fF (three quarters of the pin's limit) gets a
+  #   buffer beside the pin, which the read paths' slack of over 1.2 ns allows. The incremental
+  #   router also reroutes frozen nets that it passes: in mask ECO run 3, which buffered only
+  #   bank outputs over 56 fF, bank 1's A_DOUT[17] went from 52.5 to 66.5 fF by sign-off, its
+  #   net's coupling from 16 to 35 fF, and other SRAM output nets gained up to 11 fF.
   load_mode func
   read_corners before
   proc slow_cap {pin} {
@@ -438,11 +441,11 @@ if {[env_var_equals SIMCOE_BF_ECO_STEP before]} {
   }
   set sram_outputs [dict create]
   foreach inst [$block getInsts] {
-    if {![string match g_bank* [$inst getName]] || ![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
       set cap [slow_cap [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
-      if {$cap > 0.056} {
+      if {$cap > 0.048} {
         dict set sram_outputs [list [$inst getName] [[$iterm getMTerm] getName]] [format "%.1f fF" [expr {$cap * 1000}]]
       }
     }
