@@ -402,8 +402,11 @@ if {[env_var_equals SIMCOE_BF_ECO_STEP before]} {
   # start's closest path (u_env.input_im[2] to u_env.abs_im[32], +0.019 ns) 21 ps, and bank
   # 5's A_DOUT[20] rose from 62.5 to 72.5 fF against the SRAM's 64 fF. Two lists are
   # therefore written here, from the start's own extraction at the slow corner in mode func:
-  # - a weak driver (size 1 or 2) on a path with under 0.1 ns of setup slack whose net carries
-  #   over 40 fF gets a buffer beside it, since such a stage is the path's longest;
+  # - a weak driver (size 1 or 2) on a path with under 0.35 ns of setup slack whose net carries
+  #   over 40 fF gets a buffer beside it, since such a stage is the path's longest. In mask ECO
+  #   run 3, which took paths under 0.1 ns, u_snap_write.partial_high[17] went from +0.319 to
+  #   +0.021 ns, through u_snap_write.factor[10], whose buffered net the router took from 129
+  #   to 165 fF;
   # - an SRAM output whose net carries over 48 fF (three quarters of the pin's limit) gets a
   #   buffer beside the pin, which the read paths' slack of over 1.2 ns allows. The incremental
   #   router also reroutes frozen nets that it passes: in mask ECO run 3, which buffered only
@@ -421,7 +424,7 @@ if {[env_var_equals SIMCOE_BF_ECO_STEP before]} {
     return $cap
   }
   set setup_drivers [dict create]
-  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0.1 -group_path_count 10000 \
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0.35 -group_path_count 10000 \
       -endpoint_path_count 1] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
