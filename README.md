@@ -25,9 +25,9 @@ passes, reading the cells that sign-off reads; at the kit's newer
 standard-cell revision the same path misses setup by 0.243 ns (Status).
 The RTL is frozen. The late change, a failed-element mask, is specified,
 reviewed and written as RTL, model and testbench patches in `eco/`, and laid
-out as an ECO on ECO run 10's routed database (mask ECO run 2); its sign-off
-gives SIGNOFF OPEN with three misses of its own and a 2 ps setup miss on the
-frozen design's endpoint (Status), so it is not signed off either.
+out as an ECO on ECO run 10's routed database (mask ECO run 4); its sign-off
+gives SIGNOFF OPEN on the same two `tool:` items and nothing else (Status),
+so it is not signed off either.
 
 ## Targets and results
 
@@ -41,7 +41,10 @@ Figures marked route run 3 come from an earlier routed top
 (runs/simcoe_bf_route_3.rst, flow settings of commit 08a8307). The lane's
 figures are from its sign-off on the filled lane at commit 08a8307. The
 sign-off figures of every level by mode and corner are in doc/figures.rst
-(`make doc-figures`).
+(`make doc-figures`). The mask ECO's figures are from mask ECO run 4
+(runs/simcoe_bf_mask_eco_4.rst, script of commit 0e9466b), signed off with
+`signoff run signoff/simcoe_bf_eco.toml -j 8 --record` started at commit
+af62c0a.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -62,6 +65,7 @@ sign-off figures of every level by mode and corner are in doc/figures.rst
 | chip LVS | clean | passes (26 items) | ECO run 10 sign-off |
 | chip DRC | clean | 194 NW.b1 along the SRAM edges in sign-off's black-box view (**open**, `tool:` row); the kit's well rules on the chip GDS with the SRAMs' own layout read none (`make drc-wells`, 8.5 min) | ECO run 10 sign-off |
 | scan | four equal chains | 1,602, 1,602, 1,601, 1,601 flops (placed route run 4, `make floorplan-check-top`); shift passes pad to pad on route run 3 | `make scan-shift` on route run 3 |
+| late change (mask ECO) | sign-off of the change on the frozen database | SIGNOFF OPEN on the two `tool:` items only: setup +0.015 ns, hold +0.043 ns, no slew or capacitance pin over, clock slew 132 ps, 980 cells added, 2,024 nets rerouted, [frozen] and equivalence pass | mask ECO run 4 sign-off |
 | pad list | every pad, side and order as in the interface | 64 pads, matches `doc/interface.rst` (`doc/pad_list.rst`) | `make pad-list` on route run 5 with ECO run 10 |
 
 ## Status
@@ -139,7 +143,9 @@ Open:
   outside the pad cells), and sign-off's black-box view of the kit's SRAMs
   gives 194 NW.b1 markers along the SRAM edges (`make drc-wells` stands in:
   the kit deck's NWell and nBuLay rules on the chip GDS with the SRAMs' own
-  layout read none). Both were retried with signoff 1.6d on ECO run 10.
+  layout read none). Both were retried with signoff 1.6d on ECO run 10, and
+  again on it in a later session (`signoff run --only routing` and `--only
+  drc`, same 48 ports and 194 markers).
 - `signoff run signoff/simcoe_bf.toml -j 4 --release` on ECO run 10
   (build/signoff/simcoe_bf_release, started at commit 65f83d0): SIGNOFF FAIL,
   29 groups passed (the record group compares the figures with
@@ -164,35 +170,29 @@ Open:
   in flow/bf_lane/abstract.tcl that sign-off reads the kit's revision is
   wrong; it stays, since editing the script would rebuild every stage after
   the lane's views.
-- The mask ECO, mask ECO run 2 on ECO run 10 (`make simcoe_bf_eco-final`,
-  runs/simcoe_bf_mask_eco_2.rst): 894 cells added (goal 1,100), none moved,
-  resized or removed, 1,864 nets rerouted by sign-off's count (goal 2,200),
-  0 router violations, GDS with seal ring and fill, hand-off views (`make
-  handoff-eco`, 128 s). Its sign-off (`signoff run
-  signoff/simcoe_bf_eco.toml -j 5 --record`, build/signoff/simcoe_bf_eco,
-  started at commit f6093df): SIGNOFF OPEN, 26 groups passed, among them
-  goals, [frozen] (ports, pins, pin order, outline and placement unchanged),
-  equivalence against the patched RTL, bench with the masked-array runs,
-  mutants, coverage, gate-level simulation, LVS, hold (+0.059 ns), power
-  (42.85 mW) and IR (0.72%); routing, DRC, slack, clocks and electrical are
-  open on their pending rows, the first two on the frozen design's `tool:`
-  items. It is not signed off. Its own paths pass (mask word reset +2.008 ns,
-  bank select path into `access_mask` +1.735 ns, new scan hops +0.113 ns of
-  shift hold, by the ECO's extraction). What is left, on the ECO's pending
-  rows: setup -0.002 ns on the frozen design's own endpoint
-  `u_env.abs_im[32]` (+0.019 ns alone), 350 ps of clock slew on the new
-  register `g_bank[5].u_bank.access_mask`, the coefficient SRAM's
-  `A_DIN[27]` 34 ps over slew, and bank 5's `A_DOUT[20]` and `A_DOUT[22]`
-  over capacitance by coupling to the ECO's new wires. A scratch trial of two
-  fixes (a clock twin beside the new register, a buffer at SRAM pins whose
-  nets gain a load; runs/simcoe_bf_mask_eco_3_trial.patch, not applied)
-  read clock slew and SRAM input slew within their limits by sign-off's
-  timing groups, but setup -0.006 ns and `A_DOUT[20]` at 71 fF; it was not
-  built through make, taken to GDS or signed off. `signoff run signoff/simcoe_bf_eco.toml
-  -j 4 --release` on it (build/signoff/simcoe_bf_eco_release, started at
-  commit f6093df, beside the recorded run): SIGNOFF FAIL, 26 groups passed;
-  routing, DRC, slack, clocks and electrical fail on their open items, and
-  record because the recorded run had not yet written its row.
+- The mask ECO, mask ECO run 4 on ECO run 10 (`make simcoe_bf_eco-final
+  THREADS=8`, runs/simcoe_bf_mask_eco_4.rst), is not signed off: its
+  sign-off (`signoff run signoff/simcoe_bf_eco.toml -j 8 --record`,
+  build/signoff/simcoe_bf_eco, started at commit af62c0a) gives SIGNOFF OPEN,
+  open only on the frozen design's two `tool:` items (routing top_layer, drc
+  NW.b1), for which `make routing-layers` and `make drc-wells
+  WELLS_GDS=build/simcoe_bf_eco/results/7_chip.gds` stand in (drc-wells
+  passes on its GDS). Every other group passes: goals (980 cells added of at
+  most 1,100, none removed or moved, 2,024 nets rerouted of at most 2,200,
+  range_cycles 2,139, lane_latency 7), [frozen] (ports, pins, pin order,
+  outline, placement), equivalence against the patched RTL, bench with the
+  masked-array runs, mutants (27 of 30, control 19 of 20), coverage,
+  gate-level simulation, LVS, setup +0.015 ns, hold +0.043 ns, no slew or
+  capacitance pin over, clock slew 132 ps, power 42.89 mW, IR 0.72%. `make
+  handoff-eco` passes (117 s), and flat timing on its database passes
+  (+0.015 ns, +0.043 ns). `signoff run signoff/simcoe_bf_eco.toml -j 5
+  --release` beside it (build/signoff/simcoe_bf_eco_release): SIGNOFF FAIL,
+  30 groups passed, routing and drc fail on the `tool:` items, which the
+  release bar does not admit. Runs 2 and 3 (runs/simcoe_bf_mask_eco_2.rst,
+  runs/simcoe_bf_mask_eco_3.rst) each left misses that the next run's
+  script answers: clock slew on a new register, SRAM pin slew, and SRAM
+  output capacitance and setup on frozen paths from nets that the
+  incremental router lengthened.
 - `make signoff` from a clean checkout has not been run: it builds the lane,
   the chip, the ECO stage and the mask ECO from an empty build folder
   before the three sign-off runs, which is longer than the time left here.
@@ -212,9 +212,13 @@ Open:
   (clock twins' input nets among them) on their placement estimates, which
   in ECO run 9 put one capture clock 57 ps earlier than its routed net did,
   and only the next round's extraction catches such a miss; the mask ECO's
-  clock pin rule can put a new register on a compact leaf far from it (mask
-  ECO run 2); the mask ECO's repair touches only new nets, so a frozen net
-  that a new load or new neighbouring wires push over a limit stays over.
+  clock pin rule put a new register on a compact leaf far from it (mask
+  ECO run 2; since run 3 such a register gets a clock twin beside it); the mask ECO's incremental
+  route reroutes frozen nets that the change does not touch, and its rules
+  guard only the SRAM outputs over 48 fF and the frozen paths under 0.35 ns
+  of setup slack, and of those only each endpoint's worst path: `u_snap_write.partial_high[19]`
+  lost 0.30 ns this way and keeps +0.015 ns (mask ECO run 4); its repair
+  touches only new nets.
 
 ## Building and testing
 
@@ -233,8 +237,8 @@ placement, `signoff run --early` on the placed lane and on the synthesized
 top, and the floorplan and scan checks of the placed lane and the placed chip,
 each with a planted bad input that must fail. CI synthesizes and places the
 top against views of the placed lane, so it routes nothing. In a clean clone
-at commit 300c663, `make ci THREADS=3 LANE_CORES=3` with an empty HOME passed
-in 662 s.
+at commit af62c0a, `make ci THREADS=3 LANE_CORES=3` with an empty HOME passed
+in 578 s, beside a sign-off run.
 
 `make signoff` builds both levels and the mask ECO to GDS, runs `signoff` on
 the lane, the chip and the ECO, then every check of the project's own with
