@@ -170,6 +170,28 @@ the 224 data nets into the SRAM data pins   cut at the pins: the gate takes the 
 The lane read addresses (``bank_rd_addr``), which carry the failing
 lane-to-bank paths, get no new load.
 
+Buffers beside frozen pins
+--------------------------
+
+The layout script adds ``buf_4`` cells on frozen nets in three cases, each
+beside the pin it serves, with the pin on a short net of its own (the
+buffers are in the cell count; mask ECO run 4 added 80):
+
+* a frozen net that gains a load and drives an SRAM input pin (mask ECO
+  run 2: the coefficient SRAM's ``A_DIN[27]`` over its slew limit);
+* an SRAM output whose net carries over 48 fF at the start, three quarters
+  of the pin's 64 fF, since the incremental router reroutes frozen nets
+  that it passes (mask ECO run 3: bank 1's ``A_DOUT[17]`` from 52.5 to
+  66.5 fF); the read paths from the SRAMs have over 1.2 ns of setup slack;
+* a weak driver (size 1 or 2) over 40 fF on the worst path to a frozen
+  endpoint with under 0.35 ns of setup slack at the start (mask ECO run 3:
+  ``u_snap_write.partial_high[17]`` lost 0.30 ns).
+
+Both lists come from the start's own extraction at the slow corner in mode
+func, in the script's first step. A new register with no compact clock leaf
+within 200 um gets a twin of the nearest leaf's driver beside it (mask ECO
+run 2: 350 ps of clock slew on ``g_bank[5].u_bank.access_mask``).
+
 Timing at the bank write port
 -----------------------------
 
