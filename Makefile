@@ -72,26 +72,37 @@ ci-early: bf_lane-place bf_lane-abstract-place ## signoff --early on the placed 
 	  -j $(THREADS) --out $(SIGNOFF_OUT)/early_simcoe_bf
 
 # FULL SIGN-OFF
-# Every level is built to GDS, both sign-off runs and the project's own checks all run, and the
-# target fails at the end if any of them failed.
+# Every level is built to GDS and signed off, and the project's own checks run. Each level's
+# sign-off starts in the background once its layout is built, so that it runs beside the next
+# level's flow. The checks wait for the lane's and the chip's sign-off, since the drop sum reads
+# both, and run beside the ECO's. The target fails at the end if any check failed or any level's
+# verdict is other than SIGNOFF PASS, an OPEN verdict included.
 SIGNOFF_CHECKS := fourstate fourstate-bad clock-report clock-report-bad floorplan-check-top floorplan-check-top-bad scan-shift scan-shift-bad \
   flat-timing flat-timing-bad utilization utilization-bad idle-power-final idle-power-bad ir-sum ir-sum-bad \
   routing-layers routing-layers-bad drc-wells drc-wells-bad lane-fill-test pad-list pad-list-bad handoff \
   mutant-sram-enable-bad
+SIGNOFF_THREADS ?= 6
 
 signoff: ## every level to GDS, the mask ECO included, signoff on each and the project's own checks
-	$(MAKE) bf_lane-abstract simcoe_bf-chip-gds simcoe_bf_eco-final
-	@failed=""; \
-	signoff run signoff/bf_lane.toml -j $(THREADS) --out $(SIGNOFF_OUT)/bf_lane || failed="$$failed bf_lane"; \
-	signoff run signoff/simcoe_bf.toml -j $(THREADS) --out $(SIGNOFF_OUT)/simcoe_bf || failed="$$failed simcoe_bf"; \
-	signoff run signoff/simcoe_bf_eco.toml -j $(THREADS) --out $(SIGNOFF_OUT)/simcoe_bf_eco || failed="$$failed simcoe_bf_eco"; \
+	@mkdir -p $(SIGNOFF_OUT); failed=""; \
+	level() { signoff run signoff/$$1.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$$1 > $(BUILD)/signoff_$$1.log 2>&1; \
+	  tail -1 $(BUILD)/signoff_$$1.log; tail -1 $(BUILD)/signoff_$$1.log | grep -q '^SIGNOFF PASS '; }; \
+	$(MAKE) --no-print-directory bf_lane-abstract || exit 1; \
+	level bf_lane & lane=$$!; \
+	$(MAKE) --no-print-directory simcoe_bf-chip-gds || { wait; exit 1; }; \
+	level simcoe_bf & chip=$$!; \
+	$(MAKE) --no-print-directory simcoe_bf_eco-final || { wait; exit 1; }; \
+	level simcoe_bf_eco & eco=$$!; \
+	wait $$lane || failed="$$failed bf_lane"; \
+	wait $$chip || failed="$$failed simcoe_bf"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check > $(BUILD)/signoff_$$check.log 2>&1 || failed="$$failed $$check"; \
 	  tail -3 $(BUILD)/signoff_$$check.log; \
 	done; \
+	wait $$eco || failed="$$failed simcoe_bf_eco"; \
 	$(MAKE) --no-print-directory doc-figures || failed="$$failed doc-figures"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every run and check passed"
+	if [ -n "$$failed" ]; then echo "make signoff: not signed off, failed or open:$$failed"; exit 1; fi; \
+	echo "make signoff: SIGNOFF PASS at every level and every check passed"
 
 # SIGN-OFF FIGURES
 # doc/figures.rst is generated from the report.json of each level's last sign-off run, and each
