@@ -35,7 +35,8 @@ cell_liberty=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 pad_liberty=$kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 memories=(
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
-  $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+  tb/filter_sram_pkg.sv
+  tb/sram_256x64_model.sv
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 )
 bench=(tb/spi_host.sv tb/adc_source.sv tb/out_monitor.sv tb/simcoe_bf_tb.sv)

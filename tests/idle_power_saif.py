@@ -7,6 +7,10 @@ import sys
 # T0. Both are set here to the window, or every density would come out low.
 UNITS = {"fs": 1e-6, "ps": 1e-3, "ns": 1.0, "us": 1e3, "ms": 1e6, "s": 1e9}
 
+# Verilator writes a package's variables as a top-level instance of their
+# own, which the timer's SAIF reader rejects. Only the bench top is kept.
+TOP = "idle_power_top"
+
 
 def main():
     if len(sys.argv) != 5:
@@ -18,9 +22,21 @@ def main():
 
     duration = None
     nets = 0
+    skipping = None
+    top_found = False
     state = re.compile(r"\(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\)")
     with open(source) as reader, open(target, "w") as writer:
         for line in reader:
+            if skipping is not None:
+                if line.rstrip("\n") == " )":
+                    skipping = None
+                continue
+            top = re.match(r"^ \(INSTANCE (\S+)", line)
+            if top and top.group(1) != TOP:
+                skipping = top.group(1)
+                continue
+            if top:
+                top_found = True
             if line.startswith("(TIMESCALE"):
                 match = re.match(r"\(TIMESCALE\s+(\d+)\s*(fs|ps|ns|us|ms|s)\)", line)
                 if not match:
@@ -41,8 +57,8 @@ def main():
                         + line[match.end():]
                     nets += 1
             writer.write(line)
-    if duration is None or nets == 0:
-        sys.exit(f"idle_power_saif: no TIMESCALE or no nets in {source}")
+    if duration is None or nets == 0 or not top_found:
+        sys.exit(f"idle_power_saif: no TIMESCALE, no nets or no instance {TOP} in {source}")
     print(f"idle_power_saif: {nets} nets over {window_ns:.0f} ns")
 
 

@@ -11,7 +11,8 @@ models=(
   tests/kit_mux.sv
   $kit/sg13g2_io/verilog/sg13g2_io.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
-  $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+  tb/filter_sram_pkg.sv
+  tb/sram_256x64_model.sv
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 )
 bench=(tb/spi_host.sv tb/adc_source.sv tb/out_monitor.sv tb/simcoe_bf_tb.sv)
