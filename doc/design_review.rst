@@ -111,7 +111,7 @@ run that must show each fix, and none of them has been run on the ECO yet.
      - The static mask set maps onto itself under e to 63 - e, so a mutant that reverses the 64-bit order passes every case.
      - minor
      - ``mask_static`` masks 46 in place of 54 (0x00B = 0x80006011), and ``mask_change`` unmasks element 63 while 0 stays masked.
-     - ``masked`` on ``mask_static`` and ``mask_change``: pass on the patched RTL, and both fail on a copy with the 64-bit order reversed at the banks (992 bytes differ on ``mask_static``). The RTL write probe was not written, because the bench may not reach inside the design. Mutants of the ECO's configuration: 27 of 30, none drawn in the mask logic.
+     - ``masked`` on ``mask_static`` and ``mask_change``: pass on the patched RTL, and both fail on a copy with the 64-bit order reversed at the banks (992 bytes differ on ``mask_static``). The RTL write probe was not written, because the bench may not reach inside the design. Mutants of the ECO's configuration: 29 of 30 (27 of 30 at a release run, where the extra bench does not count), none drawn in the mask logic.
    * - M2
      - The window of ``mask_change`` ends 34 lines after the change, so the check from line g0 + 45 has nothing to compare.
      - minor

@@ -76,8 +76,9 @@ other group passes:
 * goals: cells added 980 (at most 1,100), none removed or moved, nets rerouted 2,024 by
   sign-off's count (at most 2,200), range_cycles 2,139, lane_latency 7, die area;
 * [frozen]: ports, pins, pin order, outline and placement unchanged;
-* equivalence against the patched RTL, bench with the masked-array runs, mutants (27 of 30,
-  control 19 of 20), coverage (lines 99.2%, branches 99.2%), gate-level simulation, LVS;
+* equivalence against the patched RTL, bench with the masked-array runs, mutants (written
+  here as 27 of 30, which is the --release run's count; the same configuration on this
+  database read 29 of 30 in a later session, runs/make_signoff_1.rst; control 19 of 20), coverage (lines 99.2%, branches 99.2%), gate-level simulation, LVS;
 * setup +0.015 ns (func, slow), hold +0.043 ns (shift and capture, fast; +0.058 ns in func),
   no slew, capacitance or fanout pin over, clock slew 132 ps at typical;
 * power 42.89 mW (typical, workload), IR 0.72%.

@@ -27,7 +27,11 @@ The RTL is frozen. The late change, a failed-element mask, is specified,
 reviewed and written as RTL, model and testbench patches in `eco/`, and laid
 out as an ECO on ECO run 10's routed database (mask ECO run 4); its sign-off
 gives SIGNOFF OPEN on the same two `tool:` items and nothing else (Status),
-so it is not signed off either.
+so it is not signed off either. `make signoff` from a clean clone of commit
+ae8d6b5 rebuilt every level and reproduced each database of record exactly;
+it gave the same three verdicts and failed, on those verdicts and on the idle
+power check, whose bench had not been kept in step with the testbench
+(fixed after that commit; runs/make_signoff_1.rst).
 
 ## Targets and results
 
@@ -57,7 +61,7 @@ af62c0a.
 | top setup, func, slow corner, OCV | no violation | +0.019 ns, passes (ECO run 9: +0.053 ns; ECO run 7: -0.002 ns) | ECO run 10 sign-off |
 | top hold, every mode and corner | no violation | +0.050 ns, passes (ECO run 9: -0.007 ns on one scan hop in shift) | ECO run 10 sign-off |
 | top static IR drop | at most 2.0% | 0.72%, passes; 0.45% at the lane cells with the lane's own (`make ir-sum` on route run 5) | ECO run 10 sign-off |
-| idle standard-cell power | at most 15% of full load | 10.83% (6.50 of 59.99 mW, routed netlists with SPEF, typical) | `make idle-power-final` on route run 3 |
+| idle standard-cell power | at most 15% of full load | 10.90% (6.43 of 59.00 mW, routed netlists with SPEF, typical) | `make idle-power-final` on route run 5 with ECO run 10, commit 88f4267 |
 | starting utilization | 52% | 52.6% on a 1,663.20 um core (die 2,373.60 um, die_area_um2 goal passes) | `make utilization`, runs/simcoe_bf_place_4.rst |
 | cells, all levels | about 32,000 (estimate) | 36,423 logic cells at three lanes, the nearest to 32,000 within 3 to 5 (signoff all_levels_cells) | route run 3 |
 | top slew, capacitance, fanout, clock slew | within the Liberty and sign-off limits | no pin over; clock slew 131 ps at typical (limit 150 ps) | ECO run 10 sign-off |
@@ -181,7 +185,11 @@ Open:
   most 1,100, none removed or moved, 2,024 nets rerouted of at most 2,200,
   range_cycles 2,139, lane_latency 7), [frozen] (ports, pins, pin order,
   outline, placement), equivalence against the patched RTL, bench with the
-  masked-array runs, mutants (27 of 30, control 19 of 20), coverage,
+  masked-array runs, mutants (29 of 30, control 19 of 20, read in this
+  configuration's runs on the same database in a later session and in
+  `make signoff`; the 27 of 30 given here before is the --release run's
+  count, where the extra bench with the frozen design's six runs does not
+  count), coverage,
   gate-level simulation, LVS, setup +0.015 ns, hold +0.043 ns, no slew or
   capacitance pin over, clock slew 132 ps, power 42.89 mW, IR 0.72%. `make
   handoff-eco` passes (117 s), and flat timing on its database passes
@@ -193,11 +201,18 @@ Open:
   script answers: clock slew on a new register, SRAM pin slew, and SRAM
   output capacitance and setup on frozen paths from nets that the
   incremental router lengthened.
-- `make signoff` from a clean checkout has not been run: it builds the lane,
-  the chip, the ECO stage and the mask ECO from an empty build folder
-  before the three sign-off runs, which is longer than the time left here.
-  Every part of it was run on the committed files in this build folder, at
-  the commits named above.
+- `make signoff THREADS=8 LANE_CORES=8 SIGNOFF_THREADS=6` from a clean clone
+  of commit ae8d6b5 (runs/make_signoff_1.rst) took 3 h 52 min (13,932 s).
+  Every database it built equals the one of record by checksum (the lane's, each chip stage
+  from floorplan to the final database, each ECO round, the mask ECO's); the
+  GDS files differ only in their creation dates. Lane SIGNOFF PASS, chip
+  SIGNOFF OPEN and mask ECO SIGNOFF OPEN, each on the two `tool:` items only.
+  Of the project's checks, all passed but `idle-power-final` and
+  `idle-power-bad`, whose gate-level bench lacked the testbench's filter SRAM
+  package and model; with both added, `make idle-power-final` passes on the
+  same routed netlists (10.90%) and `make idle-power-bad` fails its planted
+  input as it must. The target therefore failed, and would still fail on the
+  OPEN verdicts. No release commit is marked: the design is not signed off.
 - Weaknesses: `u_mf.term`'s reset survives in the control draw (it shows at
   no port), and `u_ctrl.u_ping.overrun_event`'s reset
   survives again, because only scan capture edges showed it and the
@@ -241,8 +256,10 @@ at commit af62c0a, `make ci THREADS=3 LANE_CORES=3` with an empty HOME passed
 in 578 s, beside a sign-off run.
 
 `make signoff` builds both levels and the mask ECO to GDS, runs `signoff` on
-the lane, the chip and the ECO, then every check of the project's own with
-the pad list and the hand-off views, writes doc/figures.rst from the three
-sign-off reports (`make doc-figures`), and fails at the end if any of them
-failed. It takes several hours and has not been run from a clean checkout at
-this commit. Other targets: `make help`.
+each level as soon as its layout is built (beside the next level's flow),
+then every check of the project's own with the pad list and the hand-off
+views, writes doc/figures.rst from the three sign-off reports (`make
+doc-figures`), and fails at the end if any check failed or any verdict is
+other than SIGNOFF PASS. From a clean clone of commit ae8d6b5 it took
+3 h 52 min (13,932 s) on 15 cores (runs/make_signoff_1.rst). Other
+targets: `make help`.
