@@ -214,7 +214,10 @@ Open:
   input as it must. The target therefore failed, and would still fail on the
   OPEN verdicts. No release commit is marked: the design is not signed off.
 - Weaknesses: `u_mf.term`'s reset survives in the control draw (it shows at
-  no port), and `u_ctrl.u_ping.overrun_event`'s reset
+  no port; yet a scratch probe of the unmutated RTL found terms in flight at
+  both resets of `resets_traffic`, and the STATUS read after the second
+  would show a line in progress if they stayed, so why the mutant passes is
+  not known), and `u_ctrl.u_ping.overrun_event`'s reset
   survives again, because only scan capture edges showed it and the
   testbench no longer treats those as operation (by reasoning it is
   equivalent in operation: every reader of it is held in reset for the first
