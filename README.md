@@ -255,8 +255,8 @@ placement, `signoff run --early` on the placed lane and on the synthesized
 top, and the floorplan and scan checks of the placed lane and the placed chip,
 each with a planted bad input that must fail. CI synthesizes and places the
 top against views of the placed lane, so it routes nothing. In a clean clone
-at commit af62c0a, `make ci THREADS=3 LANE_CORES=3` with an empty HOME passed
-in 578 s, beside a sign-off run.
+at commit 1b4bb9b, `make ci THREADS=3 LANE_CORES=3` with an empty HOME passed
+in 566 s.
 
 `make signoff` builds both levels and the mask ECO to GDS, runs `signoff` on
 each level as soon as its layout is built (beside the next level's flow),
