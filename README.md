@@ -213,14 +213,19 @@ Open:
   same routed netlists (10.90%) and `make idle-power-bad` fails its planted
   input as it must. The target therefore failed, and would still fail on the
   OPEN verdicts. No release commit is marked: the design is not signed off.
-- Weaknesses: `u_mf.term`'s reset survives in the control draw (it shows at
-  no port; yet a scratch probe of the unmutated RTL found terms in flight at
-  both resets of `resets_traffic`, and the STATUS read after the second
-  would show a line in progress if they stayed, so why the mutant passes is
-  not known), and `u_ctrl.u_ping.overrun_event`'s reset
-  survives again, because only scan capture edges showed it and the
-  testbench no longer treats those as operation (by reasoning it is
-  equivalent in operation: every reader of it is held in reset for the first
+- Weaknesses: `u_mf.term`'s reset survives in the control draw. The
+  mutant netlist that sign-off wrote (its mutants folder of the chip run)
+  shows that the mutant takes the reset off one flop only, `term[4].last`:
+  the mutant's select is ORed into that flop's reset, and the flop sits on
+  the chain from `term[0].last` to `term[6].last`, which is read only in
+  `term[6].valid && term[6].last`. The valid bits keep their reset, so a
+  stale `last` leaves the pipeline beside a low valid bit and changes
+  nothing that is read. By this reasoning the mutant is equivalent in
+  operation; sign-off's proof of it ended undecided, so it stays a
+  survivor. `u_ctrl.u_ping.overrun_event`'s reset survives again, because
+  only scan capture edges showed it and the testbench no longer treats
+  those as operation (by reasoning it is equivalent
+  in operation: every reader of it is held in reset for the first
   two core_clk edges after a release, and it takes its next value on the
   first); the masked-array change window compares lines g0-1 to g0+15 only
   (review row M2); the lane views are characterized at the data inputs'
