@@ -27,11 +27,10 @@ The RTL is frozen. The late change, a failed-element mask, is specified,
 reviewed and written as RTL, model and testbench patches in `eco/`, and laid
 out as an ECO on ECO run 10's routed database (mask ECO run 4); its sign-off
 gives SIGNOFF OPEN on the same two `tool:` items and nothing else (Status),
-so it is not signed off either. `make signoff` from a clean clone of commit
-ae8d6b5 rebuilt every level and reproduced each database of record exactly;
-it gave the same three verdicts and failed, on those verdicts and on the idle
-power check, whose bench had not been kept in step with the testbench
-(fixed after that commit; runs/make_signoff_1.rst).
+so it is not signed off either. `make signoff` from a clean clone of the
+release commit 250890b rebuilt every level, reproduced each database of
+record exactly, and passed every check of the project's own; it failed only
+on the chip's and the ECO's OPEN verdicts (runs/make_signoff_2.rst).
 
 ## Targets and results
 
@@ -48,7 +47,9 @@ sign-off figures of every level by mode and corner are in doc/figures.rst
 (`make doc-figures`). The mask ECO's figures are from mask ECO run 4
 (runs/simcoe_bf_mask_eco_4.rst, script of commit 0e9466b), signed off with
 `signoff run signoff/simcoe_bf_eco.toml -j 8 --record` started at commit
-af62c0a.
+af62c0a. `make signoff` from a clean clone of commit 250890b rebuilt every
+level to the same databases and gave the same sign-off figures at every
+level (runs/make_signoff_2.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -61,7 +62,7 @@ af62c0a.
 | top setup, func, slow corner, OCV | no violation | +0.019 ns, passes (ECO run 9: +0.053 ns; ECO run 7: -0.002 ns) | ECO run 10 sign-off |
 | top hold, every mode and corner | no violation | +0.050 ns, passes (ECO run 9: -0.007 ns on one scan hop in shift) | ECO run 10 sign-off |
 | top static IR drop | at most 2.0% | 0.72%, passes; 0.45% at the lane cells with the lane's own (`make ir-sum` on route run 5) | ECO run 10 sign-off |
-| idle standard-cell power | at most 15% of full load | 10.90% (6.43 of 59.00 mW, routed netlists with SPEF, typical) | `make idle-power-final` on route run 5 with ECO run 10, commit 88f4267 |
+| idle standard-cell power | at most 15% of full load | 10.90% (6.43 of 59.00 mW, routed netlists with SPEF, typical) | `make idle-power-final` on route run 5 with ECO run 10, commit 88f4267; the same in `make signoff` at the release commit 250890b |
 | starting utilization | 52% | 52.6% on a 1,663.20 um core (die 2,373.60 um, die_area_um2 goal passes) | `make utilization`, runs/simcoe_bf_place_4.rst |
 | cells, all levels | about 32,000 (estimate) | 36,423 logic cells at three lanes, the nearest to 32,000 within 3 to 5 (signoff all_levels_cells) | route run 3 |
 | top slew, capacitance, fanout, clock slew | within the Liberty and sign-off limits | no pin over; clock slew 131 ps at typical (limit 150 ps) | ECO run 10 sign-off |
@@ -80,6 +81,23 @@ report, a review row or a failing test. The outline that 52% starting
 utilization gives at that netlist is a 1,663.20 um core and a 2,373.60 um die
 (`make utilization`, runs/simcoe_bf_place_4.rst); it is a locked goal.
 
+Release 1.0 is commit 250890b. `make signoff THREADS=8 LANE_CORES=8
+SIGNOFF_THREADS=6` from a clean clone of it, with an empty build folder,
+took 3 h 50 min (13,821 s) on 15 cores (runs/make_signoff_2.rst). Every
+database it built equals the one of record by checksum (the lane's, each
+chip stage from floorplan to the final database apart from the global route
+database, whose detailed route is identical, each ECO round, the mask
+ECO's), and the GDS files hold the same records, with only their creation
+dates changed. Its verdicts: lane SIGNOFF PASS, chip SIGNOFF OPEN, mask ECO
+SIGNOFF OPEN, the last two on the two `tool:` items only. Every check of
+the project's own passed, and each planted bad input failed. `signoff run
+--release` in the same clone gave SIGNOFF PASS for the lane and SIGNOFF FAIL
+for the chip (29 groups passed) and the mask ECO (30 passed), failing only
+routing and drc on the `tool:` items, which the release bar does not admit.
+The release is therefore **not signed off**. The commits after it change
+only the README, runs/, the reasons in signoff/pending and doc/figures.rst,
+which that run wrote.
+
 Closed:
 - Specification, interface and integration notes (`doc/`), with the review
   table `doc/design_review.rst`, which also holds the late change's review.
@@ -93,7 +111,8 @@ Closed:
   edges, `make mutant-sram-enable-bad`).
 - `bf_lane` routed, filled at its own level, and signed off (SIGNOFF PASS);
   `signoff run signoff/bf_lane.toml --release` also gives SIGNOFF PASS at
-  commit 08151b5. The chip's and the ECO's release runs are in Open.
+  commit 08151b5 and in the clean clone of the release commit. The chip's
+  and the ECO's release runs are in Open.
 - Floorplan for the kit's NWell rule: bank rows 4,5 and 2,3 and every cell
   row stand at least NW.b1 (1.8 um, read from the kit's rule table) from an
   SRAM, held by the floorplan check; the crossbar hub is 175.68 um wide.
@@ -149,12 +168,13 @@ Open:
   the kit deck's NWell and nBuLay rules on the chip GDS with the SRAMs' own
   layout read none). Both were retried with signoff 1.6d on ECO run 10, and
   again on it in a later session (`signoff run --only routing` and `--only
-  drc`, same 48 ports and 194 markers).
-- `signoff run signoff/simcoe_bf.toml -j 4 --release` on ECO run 10
-  (build/signoff/simcoe_bf_release, started at commit 65f83d0): SIGNOFF FAIL,
-  29 groups passed (the record group compares the figures with
-  runs/signoff.csv); routing and DRC fail, since the release bar admits no
-  open item, `tool:` rows included.
+  drc`, same 48 ports and 194 markers), and in both clean-checkout runs of
+  `make signoff`.
+- `signoff run signoff/simcoe_bf.toml -j 4 --release` in the clean clone of
+  the release commit (runs/make_signoff_2.rst; before that on ECO run 10 at
+  commit 65f83d0, the same): SIGNOFF FAIL, 29 groups passed (the record
+  group compares the figures with runs/signoff.csv); routing and DRC fail,
+  since the release bar admits no open item, `tool:` rows included.
 - Standard-cell Liberty revision. Sign-off's timing scripts read the
   standard cells and the 256x64 SRAM from the flow platform's copy
   (standard-cell revision 0.1.3), and the pads and the 256x32 SRAM from the
@@ -194,25 +214,19 @@ Open:
   capacitance pin over, clock slew 132 ps, power 42.89 mW, IR 0.72%. `make
   handoff-eco` passes (117 s), and flat timing on its database passes
   (+0.015 ns, +0.043 ns). `signoff run signoff/simcoe_bf_eco.toml -j 5
-  --release` beside it (build/signoff/simcoe_bf_eco_release): SIGNOFF FAIL,
+  --release` beside it (build/signoff/simcoe_bf_eco_release), and again with
+  `-j 4` in the clean clone of the release commit: SIGNOFF FAIL,
   30 groups passed, routing and drc fail on the `tool:` items, which the
   release bar does not admit. Runs 2 and 3 (runs/simcoe_bf_mask_eco_2.rst,
   runs/simcoe_bf_mask_eco_3.rst) each left misses that the next run's
   script answers: clock slew on a new register, SRAM pin slew, and SRAM
   output capacitance and setup on frozen paths from nets that the
   incremental router lengthened.
-- `make signoff THREADS=8 LANE_CORES=8 SIGNOFF_THREADS=6` from a clean clone
-  of commit ae8d6b5 (runs/make_signoff_1.rst) took 3 h 52 min (13,932 s).
-  Every database it built equals the one of record by checksum (the lane's, each chip stage
-  from floorplan to the final database, each ECO round, the mask ECO's); the
-  GDS files differ only in their creation dates. Lane SIGNOFF PASS, chip
-  SIGNOFF OPEN and mask ECO SIGNOFF OPEN, each on the two `tool:` items only.
-  Of the project's checks, all passed but `idle-power-final` and
-  `idle-power-bad`, whose gate-level bench lacked the testbench's filter SRAM
-  package and model; with both added, `make idle-power-final` passes on the
-  same routed netlists (10.90%) and `make idle-power-bad` fails its planted
-  input as it must. The target therefore failed, and would still fail on the
-  OPEN verdicts. No release commit is marked: the design is not signed off.
+- `make signoff` fails at the release commit, on the chip's and the mask
+  ECO's OPEN verdicts alone (runs/make_signoff_2.rst). The run before it, at
+  commit ae8d6b5 (runs/make_signoff_1.rst), also failed the idle power
+  checks, whose bench lacked the testbench's filter SRAM package; fixed in
+  88f4267.
 - Weaknesses: `u_mf.term`'s reset survives in the control draw. The
   mutant netlist that sign-off wrote (its mutants folder of the chip run)
   shows that the mutant takes the reset off one flop only, `term[4].last`:
@@ -268,6 +282,6 @@ each level as soon as its layout is built (beside the next level's flow),
 then every check of the project's own with the pad list and the hand-off
 views, writes doc/figures.rst from the three sign-off reports (`make
 doc-figures`), and fails at the end if any check failed or any verdict is
-other than SIGNOFF PASS. From a clean clone of commit ae8d6b5 it took
-3 h 52 min (13,932 s) on 15 cores (runs/make_signoff_1.rst). Other
+other than SIGNOFF PASS. From a clean clone of the release commit 250890b
+it took 3 h 50 min (13,821 s) on 15 cores (runs/make_signoff_2.rst). Other
 targets: `make help`.
