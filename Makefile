@@ -75,12 +75,16 @@ ci-early: bf_lane-place bf_lane-abstract-place ## signoff --early on the placed 
 # Every level is built to GDS and signed off, and the project's own checks run. Each level's
 # sign-off starts in the background once its layout is built, so that it runs beside the next
 # level's flow. The checks wait for the lane's and the chip's sign-off, since the drop sum reads
-# both, and run beside the ECO's. The target fails at the end if any check failed or any level's
+# both, and run beside the ECO's, the ECO's own checks after the frozen chip's. The ECO's drop
+# sum waits for its sign-off. The target fails at the end if any check failed or any level's
 # verdict is other than SIGNOFF PASS, an OPEN verdict included.
 SIGNOFF_CHECKS := fourstate fourstate-bad clock-report clock-report-bad floorplan-check-top floorplan-check-top-bad scan-shift scan-shift-bad \
   flat-timing flat-timing-bad utilization utilization-bad idle-power-final idle-power-bad ir-sum ir-sum-bad \
   routing-layers routing-layers-bad drc-wells drc-wells-bad lane-fill-test pad-list pad-list-bad handoff \
-  mutant-sram-enable-bad
+  mutant-sram-enable-bad \
+  fourstate-eco scan-shift-eco floorplan-check-eco floorplan-check-eco-bad flat-timing-eco routing-layers-eco \
+  drc-wells-eco idle-power-eco idle-power-eco-bad clock-report-eco pad-list-eco
+SIGNOFF_LAST_CHECKS := ir-sum-eco
 SIGNOFF_THREADS ?= 6
 
 signoff: ## every level to GDS, the mask ECO included, signoff on each and the project's own checks
@@ -100,6 +104,10 @@ signoff: ## every level to GDS, the mask ECO included, signoff on each and the p
 	  tail -3 $(BUILD)/signoff_$$check.log; \
 	done; \
 	wait $$eco || failed="$$failed simcoe_bf_eco"; \
+	for check in $(SIGNOFF_LAST_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(BUILD)/signoff_$$check.log 2>&1 || failed="$$failed $$check"; \
+	  tail -3 $(BUILD)/signoff_$$check.log; \
+	done; \
 	$(MAKE) --no-print-directory doc-figures || failed="$$failed doc-figures"; \
 	if [ -n "$$failed" ]; then echo "make signoff: not signed off, failed or open:$$failed"; exit 1; fi; \
 	echo "make signoff: SIGNOFF PASS at every level and every check passed"

@@ -8,6 +8,27 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set misses 0
 
+# CHECK_SKIP names items that do not apply to the database at hand, each with its reason, as
+# item=reason separated by semicolons. A skipped item is printed, never passed silently.
+set skipped [dict create]
+foreach entry [split [expr {[info exists ::env(CHECK_SKIP)] ? $::env(CHECK_SKIP) : ""}] ";"] {
+  if {[string trim $entry] eq ""} continue
+  if {![regexp {^\s*(\w+)=(.+)$} $entry -> item reason]} {
+    error "check_floorplan: unparsed CHECK_SKIP entry '$entry'"
+  }
+  dict set skipped $item $reason
+}
+
+proc skip {item text} {
+  global skipped
+  if {![dict exists $skipped $item]} {
+    return 0
+  }
+  puts "check_floorplan: not applied  $text ([dict get $skipped $item])"
+  dict unset skipped $item
+  return 1
+}
+
 proc report {ok text} {
   global misses
   if {$ok} {
@@ -122,9 +143,11 @@ if {$lane_count} {
 }
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 lassign $utilization_range low high
-report [expr {$utilization >= $low && $utilization <= $high}] \
-  [format "utilization %.3f (cells %.0f um2, macros %.0f um2, core %.0f um2) within %s" \
-    $utilization $cell_area $macro_area $core_area $utilization_range]
+set text [format "utilization %.3f (cells %.0f um2, macros %.0f um2, core %.0f um2) within %s" \
+  $utilization $cell_area $macro_area $core_area $utilization_range]
+if {![skip utilization $text]} {
+  report [expr {$utilization >= $low && $utilization <= $high}] $text
+}
 report [expr {$unplaced == 0}] "every instance placed ($unplaced unplaced)"
 
 # SUPPLIES
@@ -340,7 +363,10 @@ if {$level eq "simcoe_bf"} {
     }
   }
   report [expr {$over_macro == 0}] "no standard cell over a macro ($over_macro)"
-  report [expr {$in_channel == 0}] "bank channel middles kept free ($in_channel cells inside)"
+  set text "bank channel middles kept free ($in_channel cells inside)"
+  if {![skip channels $text]} {
+    report [expr {$in_channel == 0}] $text
+  }
 }
 
 # SCAN CHAINS
@@ -357,10 +383,16 @@ proc scan_flops {block} {
   return $flops
 }
 
-# Buffers that repair put on a chain net are passed through, breadth first.
+# Buffers that repair puts on a chain net, and the delay cells of hold repair on a routed
+# database, are passed through, breadth first.
+proc passes {iterm} {
+  return [expr {[[$iterm getMTerm] getName] eq "A" &&
+    [regexp {^sg13g2_(buf|dlygate)\w*$} [[[$iterm getInst] getMaster] getName]]}]
+}
+
 proc next_flop {net} {
   set frontier [list $net]
-  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+  for {set depth 0} {$depth < 32 && [llength $frontier]} {incr depth} {
     set buffers {}
     foreach current $frontier {
       foreach iterm [$current getITerms] {
@@ -368,7 +400,7 @@ proc next_flop {net} {
         if {$pin eq "SCD" || ($pin eq "scan_in" && [[[$iterm getInst] getMaster] getName] eq "bf_lane")} {
           return [$iterm getInst]
         }
-        if {$pin eq "A" && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        if {[passes $iterm]} {
           lappend buffers [[[$iterm getInst] findITerm X] getNet]
         }
         # A lane's scan_in is gated with scan_en.
@@ -383,13 +415,13 @@ proc next_flop {net} {
 }
 
 proc chain_net_end {net} {
-  for {set depth 0} {$depth < 16} {incr depth} {
+  for {set depth 0} {$depth < 32} {incr depth} {
     if {[llength [$net getBTerms]]} {
       return $net
     }
     set buffer ""
     foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "A" && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      if {[passes $iterm]} {
         set buffer [$iterm getInst]
       }
     }
@@ -470,14 +502,14 @@ foreach start $starts end $ends {
   # The chain's last net may also feed functional logic through buffers, so the mux input is
   # looked for on the net itself and behind its buffers.
   set frontier [list $raw_net]
-  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+  for {set depth 0} {$depth < 32 && [llength $frontier]} {incr depth} {
     set buffered {}
     foreach net $frontier {
       foreach iterm [$net getITerms] {
         if {[[$iterm getInst] getName] eq $end && [[$iterm getMTerm] getName] eq "A1"} {
           set reaches 1
         }
-        if {[[$iterm getMTerm] getName] eq "A" && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        if {[passes $iterm]} {
           lappend buffered [[[$iterm getInst] findITerm X] getNet]
         }
       }
@@ -500,6 +532,9 @@ foreach start $starts {
 }
 report [expr {![llength $bad_tails]}] "no chain ends on a synchronizer's first stage ([llength $bad_tails])"
 
+if {[dict size $skipped]} {
+  error "check_floorplan: CHECK_SKIP names no item [dict keys $skipped]"
+}
 if {$misses} {
   puts "check_floorplan: $level FAIL, $misses miss(es)"
   exit 1

@@ -9,17 +9,39 @@ foreach iterm [[[$block findBTerm "adc_b_data\[2\]"] getNet] getITerms] {
     set start [[[$iterm getInst] findITerm p2c] getNet]
   }
 }
+# On a routed database the chain input passes hold delay cells first.
 set first ""
-foreach iterm [$start getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SCD"} { set first [$iterm getInst] }
-}
-set cut [odb::dbNet_create $block check_cut_chain]
-foreach iterm [[[$first findITerm Q] getNet] getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SCD"} {
-    $iterm disconnect
-    $iterm connect $cut
+for {set depth 0} {$depth < 32 && $first eq ""} {incr depth} {
+  set next ""
+  foreach iterm [$start getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} { set first [$iterm getInst] }
+    if {[[$iterm getMTerm] getName] eq "A" && [regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+      set next [[[$iterm getInst] findITerm X] getNet]
+    }
   }
+  if {$next eq ""} break
+  set start $next
 }
+if {$first eq ""} { error "floorplan_bad_top: no first flop on chain 2" }
+set cut [odb::dbNet_create $block check_cut_chain]
+set net [[$first findITerm Q] getNet]
+set cuts 0
+for {set depth 0} {$depth < 32 && !$cuts} {incr depth} {
+  set next ""
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      $iterm disconnect
+      $iterm connect $cut
+      incr cuts
+    }
+    if {[[$iterm getMTerm] getName] eq "A" && [regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+      set next [[[$iterm getInst] findITerm X] getNet]
+    }
+  }
+  if {$next eq ""} break
+  set net $next
+}
+if {!$cuts} { error "floorplan_bad_top: no second flop on chain 2" }
 
 foreach inst [$block getInsts] {
   if {[regexp {g_bank\\?\[0\\?\][./]u_bank[./]u_sram[./]u_macro$} [$inst getName]]} {

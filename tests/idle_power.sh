@@ -12,6 +12,7 @@ netlist=build/simcoe_bf/results/1_synth.v
 lane_netlist=build/bf_lane/results/1_synth.v
 spef=""
 lane_spef=""
+tree=.
 while [ $# -gt 0 ]; do
   case $1 in
     --name) name=$2; shift 2 ;;
@@ -19,7 +20,8 @@ while [ $# -gt 0 ]; do
     --lane-netlist) lane_netlist=$2; shift 2 ;;
     --spef) spef=$2; shift 2 ;;
     --lane-spef) lane_spef=$2; shift 2 ;;
-    *) fail "unknown argument $1 (options: --name --netlist --lane-netlist --spef --lane-spef)" ;;
+    --sources) tree=$2; shift 2 ;;
+    *) fail "unknown argument $1 (options: --name --netlist --lane-netlist --spef --lane-spef --sources)" ;;
   esac
 done
 work=build/checks/$name
@@ -33,19 +35,20 @@ done
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cell_liberty=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 pad_liberty=$kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+# The bench and RTL come from another tree with --sources, such as the ECO's patched copy.
 memories=(
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
-  tb/filter_sram_pkg.sv
-  tb/sram_256x64_model.sv
+  $tree/tb/filter_sram_pkg.sv
+  $tree/tb/sram_256x64_model.sv
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 )
-bench=(tb/spi_host.sv tb/adc_source.sv tb/out_monitor.sv tb/simcoe_bf_tb.sv)
+bench=($tree/tb/spi_host.sv $tree/tb/adc_source.sv $tree/tb/out_monitor.sv $tree/tb/simcoe_bf_tb.sv)
 for file in $cell_liberty $pad_liberty "${memories[@]}" "${bench[@]}" $netlist $lane_netlist $spef $lane_spef; do
   [ -f $file ] || fail "missing $file"
 done
 grep -q "^module simcoe_bf" $netlist || fail "$netlist holds no module simcoe_bf"
 grep -q "^module bf_lane" $lane_netlist || fail "$lane_netlist holds no module bf_lane"
-for file in rtl/*.sv; do
+for file in $tree/rtl/*.sv; do
   [ $file -nt $netlist ] && echo "idle_power: note: $file is newer than $netlist"
 done
 
