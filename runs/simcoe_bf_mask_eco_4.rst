@@ -100,3 +100,16 @@ What it leaves
   endpoint's worst path, does not reach it.
 * The router reroutes frozen nets that no change touches; the script's rules guard the SRAM
   outputs and the listed paths, not every frozen net.
+
+Correction
+----------
+
+The NW.b1 markers are not where this record puts them. A later reading of sign-off's wells
+report (``make signoff`` at commit 250890b), marker by marker against the macro outlines of
+the final database, found all 194 that sign-off counts outside the SRAMs: PWell strips
+narrower than 1.8 um between the standard-cell rows' NWell and an SRAM's edge NWell (172 strips
+1.68 um wide beside the side edges, where the rows end 1.92 um from the SRAM and the cells'
+NWell reaches 0.24 um past their boundary, 4 strips 1.565 um tall above the MX SRAMs, and 18
+pieces at the corners). The 520 inside banks 2 to 5 are the ones that sign-off leaves out. The
+keep-out was measured from the SRAM outline, while the rule runs from NWell to NWell, so the
+item is the floorplan's and no longer a ``tool:`` row.

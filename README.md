@@ -16,18 +16,21 @@ PASS, with its own metal fill). The chip top, route run 5 with ECO run 10,
 is routed with GDS, seal ring and fill, and its sign-off gives **SIGNOFF
 OPEN**: every check passes (setup, hold in every mode, slew, capacitance,
 clock slew, equivalence, gate-level simulation, power, IR, LVS, the routing
-rules) except two items on `tool:` rows of `signoff/pending`, where the
-command misreads this design (the bond pads counted as signal nets above
-Metal5, and NW.b1 markers from its black-box view of the kit's SRAMs); the
-project's own checks that stand in for them pass. Only SIGNOFF PASS is signed
-off, so the chip is **not signed off**. The project's flat timing check
+rules) except two items in `signoff/pending`. One is a `tool:` row, where
+the command counts the bond pads as signal nets above Metal5. The other is
+the floorplan's: 194 NW.b1 markers, PWell strips narrower than 1.8 um
+between the standard-cell rows' NWell and the SRAMs' edge NWell, because the
+rows' keep-out is measured from the SRAM outline and not from its NWell
+(release 1.2 measures it from NWell to NWell). The project's own checks
+stand in for both and pass. Only SIGNOFF PASS is signed off, so the chip is
+**not signed off**. The project's flat timing check
 passes, reading the cells that sign-off reads; at the kit's newer
 standard-cell revision the same path misses setup by 0.243 ns (Status).
 The RTL is frozen. The late change, a failed-element mask, is specified,
 reviewed and written as RTL, model and testbench patches in `eco/`, and laid
 out as an ECO on ECO run 10's routed database (mask ECO run 4); its sign-off
-gives SIGNOFF OPEN on the same two `tool:` items and nothing else (Status),
-so it is not signed off either. `make signoff` from a clean clone of the
+gives SIGNOFF OPEN on the same two items and nothing else (Status), so it
+is not signed off either. `make signoff` from a clean clone of the
 release commit 250890b rebuilt every level, reproduced each database of
 record exactly, and passed every check of the project's own; it failed only
 on the chip's and the ECO's OPEN verdicts (runs/make_signoff_2.rst).
@@ -68,7 +71,7 @@ level (runs/make_signoff_2.rst).
 | top slew, capacitance, fanout, clock slew | within the Liberty and sign-off limits | no pin over; clock slew 131 ps at typical (limit 150 ps) | ECO run 10 sign-off |
 | chip power | (reported) | 42.77 mW, func workload (runs/signoff.csv) | ECO run 10 sign-off |
 | chip LVS | clean | passes (26 items) | ECO run 10 sign-off |
-| chip DRC | clean | 194 NW.b1 along the SRAM edges in sign-off's black-box view (**open**, `tool:` row); the kit's well rules on the chip GDS with the SRAMs' own layout read none (`make drc-wells`, 8.5 min) | ECO run 10 sign-off |
+| chip DRC | clean | 194 NW.b1 (**open**): PWell strips 1.0 to 1.68 um wide between the rows' NWell and the SRAMs' edge NWell, all outside the SRAMs, which sign-off reads as black boxes; the kit's well rules on the chip GDS with the SRAMs' own layout read none (`make drc-wells`, 8.5 min) | ECO run 10 sign-off |
 | scan | four equal chains | 1,602, 1,602, 1,601, 1,601 flops (placed route run 4, `make floorplan-check-top`); shift passes pad to pad on route run 3 | `make scan-shift` on route run 3 |
 | late change (mask ECO) | sign-off of the change on the frozen database | SIGNOFF OPEN on the two `tool:` items only: setup +0.015 ns, hold +0.043 ns, no slew or capacitance pin over, clock slew 132 ps, 980 cells added, 2,024 nets rerouted, [frozen] and equivalence pass | mask ECO run 4 sign-off |
 | pad list | every pad, side and order as in the interface | 64 pads, matches `doc/interface.rst` (`doc/pad_list.rst`) | `make pad-list` on route run 5 with ECO run 10 |
@@ -113,9 +116,11 @@ Closed:
   `signoff run signoff/bf_lane.toml --release` also gives SIGNOFF PASS at
   commit 08151b5 and in the clean clone of the release commit. The chip's
   and the ECO's release runs are in Open.
-- Floorplan for the kit's NWell rule: bank rows 4,5 and 2,3 and every cell
-  row stand at least NW.b1 (1.8 um, read from the kit's rule table) from an
-  SRAM, held by the floorplan check; the crossbar hub is 175.68 um wide.
+- Floorplan for the kit's NWell rule between macros: bank rows 4,5 and 2,3
+  stand at least NW.b1 (1.8 um, read from the kit's rule table) apart, held
+  by the floorplan check; the crossbar hub is 175.68 um wide. Every cell row
+  stands 1.8 um from an SRAM's outline, which is not enough from NWell to
+  NWell (Open).
   Route run 4's detailed route took 32 min and ended clean (route run 3:
   1 h 43 min, one short left).
 - ECO stage on the routed database (`make simcoe_bf-eco`), in three rounds,
@@ -143,7 +148,15 @@ Closed:
   netlists (`make idle-power-final`), the drop at the lane cells (`make
   ir-sum`), routing layers of the routed chip (`make routing-layers`), the
   kit's well rules on the chip GDS with the SRAMs' own layout (`make
-  drc-wells`) and the lane's fill (`make lane-fill-test`).
+  drc-wells`) and the lane's fill (`make lane-fill-test`). The same checks
+  run on the mask ECO's database, netlist and GDS (`make fourstate-eco`,
+  `scan-shift-eco`, `floorplan-check-eco`, `flat-timing-eco`,
+  `routing-layers-eco`, `drc-wells-eco`, `idle-power-eco`, `ir-sum-eco`,
+  `clock-report-eco`, `pad-list-eco`, and `handoff-eco`). The floorplan check
+  and the idle power check were changed for them (hold delay cells passed
+  through on a routed chain, items that do not apply named with their
+  reason, the bench taken from the patched sources), and each has a bad
+  input on the ECO (`floorplan-check-eco-bad`, `idle-power-eco-bad`).
 - Gate-level simulation passes from every start on the synthesized netlist
   and, in sign-off's gatesim group, on ECO run 10's routed netlist (24
   items). `resets_min` failed there
@@ -160,16 +173,27 @@ Closed:
 
 Open:
 - The chip top is not signed off: its sign-off verdict is SIGNOFF OPEN, on
-  two `tool:` rows only (see Targets). The bond pads' pins on TopMetal2 are
-  counted as signal nets above Metal5 (`make routing-layers` stands in: it
-  reads the routed database and passes, no signal wire or via above Metal5
-  outside the pad cells), and sign-off's black-box view of the kit's SRAMs
-  gives 194 NW.b1 markers along the SRAM edges (`make drc-wells` stands in:
-  the kit deck's NWell and nBuLay rules on the chip GDS with the SRAMs' own
-  layout read none). Both were retried with signoff 1.6d on ECO run 10, and
-  again on it in a later session (`signoff run --only routing` and `--only
-  drc`, same 48 ports and 194 markers), and in both clean-checkout runs of
-  `make signoff`.
+  two rows of `signoff/pending` (see Targets). The bond pads' pins on
+  TopMetal2 are counted as signal nets above Metal5, a `tool:` row (`make
+  routing-layers` stands in: it reads the routed database and passes, no
+  signal wire or via above Metal5 outside the pad cells). The 194 NW.b1
+  markers are the floorplan's. Read marker by marker against the macro
+  outlines (sign-off's wells report of `make signoff` at 250890b), every one
+  lies outside the SRAMs: 172 PWell strips 1.68 um wide beside the SRAMs'
+  side edges, where the rows end 1.92 um from the SRAM and the cells' NWell
+  reaches 0.24 um past their boundary, 4 strips 1.565 um tall above the MX
+  SRAMs, whose NWell reaches 0.225 um past the outline there, and 18 short
+  pieces at the corners. Sign-off reads the SRAMs as black boxes without
+  their taps and takes their edge NWell as a net of its own. In the full
+  layout both NWells are on VDD, and `make drc-wells` (the kit deck's NWell
+  and nBuLay rules on the chip GDS with the SRAMs' own layout) reads none.
+  The layout can meet the black-box reading too, since only the row ends
+  move, so release 1.2 measures the keep-out from NWell to NWell. The 520
+  markers inside banks 2 to 5 are inside the black boxes and are not
+  counted. Earlier records (route run 4, ECO runs 7 and 10, mask ECO run 4,
+  make signoff run 2) gave the markers as lying inside the SRAMs' black-box
+  view; each has a correction. Both items were retried with signoff 1.6d in
+  both clean-checkout runs of `make signoff`.
 - `signoff run signoff/simcoe_bf.toml -j 4 --release` in the clean clone of
   the release commit (runs/make_signoff_2.rst; before that on ECO run 10 at
   commit 65f83d0, the same): SIGNOFF FAIL, 29 groups passed (the record
@@ -280,7 +304,7 @@ in 566 s.
 `make signoff` builds both levels and the mask ECO to GDS, runs `signoff` on
 each level as soon as its layout is built (beside the next level's flow),
 then every check of the project's own with the pad list and the hand-off
-views, writes doc/figures.rst from the three sign-off reports (`make
+views, on the frozen chip and again on the mask ECO (the `*-eco` targets), writes doc/figures.rst from the three sign-off reports (`make
 doc-figures`), and fails at the end if any check failed or any verdict is
 other than SIGNOFF PASS. From a clean clone of the release commit 250890b
 it took 3 h 50 min (13,821 s) on 15 cores (runs/make_signoff_2.rst). Other
