@@ -23,8 +23,9 @@ clean:
 SIGNOFF_OUT := $(BUILD)/signoff
 CHECK_DB := build/check
 
+# The check's own exit status decides, not that of the filter behind it.
 floorplan-check-lane: bf_lane-place ## floorplan and scan targets on the placed lane
-	CHECK_LEVEL=bf_lane CHECK_ODB=build/bf_lane/results/3_place.odb CHECK_CONFIG=flow/bf_lane/config.mk \
+	set -o pipefail; CHECK_LEVEL=bf_lane CHECK_ODB=build/bf_lane/results/3_place.odb CHECK_CONFIG=flow/bf_lane/config.mk \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl | grep check_floorplan
 
 # The check must reject a lane whose scan_out pin was moved to the east edge.
@@ -36,8 +37,10 @@ floorplan-check-bad: bf_lane-place ## the floorplan check fails on a planted bad
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(CHECK_DB)/bad_pin_check.log
 	grep -q "MISS  every signal pin on the west edge (1 elsewhere, first scan_out)" $(CHECK_DB)/bad_pin_check.log
 
+FLOORPLAN_TOP_ODB ?= build/simcoe_bf/results/3_place.odb
+
 floorplan-check-top: simcoe_bf-place bf_lane-place ## floorplan, pad and scan targets on the placed chip
-	CHECK_LEVEL=simcoe_bf CHECK_ODB=build/simcoe_bf/results/3_place.odb CHECK_CONFIG=flow/simcoe_bf/config.mk \
+	set -o pipefail; CHECK_LEVEL=simcoe_bf CHECK_ODB=$(FLOORPLAN_TOP_ODB) CHECK_CONFIG=flow/simcoe_bf/config.mk \
 	  CHECK_LANE_ODB=build/bf_lane/results/3_place.odb \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl | grep check_floorplan
 
