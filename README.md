@@ -25,15 +25,17 @@ rows' keep-out is measured from the SRAM outline and not from its NWell
 stand in for both and pass. Only SIGNOFF PASS is signed off, so the chip is
 **not signed off**. The project's flat timing check
 passes, reading the cells that sign-off reads; at the kit's newer
-standard-cell revision the same path misses setup by 0.243 ns (Status).
+standard-cell revision (0.1.4) the same path misses setup by 0.243 ns, all
+of it from that revision's input-pin capacitance ranges (Open).
 The RTL is frozen. The late change, a failed-element mask, is specified,
 reviewed and written as RTL, model and testbench patches in `eco/`, and laid
 out as an ECO on ECO run 10's routed database (mask ECO run 4); its sign-off
 gives SIGNOFF OPEN on the same two items and nothing else (Status), so it
-is not signed off either. `make signoff` from a clean clone of the
-release commit 250890b rebuilt every level, reproduced each database of
-record exactly, and passed every check of the project's own; it failed only
-on the chip's and the ECO's OPEN verdicts (runs/make_signoff_2.rst).
+is not signed off either. Release 1.1 is commit 26a2f04. `make signoff`
+from a clean clone of it rebuilt every level, reproduced each database of
+record, and ran every check of the project's own on the frozen chip and
+again on the mask ECO; every check passed, and the target failed only on
+the chip's and the ECO's OPEN verdicts (runs/make_signoff_3.rst).
 
 ## Targets and results
 
@@ -50,9 +52,10 @@ sign-off figures of every level by mode and corner are in doc/figures.rst
 (`make doc-figures`). The mask ECO's figures are from mask ECO run 4
 (runs/simcoe_bf_mask_eco_4.rst, script of commit 0e9466b), signed off with
 `signoff run signoff/simcoe_bf_eco.toml -j 8 --record` started at commit
-af62c0a. `make signoff` from a clean clone of commit 250890b rebuilt every
-level to the same databases and gave the same sign-off figures at every
-level (runs/make_signoff_2.rst).
+af62c0a. `make signoff` from clean clones of commit 250890b (release 1.0)
+and of commit 26a2f04 (release 1.1) rebuilt every level to the same
+databases and gave the same sign-off figures at every level
+(runs/make_signoff_2.rst, runs/make_signoff_3.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -65,15 +68,15 @@ level (runs/make_signoff_2.rst).
 | top setup, func, slow corner, OCV | no violation | +0.019 ns, passes (ECO run 9: +0.053 ns; ECO run 7: -0.002 ns) | ECO run 10 sign-off |
 | top hold, every mode and corner | no violation | +0.050 ns, passes (ECO run 9: -0.007 ns on one scan hop in shift) | ECO run 10 sign-off |
 | top static IR drop | at most 2.0% | 0.72%, passes; 0.45% at the lane cells with the lane's own (`make ir-sum` on route run 5) | ECO run 10 sign-off |
-| idle standard-cell power | at most 15% of full load | 10.90% (6.43 of 59.00 mW, routed netlists with SPEF, typical) | `make idle-power-final` on route run 5 with ECO run 10, commit 88f4267; the same in `make signoff` at the release commit 250890b |
+| idle standard-cell power | at most 15% of full load | 10.90% (6.43 of 59.00 mW, routed netlists with SPEF, typical); mask ECO 11.05% (6.54 of 59.20 mW) | `make idle-power-final` and `make idle-power-eco` in `make signoff` at the release commit 26a2f04 |
 | starting utilization | 52% | 52.6% on a 1,663.20 um core (die 2,373.60 um, die_area_um2 goal passes) | `make utilization`, runs/simcoe_bf_place_4.rst |
 | cells, all levels | about 32,000 (estimate) | 36,423 logic cells at three lanes, the nearest to 32,000 within 3 to 5 (signoff all_levels_cells) | route run 3 |
 | top slew, capacitance, fanout, clock slew | within the Liberty and sign-off limits | no pin over; clock slew 131 ps at typical (limit 150 ps) | ECO run 10 sign-off |
 | chip power | (reported) | 42.77 mW, func workload (runs/signoff.csv) | ECO run 10 sign-off |
 | chip LVS | clean | passes (26 items) | ECO run 10 sign-off |
 | chip DRC | clean | 194 NW.b1 (**open**): PWell strips 1.0 to 1.68 um wide between the rows' NWell and the SRAMs' edge NWell, all outside the SRAMs, which sign-off reads as black boxes; the kit's well rules on the chip GDS with the SRAMs' own layout read none (`make drc-wells`, 8.5 min) | ECO run 10 sign-off |
-| scan | four equal chains | 1,602, 1,602, 1,601, 1,601 flops (placed route run 4, `make floorplan-check-top`); shift passes pad to pad on route run 3 | `make scan-shift` on route run 3 |
-| late change (mask ECO) | sign-off of the change on the frozen database | SIGNOFF OPEN on the two `tool:` items only: setup +0.015 ns, hold +0.043 ns, no slew or capacitance pin over, clock slew 132 ps, 980 cells added, 2,024 nets rerouted, [frozen] and equivalence pass | mask ECO run 4 sign-off |
+| scan | four equal chains | 1,602, 1,602, 1,601, 1,601 flops; mask ECO 1,620, 1,620, 1,619, 1,619; shift passes pad to pad on both routed netlists | `make floorplan-check-top`, `scan-shift`, `floorplan-check-eco` and `scan-shift-eco` in `make signoff` at 26a2f04 |
+| late change (mask ECO) | sign-off of the change on the frozen database | SIGNOFF OPEN on the frozen design's two items only: setup +0.015 ns, hold +0.043 ns, no slew or capacitance pin over, clock slew 132 ps, 980 cells added, 2,024 nets rerouted, [frozen] and equivalence pass; every own check passes on it | mask ECO run 4 sign-off; own checks in `make signoff` at 26a2f04 |
 | pad list | every pad, side and order as in the interface | 64 pads, matches `doc/interface.rst` (`doc/pad_list.rst`) | `make pad-list` on route run 5 with ECO run 10 |
 
 ## Status
@@ -84,22 +87,27 @@ report, a review row or a failing test. The outline that 52% starting
 utilization gives at that netlist is a 1,663.20 um core and a 2,373.60 um die
 (`make utilization`, runs/simcoe_bf_place_4.rst); it is a locked goal.
 
-Release 1.0 is commit 250890b. `make signoff THREADS=8 LANE_CORES=8
+Release 1.1 is commit 26a2f04. `make signoff THREADS=8 LANE_CORES=8
 SIGNOFF_THREADS=6` from a clean clone of it, with an empty build folder,
-took 3 h 50 min (13,821 s) on 15 cores (runs/make_signoff_2.rst). Every
+took 4 h 1 min (14,475 s) on 15 cores (runs/make_signoff_3.rst). Every
 database it built equals the one of record by checksum (the lane's, each
 chip stage from floorplan to the final database apart from the global route
 database, whose detailed route is identical, each ECO round, the mask
 ECO's), and the GDS files hold the same records, with only their creation
 dates changed. Its verdicts: lane SIGNOFF PASS, chip SIGNOFF OPEN, mask ECO
-SIGNOFF OPEN, the last two on the two `tool:` items only. Every check of
-the project's own passed, and each planted bad input failed. `signoff run
---release` in the same clone gave SIGNOFF PASS for the lane and SIGNOFF FAIL
-for the chip (29 groups passed) and the mask ECO (30 passed), failing only
-routing and drc on the `tool:` items, which the release bar does not admit.
-The release is therefore **not signed off**. The commits after it change
-only the README, runs/, the reasons in signoff/pending and doc/figures.rst,
-which that run wrote.
+SIGNOFF OPEN, the last two on the same two items (routing top_layer, a
+`tool:` row, and drc NW.b1, the floorplan's). Every check of the project's
+own passed on the frozen chip and again on the mask ECO, and each planted
+bad input failed. The release is therefore **not signed off**. The commits
+after it change only the README, runs/, doc/figures.rst, which that run
+wrote, doc/design_review.rst and the reasons in signoff/pending.
+
+Release 1.0 (commit 250890b, runs/make_signoff_2.rst) gave the same
+databases and verdicts, with the project's own checks on the frozen chip
+only. `signoff run --release` there gave SIGNOFF PASS for the lane and
+SIGNOFF FAIL for the chip (29 groups passed) and the mask ECO (30 passed),
+failing only routing and drc, which the release bar does not admit; it was
+not run again at release 1.1.
 
 Closed:
 - Specification, interface and integration notes (`doc/`), with the review
@@ -192,40 +200,52 @@ Open:
   markers inside banks 2 to 5 are inside the black boxes and are not
   counted. Earlier records (route run 4, ECO runs 7 and 10, mask ECO run 4,
   make signoff run 2) gave the markers as lying inside the SRAMs' black-box
-  view; each has a correction. Both items were retried with signoff 1.6d in
-  both clean-checkout runs of `make signoff`.
+  view; each has a correction. Both items stand again, with signoff 1.6d, in
+  the three clean-checkout runs of `make signoff`.
 - `signoff run signoff/simcoe_bf.toml -j 4 --release` in the clean clone of
-  the release commit (runs/make_signoff_2.rst; before that on ECO run 10 at
+  release 1.0 (runs/make_signoff_2.rst; before that on ECO run 10 at
   commit 65f83d0, the same): SIGNOFF FAIL, 29 groups passed (the record
   group compares the figures with runs/signoff.csv); routing and DRC fail,
-  since the release bar admits no open item, `tool:` rows included.
+  since the release bar admits no open item, `tool:` rows included. It was
+  not run again at release 1.1, whose databases are the same.
 - Standard-cell Liberty revision. Sign-off's timing scripts read the
-  standard cells and the 256x64 SRAM from the flow platform's copy
-  (standard-cell revision 0.1.3), and the pads and the 256x32 SRAM from the
-  kit; the flow reads the same files. `make flat-timing` now reads those
-  files too and passes on ECO run 10 (func slow setup +0.019 ns, hold
-  +0.055 ns in func and +0.050 ns in shift and capture at fast, flat and by
-  the lane views alike, equal to sign-off; 68 s, commit bcddcdc). With the
-  kit's own revision 0.1.4 (`scripts/flat_timing.sh --cells kit`) the same
-  sessions read setup -0.243 ns on `u_env.input_im[2]` to
-  `u_env.abs_im[32]`, so at 0.1.4 the chip would need closing again. The
-  lane's timing views are written from the kit's revision 0.1.4, not from the
-  files sign-off reads for the top; flat (0.1.3 lane cells) and abstract
-  (0.1.4 views) agree on every mode's worst slack, and differ by up to
-  0.28 ns at the lane boundaries, where the least slack is 1.64 ns of setup
-  and 0.170 ns of hold at fast (the views read 0.192 ns there, 22 ps
-  optimistic). The comment
-  in flow/bf_lane/abstract.tcl that sign-off reads the kit's revision is
-  wrong; it stays, since editing the script would rebuild every stage after
-  the lane's views.
+  standard cells from the flow platform's copy (revision 0.1.3), the 256x64
+  SRAM from its own copy of the platform's file (equal to the kit's), and
+  the pads and the 256x32 SRAM from the kit; the flow reads the platform's
+  standard cells too. `make flat-timing` reads the files that sign-off reads
+  and passes on ECO run 10 (func slow setup +0.019 ns, hold +0.055 ns in
+  func and +0.050 ns in shift and capture at fast, flat and by the lane
+  views alike, equal to sign-off). With the kit's revision 0.1.4
+  (`scripts/flat_timing.sh --cells kit`) the same sessions read setup
+  -0.243 ns on `u_env.input_im[2]` to `u_env.abs_im[32]`. Liberty revision
+  run 1 (runs/liberty_revision_1.rst) traced the whole 0.262 ns to the input
+  pins' capacitance ranges: 0.1.4 without them gives +0.019 ns, and 0.1.3
+  with 0.1.4's ranges gives -0.243 ns. OpenSTA takes the upper end for max
+  delay and the lower end for min delay, and the other table changes move
+  the path by 0.1 ps. The lane's timing views are written from 0.1.4; flat
+  (0.1.3 lane cells) and abstract (0.1.4 views) agree on every mode's worst
+  slack, and differ by up to 0.28 ns at the lane boundaries. The comment in
+  flow/bf_lane/abstract.tcl that sign-off reads the kit's revision is wrong
+  at this commit; it stays, since editing the script would rebuild every
+  stage after the lane's views.
+- Release 1.2 is in progress on the branch `release-1.2`, not yet on main:
+  rows cut from NWell to NWell at the SRAMs (runs/simcoe_bf_place_5.rst)
+  and the kit's 0.1.4 standard cells in every reader (the flow of both
+  levels, each sign-off corner, the SRAM views, flat timing, the clock
+  report). A first rebuild there at four threads reached, by the flow's
+  own reports: lane setup +0.09 ns; chip global route -0.632 ns
+  (`u_env.magnitude[33]`, behind two hold delay cells of the clock tree
+  stage's repair); the ECO stage's three rounds -1.021, -0.751 and +0.022
+  ns before each round and +0.053 ns of setup after the last, hold
+  +0.053 ns in func and -0.030 ns on two shift endpoints. Its sign-off and
+  the ECO's rebuild are still to run.
 - The mask ECO, mask ECO run 4 on ECO run 10 (`make simcoe_bf_eco-final
   THREADS=8`, runs/simcoe_bf_mask_eco_4.rst), is not signed off: its
   sign-off (`signoff run signoff/simcoe_bf_eco.toml -j 8 --record`,
   build/signoff/simcoe_bf_eco, started at commit af62c0a) gives SIGNOFF OPEN,
-  open only on the frozen design's two `tool:` items (routing top_layer, drc
-  NW.b1), for which `make routing-layers` and `make drc-wells
-  WELLS_GDS=build/simcoe_bf_eco/results/7_chip.gds` stand in (drc-wells
-  passes on its GDS). Every other group passes: goals (980 cells added of at
+  open only on the frozen design's two items (routing top_layer, a `tool:`
+  row, and drc NW.b1, the frozen floorplan's), for which `make
+  routing-layers-eco` and `make drc-wells-eco` stand in and pass. Every other group passes: goals (980 cells added of at
   most 1,100, none removed or moved, 2,024 nets rerouted of at most 2,200,
   range_cycles 2,139, lane_latency 7), [frozen] (ports, pins, pin order,
   outline, placement), equivalence against the patched RTL, bench with the
@@ -239,18 +259,21 @@ Open:
   handoff-eco` passes (117 s), and flat timing on its database passes
   (+0.015 ns, +0.043 ns). `signoff run signoff/simcoe_bf_eco.toml -j 5
   --release` beside it (build/signoff/simcoe_bf_eco_release), and again with
-  `-j 4` in the clean clone of the release commit: SIGNOFF FAIL,
-  30 groups passed, routing and drc fail on the `tool:` items, which the
-  release bar does not admit. Runs 2 and 3 (runs/simcoe_bf_mask_eco_2.rst,
+  `-j 4` in the clean clone of release 1.0: SIGNOFF FAIL, 30 groups
+  passed, routing and drc fail on the two open items, which the release bar
+  does not admit. Runs 2 and 3 (runs/simcoe_bf_mask_eco_2.rst,
   runs/simcoe_bf_mask_eco_3.rst) each left misses that the next run's
   script answers: clock slew on a new register, SRAM pin slew, and SRAM
   output capacitance and setup on frozen paths from nets that the
   incremental router lengthened.
-- `make signoff` fails at the release commit, on the chip's and the mask
-  ECO's OPEN verdicts alone (runs/make_signoff_2.rst). The run before it, at
-  commit ae8d6b5 (runs/make_signoff_1.rst), also failed the idle power
-  checks, whose bench lacked the testbench's filter SRAM package; fixed in
-  88f4267.
+- `make signoff` fails at the release commit 26a2f04, on the chip's and the
+  mask ECO's OPEN verdicts alone (runs/make_signoff_3.rst), as it did at
+  release 1.0 (runs/make_signoff_2.rst). The run at commit ae8d6b5
+  (runs/make_signoff_1.rst) also failed the idle power checks, whose bench
+  lacked the testbench's filter SRAM package; fixed in 88f4267. Until
+  commit 26a2f04 the targets `floorplan-check-lane` and `floorplan-check-top`
+  piped the check into `grep`, which hid its exit status, so a miss would
+  not have failed them; their logs in runs 1 and 2 hold no miss.
 - Weaknesses: `u_mf.term`'s reset survives in the control draw. The
   mutant netlist that sign-off wrote (its mutants folder of the chip run)
   shows that the mutant takes the reset off one flop only, `term[4].last`:
@@ -298,14 +321,15 @@ placement, `signoff run --early` on the placed lane and on the synthesized
 top, and the floorplan and scan checks of the placed lane and the placed chip,
 each with a planted bad input that must fail. CI synthesizes and places the
 top against views of the placed lane, so it routes nothing. In a clean clone
-at commit 1b4bb9b, `make ci THREADS=3 LANE_CORES=3` with an empty HOME passed
-in 566 s.
+at commit 26a2f04, `make ci THREADS=3 LANE_CORES=3` with an empty HOME passed
+in 630 s, beside other runs (566 s at commit 1b4bb9b on an idle machine).
 
 `make signoff` builds both levels and the mask ECO to GDS, runs `signoff` on
 each level as soon as its layout is built (beside the next level's flow),
 then every check of the project's own with the pad list and the hand-off
 views, on the frozen chip and again on the mask ECO (the `*-eco` targets), writes doc/figures.rst from the three sign-off reports (`make
 doc-figures`), and fails at the end if any check failed or any verdict is
-other than SIGNOFF PASS. From a clean clone of the release commit 250890b
-it took 3 h 50 min (13,821 s) on 15 cores (runs/make_signoff_2.rst). Other
+other than SIGNOFF PASS. From a clean clone of the release commit 26a2f04
+it took 4 h 1 min (14,475 s) on 15 cores, beside other runs
+(runs/make_signoff_3.rst). Other
 targets: `make help`.
