@@ -232,13 +232,15 @@ Open:
   rows cut from NWell to NWell at the SRAMs (runs/simcoe_bf_place_5.rst)
   and the kit's 0.1.4 standard cells in every reader (the flow of both
   levels, each sign-off corner, the SRAM views, flat timing, the clock
-  report). A first rebuild there at four threads reached, by the flow's
-  own reports: lane setup +0.09 ns; chip global route -0.632 ns
-  (`u_env.magnitude[33]`, behind two hold delay cells of the clock tree
-  stage's repair); the ECO stage's three rounds -1.021, -0.751 and +0.022
-  ns before each round and +0.053 ns of setup after the last, hold
-  +0.053 ns in func and -0.030 ns on two shift endpoints. Its sign-off and
-  the ECO's rebuild are still to run.
+  report). A first rebuild of both levels there at four threads, with
+  release 1.1's flow settings (route run 6, runs/simcoe_bf_route_6.rst),
+  gives at 0.1.4: lane sign-off setup +0.031 ns, hold +0.048 ns, every
+  group passing but the record; chip sign-off setup +0.053 ns, hold in
+  shift -0.030 ns on two endpoints, one SRAM output at 113.4 fF against
+  64 fF, and the routing `tool:` item. Its DRC reads no NW.b1 marker outside
+  the SRAMs (the 520 inside banks 2 to 5 are left out), so the floorplan fix
+  works in sign-off's own check. The repair still needs a setup margin, and
+  the mask ECO has not been built on it.
 - The mask ECO, mask ECO run 4 on ECO run 10 (`make simcoe_bf_eco-final
   THREADS=8`, runs/simcoe_bf_mask_eco_4.rst), is not signed off: its
   sign-off (`signoff run signoff/simcoe_bf_eco.toml -j 8 --record`,
