@@ -234,13 +234,31 @@ Open:
   levels, each sign-off corner, the SRAM views, flat timing, the clock
   report). A first rebuild of both levels there at four threads, with
   release 1.1's flow settings (route run 6, runs/simcoe_bf_route_6.rst),
-  gives at 0.1.4: lane sign-off setup +0.031 ns, hold +0.048 ns, every
-  group passing but the record; chip sign-off setup +0.053 ns, hold in
-  shift -0.030 ns on two endpoints, one SRAM output at 113.4 fF against
-  64 fF, and the routing `tool:` item. Its DRC reads no NW.b1 marker outside
-  the SRAMs (the 520 inside banks 2 to 5 are left out), so the floorplan fix
-  works in sign-off's own check. The repair still needs a setup margin, and
-  the mask ECO has not been built on it.
+  gives at 0.1.4: lane sign-off SIGNOFF PASS with setup +0.031 ns and hold
+  +0.048 ns (its figures are now in the branch's runs/signoff.csv, from
+  `signoff run signoff/bf_lane.toml --record -j 4` on the branch); chip
+  sign-off setup +0.053 ns, hold in shift -0.030 ns on two endpoints, one
+  SRAM output at 113.4 fF against 64 fF, and the routing `tool:` item. Its
+  DRC reads no NW.b1 marker outside the SRAMs (the 520 inside banks 2 to 5
+  are left out), so the NW.b1 rows are out of the branch's
+  `signoff/pending`. CI (`make ci THREADS=3 LANE_CORES=3`, empty HOME, clean
+  clone of the branch at 7172c2d) passed in 10 min 26 s beside other runs.
+  The ECO stage on the branch now repairs setup with a margin of 0.15 ns,
+  makes no clock edit in its last two rounds so that hold repair reads
+  extracted clocks, and puts an SRAM output's buffer in a decap cell's place
+  with room (ECO run 11, runs/simcoe_bf_eco_11.rst). Its second try closed
+  hold in both modes and every SRAM output load by its third round, but
+  held setup at +0.047 and +0.033 ns, short of the margin: the worst
+  endpoint, `u_env.magnitude[33]`, sits behind two delay cells that hold
+  repair after the clock tree put on a branch that the magnitude sum shares
+  with a short path, and sizing cannot buy them back; its fifth round then
+  stopped with signal 11 in `repair_timing`'s buffer move. A clock tree
+  trial that lets hold repair spend only setup slack above 0.9 or 0.6 ns
+  (runs/simcoe_bf_cts_3.rst) took global route from -0.632 ns to +0.051 and
+  +0.028 ns, but the flow's incremental global route after repair stopped
+  with GRT-0116, while a full global route of the same database had no
+  overflow. The mask ECO has not been built on the branch, and no
+  `make signoff` has run there.
 - The mask ECO, mask ECO run 4 on ECO run 10 (`make simcoe_bf_eco-final
   THREADS=8`, runs/simcoe_bf_mask_eco_4.rst), is not signed off: its
   sign-off (`signoff run signoff/simcoe_bf_eco.toml -j 8 --record`,
