@@ -100,3 +100,64 @@ Two runs went on side by side from route run 6, four threads each, in folders of
   repair spend only setup slack above that margin, so that the delay goes back on the short
   path's own branch. A scratch session on route run 6's database with placement estimates
   found 27 such cells on the 151 worst endpoints under 0.8 ns.
+
+Fourth try: round 1 took 12 of the flow's hold cells off (``hold12866``, ``hold12867``,
+``hold14563``, ``hold14564`` and 8 more) and ended at -1.500 ns (func setup), hold -0.001 ns in
+func and -0.065 ns in shift, against -2.417 ns in the second and third tries, whose round 1 is
+the same run. Round 2 took 7 more off, all cells that round 1's own hold repair had put in
+(``hold15087`` and on), and then stopped on the stage's own bookkeeping check (FLW-0709: 47 edited
+nets, 40 found in round 1's SPEF). Why 7 of those nets were missing from the SPEF was not
+looked into; the try left no database. The rule stays a trial (runs/simcoe_bf_eco_11_hold_cells.patch).
+
+Third try: the result of record
+-------------------------------
+
+Commit 6928d0c, ``make simcoe_bf-chip-gds THREADS=4 LANE_CORES=4`` on the branch. Rounds 1 to 3
+are the second try's, to the figure. By the stage's own extraction::
+
+    round  setup after  hold func after  hold shift after  slew/cap after  cells added  nets rerouted
+    1      -2.417       +0.032           -0.018            51 / 16         508          997
+    2      +0.022       -0.031           -0.079            0 / 0           64           126
+    3      +0.047       +0.050           +0.049            0 / 0           16           38
+    4      +0.156       +0.050           +0.050            0 / 0           3            17
+    5      +0.156       +0.050           +0.050            0 / 0           0            0
+
+Round 4's setup repair, by sizing and pin swaps alone, started from +0.047 ns on
+``u_env.magnitude[33]``, removed one buffer and swapped the pins of five cells, and ended at
++0.156 ns with no endpoint under the margin; hold repair then found two endpoints and put two
+delay cells in. The routed and extracted result read the same +0.156 ns. Round 5 found nothing
+to do and routed nothing. Every round ended with 0 router violations and 0 antenna nets.
+
+Sign-off
+--------
+
+``signoff run signoff/simcoe_bf.toml --only slack,electrical -j 2 --out
+build/signoff/simcoe_bf_timing`` on the branch at commit 6084496, on the third try's final
+database (a partial run, so no verdict; it reads the kit's 0.1.4 cells and SRAM views in every
+corner)::
+
+    PASS  electrical   28 of 28 items passed
+    PASS  slack        51 of 51 items passed
+    figures: period_ns=7.518 setup_slack_ns=0.15591 hold_slack_ns=0.050247
+
+Setup in func at slow is +0.156 ns, which is the repair's margin of 0.15 ns kept through the
+reroute and extraction; hold +0.050 ns; no pin over its slew, capacitance or fanout limit in any
+mode or corner (route run 6: ``A_DOUT[16]`` at 113.4 fF). The 20 worst setup endpoints in func
+at slow, from sign-off's timing table (``timing/func/slow_1p08V_125C/sta.tsv``), in ns::
+
+    +0.156 u_env.abs_im[33]           +0.162 u_env.abs_re[31]           +0.170 u_mf.product_3[26]
+    +0.184 u_env.magnitude[32]        +0.199 u_mf.product_3[28]         +0.241 u_env.abs_im[28]
+    +0.241 u_mf.product_3[27]         +0.265 u_env.abs_re[28]           +0.278 u_mf.product_2[28]
+    +0.290 u_mf.operand_sum[15]       +0.295 u_env.coarse[8]            +0.319 u_snap_write.partial_high[15]
+    +0.326 u_env.abs_im[31]           +0.343 u_mf.product_3[24]         +0.351 u_mf.product_1[27]
+    +0.359 u_mf.product_1[28]         +0.371 u_snap_write.partial_low[20] +0.372 u_snap_write.partial_low[21]
+    +0.391 u_mf.product_2[27]         +0.394 u_mf.acc_im[33]
+
+The envelope's absolute-value and magnitude sums and the filter's products still lead, now with
++0.156 to +0.394 ns. The full sign-off with ``--record`` was started beside it, with the mask
+ECO's layout at four threads.
+
+.. image:: simcoe_bf_eco_11.png
+
+The picture is the final database of the third try (cells blue, SRAMs grey, lanes green, pads
+orange), drawn by ``flow/simcoe_bf/picture.py`` from its DEF.

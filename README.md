@@ -245,20 +245,27 @@ Open:
   clone of the branch at 7172c2d) passed in 10 min 26 s beside other runs.
   The ECO stage on the branch now repairs setup with a margin of 0.15 ns,
   makes no clock edit in its last two rounds so that hold repair reads
-  extracted clocks, and puts an SRAM output's buffer in a decap cell's place
-  with room (ECO run 11, runs/simcoe_bf_eco_11.rst). Its second try closed
-  hold in both modes and every SRAM output load by its third round, but
-  held setup at +0.047 and +0.033 ns, short of the margin: the worst
-  endpoint, `u_env.magnitude[33]`, sits behind two delay cells that hold
-  repair after the clock tree put on a branch that the magnitude sum shares
-  with a short path, and sizing cannot buy them back; its fifth round then
-  stopped with signal 11 in `repair_timing`'s buffer move. A clock tree
+  extracted clocks, repairs setup there by sizing and pin swaps only, and
+  puts an SRAM output's buffer in a decap cell's place with room (ECO run
+  11, runs/simcoe_bf_eco_11.rst). Its third try (commit 6928d0c, five
+  rounds) closed at setup +0.156 ns and hold +0.050 ns by its own
+  extraction, and sign-off's slack and electrical groups on its final
+  database (`signoff run signoff/simcoe_bf.toml --only slack,electrical`
+  at commit 6084496) pass: setup +0.156 ns in func at slow, hold
+  +0.050 ns, no pin over a slew, capacitance or fanout limit in any mode or
+  corner. The worst endpoints are still the envelope's absolute-value and
+  magnitude sums and the filter's products. Earlier tries held setup at
+  +0.033 ns behind the tree's hold cells on `u_env.magnitude[33]` or
+  stopped (signal 11 in `repair_timing`'s buffer move; a hold-cell removal
+  trial stopped on the stage's own bookkeeping check). The lane keeps only
+  +0.031 ns of setup at 0.1.4 (release 1.1: +0.279 ns at 0.1.3); it was not
+  rebuilt with a margin, since every chip stage reads its views. A clock tree
   trial that lets hold repair spend only setup slack above 0.9 or 0.6 ns
   (runs/simcoe_bf_cts_3.rst) took global route from -0.632 ns to +0.051 and
   +0.028 ns, but the flow's incremental global route after repair stopped
   with GRT-0116, while a full global route of the same database had no
-  overflow. The mask ECO has not been built on the branch, and no
-  `make signoff` has run there.
+  overflow. The full sign-off of ECO run 11, the mask ECO on it and a
+  clean `make signoff` of the branch have not finished.
 - The mask ECO, mask ECO run 4 on ECO run 10 (`make simcoe_bf_eco-final
   THREADS=8`, runs/simcoe_bf_mask_eco_4.rst), is not signed off: its
   sign-off (`signoff run signoff/simcoe_bf_eco.toml -j 8 --record`,
