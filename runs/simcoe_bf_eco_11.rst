@@ -154,8 +154,30 @@ at slow, from sign-off's timing table (``timing/func/slow_1p08V_125C/sta.tsv``),
     +0.391 u_mf.product_2[27]         +0.394 u_mf.acc_im[33]
 
 The envelope's absolute-value and magnitude sums and the filter's products still lead, now with
-+0.156 to +0.394 ns. The full sign-off with ``--record`` was started beside it, with the mask
-ECO's layout at four threads.
++0.156 to +0.394 ns.
+
+The full sign-off, ``signoff run signoff/simcoe_bf.toml --record -j 9`` at the same commit,
+beside the mask ECO's layout at four threads. Every group that had ended when this record was
+written passes (design, size, structure, bench, antenna, equiv, placement, crossings,
+parasitics, electrical, slack, coverage, corners, grid, constrained, exceptions, sdc, macros,
+gatesim, power, mutants, ir, rtl, lvs), routing is open on the bond pads' ``tool:`` item alone,
+and one group fails::
+
+    FAIL  clocks       18 of 21 items passed
+            fail slew/func/typ_1p20V_25C: 433.04 ps (at most 150), spare_hub_flop_0/CLK; 5 of 5024 pins over
+
+The five clock pins over 150 ps at the typical corner (the same in shift and capture) are
+``spare_hub_flop_0`` and ``_1`` (433 ps), ``g_bank[7].u_bank.access_write`` and ``access``
+(237 ps) and ``u_snap_write.u_fifo_b.g_sync[3].u_wr_to_rd/stage1`` (232 ps).
+``g_bank[7].u_bank.access_write`` is one of the endpoints whose capture clock came 0.5 to
+0.6 ns late in rounds 2 and 3 of the second try (the hold misses above), and rounds 4 and 5,
+which make no clock edit, mend hold with delay cells and leave clock slew as they find it. The
+late-register rule (clock slew over 170 ps at slow) runs only in rounds with clock edits, and
+the buffer that it moved in rounds 2 and 3 (``eco_clock_twin_2``) left late loads behind it
+each time. Which edit left the spare flops at 433 ps was not read. The next step is a rule that does
+not move the same buffer back and forth (a twin for the late group rather than a move), or a
+round with clock edits followed by two without. The DRC group had not ended when this was
+written.
 
 .. image:: simcoe_bf_eco_11.png
 

@@ -254,7 +254,13 @@ Open:
   at commit 6084496) pass: setup +0.156 ns in func at slow, hold
   +0.050 ns, no pin over a slew, capacitance or fanout limit in any mode or
   corner. The worst endpoints are still the envelope's absolute-value and
-  magnitude sums and the filter's products. Earlier tries held setup at
+  magnitude sums and the filter's products. Its full sign-off (`--record
+  -j 9`, same commit) fails the clocks group: clock slew at the typical
+  corner of 433 ps on `spare_hub_flop_0` and `_1` and 232 to 237 ps on three
+  registers, against 150 ps, left by the stage's moved leaf buffer, which
+  its last rounds (no clock edits) do not touch; every other group that had
+  ended passes, routing is open on its `tool:` item, and DRC had not ended
+  when this was written. Earlier tries held setup at
   +0.033 ns behind the tree's hold cells on `u_env.magnitude[33]` or
   stopped (signal 11 in `repair_timing`'s buffer move; a hold-cell removal
   trial stopped on the stage's own bookkeeping check). The lane keeps only
