@@ -256,9 +256,10 @@ Open:
   corner. The worst endpoints are still the envelope's absolute-value and
   magnitude sums and the filter's products. Its full sign-off (`--record
   -j 9`, same commit) fails the clocks group: clock slew at the typical
-  corner of 433 ps on `spare_hub_flop_0` and `_1` and 232 to 237 ps on three
-  registers, against 150 ps, left by the stage's moved leaf buffer, which
-  its last rounds (no clock edits) do not touch; every other group that had
+  corner of 433 ps on `spare_hub_flop_0` and `_1` (cause not read) and 232
+  to 237 ps on three registers, against 150 ps; one of those registers had
+  its clock made late by the stage's moving leaf buffer, and the last
+  rounds, which make no clock edit, leave clock slew alone; every other group that had
   ended passes, routing is open on its `tool:` item, and DRC had not ended
   when this was written. Earlier tries held setup at
   +0.033 ns behind the tree's hold cells on `u_env.magnitude[33]` or
