@@ -49,7 +49,7 @@ simcoe_bf_place_5      simcoe_bf  placement     -0.007    -0.007   -0.576    -- 
 simcoe_bf_route_6      simcoe_bf  sign-off      +0.053    0.000    -0.030    0         0      628,250    branch release-1.2: cells 0.1.4; no NW.b1; cap 1 pin
 simcoe_bf_cts_3        simcoe_bf  global route  +0.051    0.000    --        --        --     --         hold repair above 0.9 ns setup; GRT-0116
 eco_11 (try 2)         simcoe_bf  ECO           +0.033    0.000    +0.050    --        0      --         margin 0.15 ns; round 5 signal 11
-eco_11                 simcoe_bf  sign-off      +0.156    0.000    +0.050    --        0      --         try 3; clock slew 5 pins (433 ps); DRC not ended
+eco_11                 simcoe_bf  sign-off      +0.156    0.000    +0.050    --        0      --         try 3; FAIL on clock slew, 5 pins; DRC passes
 mask_eco_5             mask ECO   ECO           -1.333    -1.33    +0.051    --        0      --         on ECO run 11; access_mask D; 2 antenna nets
 =====================  =========  ============  ========  =======  ========  ========  =====  =========  =======================================
 

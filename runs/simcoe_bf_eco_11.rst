@@ -176,8 +176,15 @@ late-register rule (clock slew over 170 ps at slow) runs only in rounds with clo
 the buffer that it moved in rounds 2 and 3 (``eco_clock_twin_2``) left late loads behind it
 each time. Which edit left the spare flops at 433 ps was not read. The next step is a rule that does
 not move the same buffer back and forth (a twin for the late group rather than a move), or a
-round with clock edits followed by two without. The DRC group had not ended when this was
-written.
+round with clock edits followed by two without. Then the rest ended::
+
+    PASS  drc          3 of 3 items passed, 4097 s
+    PASS  levels       1 of 1 items passed
+    PASS  goals        3 of 3 items passed
+    SIGNOFF FAIL simcoe_bf (not signed off): 27 passed; failed: clocks; open: routing; not applicable: lock, frozen, rebuilt, faults, record
+
+DRC passes with no pending row: no NW.b1 marker outside the SRAMs, as in route run 6. The run
+wrote the chip's figures to the branch's runs/signoff.csv (``--record``).
 
 .. image:: simcoe_bf_eco_11.png
 

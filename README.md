@@ -259,9 +259,10 @@ Open:
   corner of 433 ps on `spare_hub_flop_0` and `_1` (cause not read) and 232
   to 237 ps on three registers, against 150 ps; one of those registers had
   its clock made late by the stage's moving leaf buffer, and the last
-  rounds, which make no clock edit, leave clock slew alone; every other group that had
-  ended passes, routing is open on its `tool:` item, and DRC had not ended
-  when this was written. Earlier tries held setup at
+  rounds, which make no clock edit, leave clock slew alone. Every other
+  group passes, DRC included with no NW.b1 row, routing is open on its
+  `tool:` item, and the verdict is SIGNOFF FAIL on clocks alone (power
+  44.02 mW; the chip's figures are in the branch's runs/signoff.csv). Earlier tries held setup at
   +0.033 ns behind the tree's hold cells on `u_env.magnitude[33]` or
   stopped (signal 11 in `repair_timing`'s buffer move; a hold-cell removal
   trial stopped on the stage's own bookkeeping check). The lane keeps only
