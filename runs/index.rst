@@ -51,11 +51,15 @@ simcoe_bf_cts_3        simcoe_bf  global route  +0.051    0.000    --        -- 
 eco_11 (try 2)         simcoe_bf  ECO           +0.033    0.000    +0.050    --        0      --         margin 0.15 ns; round 5 signal 11
 eco_11                 simcoe_bf  sign-off      +0.156    0.000    +0.050    --        0      --         try 3; FAIL on clock slew, 5 pins; DRC passes
 mask_eco_5             mask ECO   ECO           -1.333    -1.33    +0.051    --        0      --         on ECO run 11; access_mask D; 2 antenna nets
+eco_12 (try 1)         simcoe_bf  ECO           -1.154    -1.15    +0.051    --        0      --         twins by place: clock slew 132 ps
+eco_12 (try 2)         simcoe_bf  ECO           --        --       --        --        --     --         repair in func; stopped, signal 11
+eco_12                 simcoe_bf  ECO           +0.035    0.000    +0.053    --        0      --         try 3, round 4; round 5 signal 11
+mask_eco_6 (trial)     mask ECO   ECO           +0.185    0.000    +0.010    --        0      --         on ECO run 11; access_mask +2.277
 =====================  =========  ============  ========  =======  ========  ========  =====  =========  =======================================
 
 Records: eco_1 in runs/simcoe_bf_route_3.rst (ECO stage), the route_3 rows in the same record,
 eco_2 and eco_3 in runs/simcoe_bf_eco_2.rst, the route_4 and route_5 rows, eco_4, simcoe_bf_route_4 and
-simcoe_bf_route_5 in runs/simcoe_bf_route_4.rst, eco_7, eco_8 and eco_9 in runs/simcoe_bf_eco_7.rst, eco_10 in runs/simcoe_bf_eco_10.rst, mask_eco_2 in runs/simcoe_bf_mask_eco_2.rst, make_signoff_1 in runs/make_signoff_1.rst, make_signoff_2 in runs/make_signoff_2.rst, make_signoff_3 in runs/make_signoff_3.rst, liberty_revision_1 in runs/liberty_revision_1.rst, simcoe_bf_place_5, simcoe_bf_route_6, simcoe_bf_cts_3, eco_11 and mask_eco_5 in their own records, mask_eco_3 and mask_eco_4 in runs/simcoe_bf_mask_eco_3.rst and runs/simcoe_bf_mask_eco_4.rst (mask ECO run 1 in
+simcoe_bf_route_5 in runs/simcoe_bf_route_4.rst, eco_7, eco_8 and eco_9 in runs/simcoe_bf_eco_7.rst, eco_10 in runs/simcoe_bf_eco_10.rst, mask_eco_2 in runs/simcoe_bf_mask_eco_2.rst, make_signoff_1 in runs/make_signoff_1.rst, make_signoff_2 in runs/make_signoff_2.rst, make_signoff_3 in runs/make_signoff_3.rst, liberty_revision_1 in runs/liberty_revision_1.rst, simcoe_bf_place_5, simcoe_bf_route_6, simcoe_bf_cts_3, eco_11, mask_eco_5, eco_12 and mask_eco_6 in their own records, mask_eco_3 and mask_eco_4 in runs/simcoe_bf_mask_eco_3.rst and runs/simcoe_bf_mask_eco_4.rst (mask ECO run 1 in
 runs/simcoe_bf_mask_eco_1.rst). The ECO rows' figures,
 eco_7, eco_9 and eco_10 aside, are the stage's own extraction (reports/5_4_eco.txt to 5_6_eco.txt), not
 sign-off's; the eco_7, eco_9 and eco_10 rows are sign-off's.

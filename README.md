@@ -232,48 +232,40 @@ Open:
   rows cut from NWell to NWell at the SRAMs (runs/simcoe_bf_place_5.rst)
   and the kit's 0.1.4 standard cells in every reader (the flow of both
   levels, each sign-off corner, the SRAM views, flat timing, the clock
-  report). A first rebuild of both levels there at four threads, with
-  release 1.1's flow settings (route run 6, runs/simcoe_bf_route_6.rst),
-  gives at 0.1.4: lane sign-off SIGNOFF PASS with setup +0.031 ns and hold
-  +0.048 ns (its figures are now in the branch's runs/signoff.csv, from
-  `signoff run signoff/bf_lane.toml --record -j 4` on the branch); chip
-  sign-off setup +0.053 ns, hold in shift -0.030 ns on two endpoints, one
-  SRAM output at 113.4 fF against 64 fF, and the routing `tool:` item. Its
-  DRC reads no NW.b1 marker outside the SRAMs (the 520 inside banks 2 to 5
-  are left out), so the NW.b1 rows are out of the branch's
-  `signoff/pending`. CI (`make ci THREADS=3 LANE_CORES=3`, empty HOME, clean
-  clone of the branch at 7172c2d) passed in 10 min 26 s beside other runs.
-  The ECO stage on the branch now repairs setup with a margin of 0.15 ns,
-  makes no clock edit in its last two rounds so that hold repair reads
-  extracted clocks, repairs setup there by sizing and pin swaps only, and
-  puts an SRAM output's buffer in a decap cell's place with room (ECO run
-  11, runs/simcoe_bf_eco_11.rst). Its third try (commit 6928d0c, five
-  rounds) closed at setup +0.156 ns and hold +0.050 ns by its own
-  extraction, and sign-off's slack and electrical groups on its final
-  database (`signoff run signoff/simcoe_bf.toml --only slack,electrical`
-  at commit 6084496) pass: setup +0.156 ns in func at slow, hold
-  +0.050 ns, no pin over a slew, capacitance or fanout limit in any mode or
-  corner. The worst endpoints are still the envelope's absolute-value and
-  magnitude sums and the filter's products. Its full sign-off (`--record
-  -j 9`, same commit) fails the clocks group: clock slew at the typical
-  corner of 433 ps on `spare_hub_flop_0` and `_1` (cause not read) and 232
-  to 237 ps on three registers, against 150 ps; one of those registers had
-  its clock made late by the stage's moving leaf buffer, and the last
-  rounds, which make no clock edit, leave clock slew alone. Every other
-  group passes, DRC included with no NW.b1 row, routing is open on its
-  `tool:` item, and the verdict is SIGNOFF FAIL on clocks alone (power
-  44.02 mW; the chip's figures are in the branch's runs/signoff.csv). Earlier tries held setup at
-  +0.033 ns behind the tree's hold cells on `u_env.magnitude[33]` or
-  stopped (signal 11 in `repair_timing`'s buffer move; a hold-cell removal
-  trial stopped on the stage's own bookkeeping check). The lane keeps only
-  +0.031 ns of setup at 0.1.4 (release 1.1: +0.279 ns at 0.1.3); it was not
-  rebuilt with a margin, since every chip stage reads its views. A clock tree
-  trial that lets hold repair spend only setup slack above 0.9 or 0.6 ns
-  (runs/simcoe_bf_cts_3.rst) took global route from -0.632 ns to +0.051 and
-  +0.028 ns, but the flow's incremental global route after repair stopped
-  with GRT-0116, while a full global route of the same database had no
-  overflow. The full sign-off of ECO run 11, the mask ECO on it and a
-  clean `make signoff` of the branch have not finished.
+  report). At 0.1.4 the lane signs off (`signoff run signoff/bf_lane.toml
+  --record -j 4` on the branch: SIGNOFF PASS, setup +0.031 ns, hold
+  +0.048 ns); it was not rebuilt with a setup margin, since every chip stage
+  reads its views. The chip is route run 6 (runs/simcoe_bf_route_6.rst)
+  with the ECO stage. With ECO run 11 (runs/simcoe_bf_eco_11.rst, repair
+  margin 0.15 ns) its full sign-off gave setup +0.156 ns and hold
+  +0.050 ns and failed only the clocks group: 433 ps of clock slew at the
+  typical corner on five registers of one leaf twin that stood between
+  late registers up to 600 um apart. DRC passed with no NW.b1 marker
+  outside the SRAMs, so the NW.b1 rows are out of the branch's
+  `signoff/pending`, and routing stayed open on its `tool:` item.
+- ECO run 12 (runs/simcoe_bf_eco_12.rst) groups late registers by place
+  before it adds a twin, and sign-off's clocks group passes on its first
+  try (worst clock slew 132 ps). That try also showed the repair chasing
+  `scan_en` paths that only the flow's mode times, and `repair_timing`'s
+  buffer move putting 46 buffers in series on one carry net (-3.177 ns).
+  The stage now repairs setup in sign-off's mode func, without buffer
+  insertion. Its third try closed round 4 at setup +0.035 ns and hold
+  +0.053 ns by its own extraction, short of the 0.15 ns margin on
+  `u_env.abs_re[31]`, and round 5 stopped with signal 11 in the repair's
+  pin swap, inside the global router's net callback. The stage wrote no
+  final database, so nothing of ECO run 12 is signed off. Run alone in a
+  scratch folder with the incremental global router open during repair,
+  round 5 ran to its end at setup +0.015 ns and hold +0.053 ns; the stage
+  now opens that router (commit 68595df) and has not been run again.
+- The mask ECO script now places each bank's new register and its mux in
+  the bank's channel, repairs setup on the new nets, and runs up to five
+  antenna rounds. Its trial on ECO run 11 (runs/simcoe_bf_mask_eco_6.rst)
+  took `access_mask` D from -1.333 to +2.277 ns with no antenna net left;
+  it has not been run on ECO run 12. CI on a clean clone of the branch at
+  commit 23f810b (empty HOME, `make ci THREADS=3 LANE_CORES=3`) passed in
+  11 min 15 s beside the ECO run. Still to come on the branch: the ECO
+  stage run to its end, the chip's and the mask ECO's sign-off with
+  --record, and a clean `make signoff`.
 - The mask ECO, mask ECO run 4 on ECO run 10 (`make simcoe_bf_eco-final
   THREADS=8`, runs/simcoe_bf_mask_eco_4.rst), is not signed off: its
   sign-off (`signoff run signoff/simcoe_bf_eco.toml -j 8 --record`,
