@@ -54,6 +54,7 @@ mask_eco_5             mask ECO   ECO           -1.333    -1.33    +0.051    -- 
 eco_12 (try 1)         simcoe_bf  ECO           -1.154    -1.15    +0.051    --        0      --         twins by place: clock slew 132 ps
 eco_12 (try 2)         simcoe_bf  ECO           --        --       --        --        --     --         repair in func; stopped, signal 11
 eco_12                 simcoe_bf  ECO           +0.035    0.000    +0.053    --        0      --         try 3, round 4; round 5 signal 11
+eco_12 (try 4)         simcoe_bf  ECO           --        --       --        --        --     --         incremental router; GRT-0703 round 1
 mask_eco_6 (trial)     mask ECO   ECO           +0.185    0.000    +0.010    --        0      --         on ECO run 11; access_mask +2.277
 =====================  =========  ============  ========  =======  ========  ========  =====  =========  =======================================
 

@@ -123,18 +123,49 @@ own ORFS ``run`` call, two or four threads):
   ended with 0 cells added, setup +0.015 ns and hold +0.053 ns in func by the stage's own
   extraction, and the same flow's-mode figures.
 
-Commit 68595df opens the incremental router before each round's repair and closes it before
-the full global route. The stage has not been run again with it. The scratch round's +0.015
-ns also shows that pin swaps on ``u_env.abs_re[31]`` read better on estimates than once
-routed: +0.072, +0.035 and +0.015 ns in rounds 3 to 5.
+The scratch round's +0.015 ns also shows that pin swaps on ``u_env.abs_re[31]`` read better
+on estimates than once routed: +0.072, +0.035 and +0.015 ns in rounds 3 to 5. Commit 68595df
+opened the incremental router before each round's repair; it did not hold (fourth try, below).
+
+A fifth scratch round, with the router open and one more rule in the stage's load drivers,
+mended ``u_env.abs_re[31]``. The rule: every net on a path under the setup margin (paths from
+the test inputs left out) whose driver shows more than 0.5 ns of slew gets a load driver, as a
+net over 1.2 ns already did. On round 4's database it found one net, the xnor's output
+(``_08812_``), put an ``sg13g2_buf_4`` beside the xnor, and the round ended with setup repair
+finding nothing under the margin::
+
+    [INFO FLW-0720] 1 nets on paths under the setup margin with more than 0.5 ns of slew at their driver
+    [INFO FLW-0708] eco5_load_driver_0 (sg13g2_buf_4) on _08812_ for 1 loads
+    [INFO RSZ-0098] No setup violations found
+    [INFO FLW-0702] eco after, mode func: setup 0.168 tns 0.00 setup_ends 0 hold 0.053 hold_ends 0 slew 0 cap 0
+
+The worst endpoints are then ``u_env.abs_im[33]`` +0.168, ``u_env.abs_im[28]`` +0.209,
+``u_mf.product_3[28]`` +0.219 and ``u_env.abs_re[28]`` +0.224 ns. Commit d86d173 adds the
+rule.
+
+Fourth and fifth tries
+----------------------
+
+The fourth try (d86d173: the rule, and the incremental router open during repair) stopped in
+round 1, inside setup repair, the first time a move touched a net::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+Two more scratch rounds, four threads each, settled it. Round 1 from route run 6 with the
+router opened before the clock edits stopped on the same GRT-0703. Round 5 from round 4's
+database with the rule and no incremental router put its load driver on ``_08812_`` and ran
+through its repair (nothing under the margin, so no move). Commit 8e7a658 takes the
+incremental router out again and keeps the rule. A round whose repair has moves to make and
+that inserted no load driver may still stop as round 5 of the third try did; the rule makes
+that rarer but does not rule it out, and the cause in the router is not known.
+
+The fifth try (8e7a658) was started from route run 6.
 
 Still open
 ----------
 
-* The ECO stage run to its end with the incremental router open during repair, then the
-  chip's sign-off.
-* ``u_env.abs_re[31]`` needs a buffer on its xnor's output, or the flow's hold cell off its
-  path, to reach the repair margin; the clock tree trial (runs/simcoe_bf_cts_3.rst) would
-  keep that hold cell out.
+* The ECO stage run to its end at 8e7a658 or later, then the chip's sign-off with --record.
+* The flow's hold cell ``hold12845`` still sits on ``u_env.abs_re[31]``'s path; the clock
+  tree trial (runs/simcoe_bf_cts_3.rst) would keep such cells off the envelope's sums.
 * The flow's mode reads -1.079 ns on 492 ``scan_en`` SCE endpoints after round 4, which the
   repair no longer looks at; no sign-off mode times those paths.

@@ -253,10 +253,15 @@ Open:
   +0.053 ns by its own extraction, short of the 0.15 ns margin on
   `u_env.abs_re[31]`, and round 5 stopped with signal 11 in the repair's
   pin swap, inside the global router's net callback. The stage wrote no
-  final database, so nothing of ECO run 12 is signed off. Run alone in a
-  scratch folder with the incremental global router open during repair,
-  round 5 ran to its end at setup +0.015 ns and hold +0.053 ns; the stage
-  now opens that router (commit 68595df) and has not been run again.
+  final database, so nothing of ECO run 12 is signed off. Runs of single
+  rounds in scratch folders then gave the stage one more load-driver rule,
+  for a net on a path under the setup margin with more than 0.5 ns of slew
+  at its driver: round 5 from round 4's database put a buffer on the
+  xnor's net and ended at setup +0.168 ns and hold +0.053 ns. Opening the
+  incremental global router during repair, which also kept round 5 from
+  stopping, made round 1 stop on GRT-0703, so the stage at commit 8e7a658
+  has the rule without it. Its fifth try had not ended when this was
+  written.
 - The mask ECO script now places each bank's new register and its mux in
   the bank's channel, repairs setup on the new nets, and runs up to five
   antenna rounds. Its trial on ECO run 11 (runs/simcoe_bf_mask_eco_6.rst)
