@@ -159,7 +159,17 @@ incremental router out again and keeps the rule. A round whose repair has moves 
 that inserted no load driver may still stop as round 5 of the third try did; the rule makes
 that rarer but does not rule it out, and the cause in the router is not known.
 
-The fifth try (8e7a658) was started from route run 6.
+The fifth try (8e7a658) was started from route run 6 at four threads. Its first two rounds,
+by the stage's own extraction, before the session ended::
+
+    round  setup after  hold func after  hold shift after  slew/cap after  cells added  nets rerouted
+    1      -1.745       -0.038           -0.089            49 / 16         520          1,015
+    2      +0.243       -0.088           -0.119            0 / 3           77           140
+
+The rule found 12 nets in round 1 and 5 in round 2. Round 1's worst path is again hold
+repair's delay cell on the lanes' ``beam_slope[6]`` broadcast net (``hold15112``, 0.516 pF),
+which round 2's load drivers mended, as in ECO run 11. Round 2 added two clock twins and moved
+one leaf buffer, and its hold misses sit on those clocks; rounds 3 to 5 had not run.
 
 Still open
 ----------

@@ -260,8 +260,9 @@ Open:
   xnor's net and ended at setup +0.168 ns and hold +0.053 ns. Opening the
   incremental global router during repair, which also kept round 5 from
   stopping, made round 1 stop on GRT-0703, so the stage at commit 8e7a658
-  has the rule without it. Its fifth try had not ended when this was
-  written.
+  has the rule without it. Its fifth try reached setup +0.243 ns after
+  round 2, with hold misses of up to 0.119 ns on that round's clock edits
+  left to rounds 3 to 5, which had not run when this was written.
 - The mask ECO script now places each bank's new register and its mux in
   the bank's channel, repairs setup on the new nets, and runs up to five
   antenna rounds. Its trial on ECO run 11 (runs/simcoe_bf_mask_eco_6.rst)
