@@ -118,7 +118,8 @@ high at least 100 ns between transfers, and the first rising edge of
 Registers
 ---------
 
-Word addresses; unlisted addresses read 0 and ignore writes.
+Word addresses; unlisted addresses read 0 and ignore writes. Bits outside the
+listed fields read 0 and ignore writes, except in COEF (below).
 
 =================  ============  =====  ==========  =========================================
 address            name          type   reset       fields
@@ -143,7 +144,9 @@ address            name          type   reset       fields
 0x007              PERF_LATENCY  RO     0           [7:0] cycles from lane 0's first address
                                                     issue to its first accumulator update,
                                                     in the last line
-0x008              LINE_COUNT    RO     0           [15:0] lines output since reset (wraps)
+0x008              LINE_COUNT    RO     0           [15:0] lines output since reset,
+                                                    counted when the line's last byte has
+                                                    left (wraps)
 0x00A to 0x00B     ELEMENT_MASK  RW     0           late change only: word ``k`` at 0x00A + k,
                                                     [j] masks element 32k + j (see
                                                     "Failed-element mask" below)
@@ -190,7 +193,11 @@ window is open                           from the next line that starts; if
 CONTROL.ping and ``ping_trig`` in the    One trigger.
 same cycle
 CONTROL.ping and CONTROL.stop in one     stop wins: the window is closed after
-write                                    the write.
+write                                    the write. If the window was closed,
+                                         the write opens none and sets no
+                                         flag. If it was open, the ping is an
+                                         ignored trigger and sets
+                                         ``trig_ignored``.
 IRQ_STATUS write-1 and a new event on    The bit stays set.
 the same bit in one cycle
 Trigger while the window is open         Ignored; ``trig_ignored`` set.

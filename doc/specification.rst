@@ -55,18 +55,20 @@ of a group are sampled in the same four frames:
 * After reset, the first bus A frame sync starts frame phase 0 of group 0.
   Bus A then counts phases and groups on its own frame syncs.
 * Bus B takes its phase and group at each of its own frame syncs from bus A.
-  If bus A's element count is below 16 at that edge, bus B's frame belongs to
-  bus A's current frame; otherwise it belongs to bus A's next frame.
+  If bus A's element count before that edge (31 at the end of a regular
+  frame) is below 16, bus B's frame belongs to the bus A frame of that count;
+  otherwise it belongs to the bus A frame after it.
 * Bus B frames that start before bus A's first frame sync after reset are
   dropped.
 * The two frame syncs may be skewed by up to 15 ``adc_clk`` cycles either
   way. A larger skew is outside the specification.
 
 A frame sync that arrives when the bus's element count is not 31 (a short or
-long frame) sets that bus's frame fault flag. The element count restarts at 0
-on every frame sync, and samples beyond element 31 (a missing sync) are
-dropped. A group touched by a fault is written from whatever samples arrived,
-so lines that use it are not defined.
+long frame) sets that bus's frame fault flag. The first frame sync after a
+reset sets no flag. The element count restarts at 0 on every frame sync, and
+samples beyond element 31 (a missing sync) are dropped. A group touched by a
+fault is written from whatever samples arrived, so lines that use it are not
+defined.
 
 Shading and the snapshot banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -189,7 +191,9 @@ Rules where events meet:
 * ``PING_RANGES = 0`` opens and closes the window at once, with no line.
 * The last line of a window is always completed and output. When the window
   is closed and that line has left the output registers, ``IRQ_STATUS.done``
-  is set. Every window ends with done, also one closed by ``stop`` or by
+  is set. A window that a trigger supersedes while its last line drains has
+  no done of its own. The later window's done follows both. Every other
+  window ends with done, also one closed by ``stop`` or by
   ``PING_RANGES = 0`` before any line, where it is set once the part is idle.
 
 The first line of a window is the first sample completed at least 4 core
