@@ -47,13 +47,15 @@ module ping_seq #(
 
   // COMPUTATION AND DRAIN TRACKING
   // seq_busy may rise a few cycles after range_start, so a short launch
-  // count covers that gap.
+  // count covers that gap. range_start itself counts too, because the edge
+  // that raises it can also close the window (a stop at a line start), and
+  // launch and in_flight are loaded only on the edge after.
   logic [1:0] launch;
   logic [1:0] in_flight;    // lines started and not yet sent
   logic       computing;
   logic       quiet;
 
-  assign computing = launch != 2'd0 || seq_busy;
+  assign computing = range_start || launch != 2'd0 || seq_busy;
   // env_busy also covers the divider, which runs for as long as env_run
   // is high, so it is left out of the line status.
   assign line_busy = in_flight != 2'd0 || computing || mf_busy;
