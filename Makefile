@@ -44,9 +44,10 @@ floorplan-check-top: simcoe_bf-place bf_lane-place ## floorplan, pad and scan ta
 	  CHECK_LANE_ODB=build/bf_lane/results/3_place.odb \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl | grep check_floorplan
 
-# The check must reject a chip whose chain 2 is cut, whose bank 0 is mirrored, whose bank 2
-# stands on bank 4 and which has a row against bank 6.
-floorplan-check-top-bad: simcoe_bf-place bf_lane-place ## the chip's floorplan check fails on a cut chain, a turned bank, abutting banks and a row at a bank
+# The check must reject a chip whose chain 2 is cut, one of whose flops takes the scan_en pad
+# ungated, whose bank 0 is mirrored, whose bank 2 stands on bank 4 and which has a row against
+# bank 6.
+floorplan-check-top-bad: simcoe_bf-place bf_lane-place ## the chip's floorplan check fails on a cut chain, an ungated scan enable, a turned bank, abutting banks and a row at a bank
 	mkdir -p $(CHECK_DB)
 	CHECK_ODB=build/simcoe_bf/results/3_place.odb CHECK_BAD_ODB=$(CHECK_DB)/bad_top.odb \
 	  openroad -exit -no_init -no_splash scripts/floorplan_bad_top.tcl > $(CHECK_DB)/bad_top.log
@@ -57,6 +58,7 @@ floorplan-check-top-bad: simcoe_bf-place bf_lane-place ## the chip's floorplan c
 	grep -q "MISS  .* macros fixed in their planned orientation (1 wrong" $(CHECK_DB)/bad_top_check.log
 	grep -q "MISS  macros apart by their layers' and the NWell spacing (1 too close" $(CHECK_DB)/bad_top_check.log
 	grep -q "MISS  rows clear of macros by the NWell spacing (" $(CHECK_DB)/bad_top_check.log
+	grep -q "MISS  every scan enable pin behind u_scan_enable ([0-9]* pins, 1 elsewhere" $(CHECK_DB)/bad_top_check.log
 	grep check_floorplan $(CHECK_DB)/bad_top_check.log
 
 ci-function: ## signoff lock, design, bench, mutants and coverage at both levels

@@ -5,6 +5,7 @@
     "rtl/cell_clock_mux.sv",
     "rtl/cell_sync.sv",
     "rtl/cell_reset_sync.sv",
+    "rtl/cell_scan_enable.sv",
     "rtl/pad_in.sv",
     "rtl/pad_out.sv",
     "rtl/pad_supply.sv",

@@ -5,6 +5,7 @@
     "build/eco/src/rtl/cell_clock_mux.sv",
     "build/eco/src/rtl/cell_sync.sv",
     "build/eco/src/rtl/cell_reset_sync.sv",
+    "build/eco/src/rtl/cell_scan_enable.sv",
     "build/eco/src/rtl/pad_in.sv",
     "build/eco/src/rtl/pad_out.sv",
     "build/eco/src/rtl/pad_supply.sv",

@@ -30,20 +30,22 @@ possible lane, and synthesis names the instances ``u_lane_0`` to
 
 Cell wrappers (kit cells and macros are used only through these):
 
-===================  ============================================================
-module               wraps
-===================  ============================================================
-``cell_clock_gate``  ``sg13g2_slgcp_1`` (root gates; dont_use for the tools, so
-                     it is instantiated)
-``cell_clock_mux``   ``sg13g2_mux2_2`` (test clock selection)
-``cell_sync``        two flip-flops, first stage feeding only the second
-``cell_reset_sync``  asynchronous assert, synchronous release, bypassed by
-                     ``test_mode``
-``sram_256x32``      ``RM_IHPSG13_1P_256x32_c2_bm_bist``, ``A_DLY`` = 1, BIST off
-``sram_256x64``      ``RM_IHPSG13_1P_256x64_c2_bm_bist``, ``A_DLY`` = 1, BIST off
-``pad_in``           ``sg13g2_IOPadIn``
-``pad_out``          ``sg13g2_IOPadOut16mA``
-===================  ============================================================
+====================  ============================================================
+module                wraps
+====================  ============================================================
+``cell_clock_gate``   ``sg13g2_slgcp_1`` (root gates; dont_use for the tools, so
+                      it is instantiated)
+``cell_clock_mux``    ``sg13g2_mux2_2`` (test clock selection)
+``cell_sync``         two flip-flops, first stage feeding only the second
+``cell_reset_sync``   asynchronous assert, synchronous release, bypassed by
+                      ``test_mode``
+``cell_scan_enable``  ``sg13g2_and2_2``: ``scan_en`` qualified by ``test_mode``,
+                      the only scan enable of every scan flop and lane
+``sram_256x32``       ``RM_IHPSG13_1P_256x32_c2_bm_bist``, ``A_DLY`` = 1, BIST off
+``sram_256x64``       ``RM_IHPSG13_1P_256x64_c2_bm_bist``, ``A_DLY`` = 1, BIST off
+``pad_in``            ``sg13g2_IOPadIn``
+``pad_out``           ``sg13g2_IOPadOut16mA``
+====================  ============================================================
 
 Unit boundaries
 ---------------
@@ -62,7 +64,8 @@ signal                      dir    meaning
 ``adc_clk_in``              in     from the ``adc_clk`` pad
 ``spi_sck_in``              in     from the ``spi_sck`` pad
 ``rst_pad_n``               in     from the ``rst_n`` pad
-``test_mode``, ``scan_en``  in     from pads
+``test_mode``               in     from the pad
+``scan_en``                 in     ``scan_en`` pad AND ``test_mode``
 ``lane_clk_en[N-1:0]``      in     root gate enables from ``ctrl``
 ``seq_clk_en``              in     root gate enable
 ``mf_clk_en``               in     root gate enable
@@ -330,8 +333,10 @@ Three timing modes come with the views, each with its own SDC:
 mode       what it times
 =========  ==========================================================================
 func       operation: ``test_mode`` and ``scan_en`` at 0, every clock from its pad
-shift      ``test_mode`` and ``scan_en`` at 1: ``core_clk`` clocks every domain, the
-           four chains shift from ``adc_b_data[3:0]`` to ``out_data[3:0]`` at 25 MHz
+shift      ``test_mode`` at 1: ``core_clk`` clocks every domain, the four chains
+           shift from ``adc_b_data[3:0]`` to ``out_data[3:0]`` at 25 MHz, and
+           ``scan_en`` is a timed input, so its arrival at every SCE pin is checked
+           against the test period together with the shift and capture paths
 capture    ``test_mode`` at 1 and ``scan_en`` at 0: one capture edge on ``core_clk``
 =========  ==========================================================================
 

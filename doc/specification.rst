@@ -322,7 +322,9 @@ Test
 
 ``test_mode`` high makes ``core_clk`` clock the ``adc_clk`` and ``spi_sck``
 domains, opens every clock gate's test enable, and holds the reset
-synchronizers transparent to ``rst_n``. ``scan_en`` high selects shift. Four
+synchronizers transparent to ``rst_n``. ``scan_en`` high selects shift while
+``test_mode`` is 1. It reaches the scan flops and the lanes only through an
+AND with ``test_mode``, so with ``test_mode`` at 0 its level has no effect. Four
 scan chains of equal length enter on ``adc_b_data[3:0]`` and leave on
 ``out_data[3:0]`` while ``test_mode`` is 1. Each lane has one chain on its
 ports ``scan_in`` and ``scan_out``, stitched into the chip chains. Shift runs
@@ -476,6 +478,7 @@ clock net is buffered along its wire, and delay cells behind its root gate
 move its registers (lane pin plus the lane's own 0.8 to 0.9 ns of insertion)
 to the middle between the address and the read registers. Stage 2 keeps its
 2 ns of slack because the SRAM clock must stay ahead of the read registers.
+
 * ``out_data``, ``out_line_start`` and ``out_valid`` change one core cycle
   after the edge that raises ``out_clk``. At the pins the data then changes
   about 7.5 ns after ``out_clk`` rises, against 2 ns of hold (the -2 ns

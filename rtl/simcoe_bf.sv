@@ -50,6 +50,17 @@ module simcoe_bf #(
   pad_in u_pad_adc_b_fsync (.pad(adc_b_fsync), .p2c (adc_b_fsync_in));
   pad_in u_pad_test_mode (.pad(test_mode), .p2c (test_mode_in));
   pad_in u_pad_scan_en (.pad(scan_en), .p2c (scan_en_in));
+
+  // scan_en is read only in test mode, so a board may hold it at either
+  // level in operation. Every SCE pin of the chip and the lanes takes this
+  // gated net.
+  logic scan_shift;
+
+  cell_scan_enable u_scan_enable (
+    .scan_en   (scan_en_in),
+    .test_mode (test_mode_in),
+    .shift     (scan_shift)
+  );
   (* keep *) pad_supply #(.KIND("vdd")) u_pad_vdd_south ();
   (* keep *) pad_supply #(.KIND("vss")) u_pad_vss_south ();
   (* keep *) pad_supply #(.KIND("iovdd")) u_pad_iovdd_south ();
@@ -116,7 +127,7 @@ module simcoe_bf #(
     .spi_sck_in  (spi_sck_in),
     .rst_pad_n   (rst_pad_n),
     .test_mode   (test_mode_in),
-    .scan_en     (scan_en_in),
+    .scan_en     (scan_shift),
     .lane_clk_en (lane_clk_en),
     .seq_clk_en  (seq_clk_en),
     .mf_clk_en   (mf_clk_en),
@@ -318,7 +329,7 @@ module simcoe_bf #(
       .core_clk    (lane_clk[0]),
       .rst_n       (core_rst_n),
       .test_mode   (test_mode_in),
-      .scan_en     (scan_en_in),
+      .scan_en     (scan_shift),
       .scan_in     (1'b0),
       .scan_out    (lane_scan_out[0]),
       .beam_start  (beam_start[0]),
@@ -338,7 +349,7 @@ module simcoe_bf #(
       .core_clk    (lane_clk[1]),
       .rst_n       (core_rst_n),
       .test_mode   (test_mode_in),
-      .scan_en     (scan_en_in),
+      .scan_en     (scan_shift),
       .scan_in     (1'b0),
       .scan_out    (lane_scan_out[1]),
       .beam_start  (beam_start[1]),
@@ -358,7 +369,7 @@ module simcoe_bf #(
       .core_clk    (lane_clk[2]),
       .rst_n       (core_rst_n),
       .test_mode   (test_mode_in),
-      .scan_en     (scan_en_in),
+      .scan_en     (scan_shift),
       .scan_in     (1'b0),
       .scan_out    (lane_scan_out[2]),
       .beam_start  (beam_start[2]),
@@ -378,7 +389,7 @@ module simcoe_bf #(
       .core_clk    (lane_clk[3]),
       .rst_n       (core_rst_n),
       .test_mode   (test_mode_in),
-      .scan_en     (scan_en_in),
+      .scan_en     (scan_shift),
       .scan_in     (1'b0),
       .scan_out    (lane_scan_out[3]),
       .beam_start  (beam_start[3]),
@@ -398,7 +409,7 @@ module simcoe_bf #(
       .core_clk    (lane_clk[4]),
       .rst_n       (core_rst_n),
       .test_mode   (test_mode_in),
-      .scan_en     (scan_en_in),
+      .scan_en     (scan_shift),
       .scan_in     (1'b0),
       .scan_out    (lane_scan_out[4]),
       .beam_start  (beam_start[4]),

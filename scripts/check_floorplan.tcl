@@ -532,6 +532,41 @@ foreach start $starts {
 }
 report [expr {![llength $bad_tails]}] "no chain ends on a synchronizer's first stage ([llength $bad_tails])"
 
+# SCAN ENABLE
+# Every scan flop's SCE pin, lane scan_en pin and lane scan_in gate must hang on the
+# test_mode-qualified enable, through buffers and delay cells only, so that scan_en alone never shifts a flop.
+if {$level ne "bf_lane"} {
+  set gate [$block findInst u_scan_enable/u_cell]
+  set enable_nets [dict create]
+  if {$gate ne "NULL"} {
+    set frontier [list [[$gate findITerm X] getNet]]
+    for {set depth 0} {$depth < 32 && [llength $frontier]} {incr depth} {
+      set next {}
+      foreach net $frontier {
+        dict set enable_nets [$net getName] 1
+        foreach iterm [$net getITerms] {
+          if {[passes $iterm]} { lappend next [[[$iterm getInst] findITerm X] getNet] }
+        }
+      }
+      set frontier $next
+    }
+  }
+  set enable_pins 0
+  set stray {}
+  foreach inst [$block getInsts] {
+    set pin ""
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { set pin SCE }
+    if {[[$inst getMaster] getName] eq "bf_lane"} { set pin scan_en }
+    if {[string match scan_in_gate_* [$inst getName]]} { set pin B }
+    if {$pin eq ""} continue
+    incr enable_pins
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || ![dict exists $enable_nets [$net getName]]} { lappend stray "[$inst getName]/$pin" }
+  }
+  report [expr {$gate ne "NULL" && ![llength $stray]}] \
+    "every scan enable pin behind u_scan_enable ($enable_pins pins, [llength $stray] elsewhere[expr {[llength $stray] ? ", first [lindex $stray 0]" : ""}])"
+}
+
 if {[dict size $skipped]} {
   error "check_floorplan: CHECK_SKIP names no item [dict keys $skipped]"
 }

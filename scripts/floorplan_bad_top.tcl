@@ -1,5 +1,7 @@
-# A copy of the placed chip with chain 2 cut after its first flop, bank 0 mirrored and bank 2
-# moved down onto bank 4 and a row laid against bank 6's top edge, as a bad input that check_floorplan.tcl must reject.
+# A copy of the placed chip with chain 2 cut after its first flop, that flop's enable taken
+# from the scan_en pad ahead of its test_mode gate, bank 0 mirrored and bank 2 moved down onto
+# bank 4 and a row laid against bank 6's top edge, as a bad input that check_floorplan.tcl must
+# reject.
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 
@@ -42,6 +44,16 @@ for {set depth 0} {$depth < 32 && !$cuts} {incr depth} {
   set net $next
 }
 if {!$cuts} { error "floorplan_bad_top: no second flop on chain 2" }
+
+set scan_pad_net ""
+foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+  if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+    set scan_pad_net [[[$iterm getInst] findITerm p2c] getNet]
+  }
+}
+if {$scan_pad_net eq ""} { error "floorplan_bad_top: scan_en has no pad" }
+[$first findITerm SCE] disconnect
+[$first findITerm SCE] connect $scan_pad_net
 
 foreach inst [$block getInsts] {
   if {[regexp {g_bank\\?\[0\\?\][./]u_bank[./]u_sram[./]u_macro$} [$inst getName]]} {

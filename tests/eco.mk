@@ -29,7 +29,7 @@ floorplan-check-eco: ## pad, macro, pin and chain items of the floorplan check o
 
 # The check must reject the ECO's database with chain 2 cut behind its hold delay cells, bank 0
 # mirrored, bank 2 on bank 4 and a row against bank 6.
-floorplan-check-eco-bad: ## the ECO's floorplan check fails on a cut chain, a turned bank, abutting banks and a row at a bank
+floorplan-check-eco-bad: ## the ECO's floorplan check fails on a cut chain, an ungated scan enable, a turned bank, abutting banks and a row at a bank
 	mkdir -p $(ECO_CHECKS)
 	CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_BAD_ODB=$(ECO_CHECKS)/bad_floorplan.odb \
 	  openroad -exit -no_init -no_splash scripts/floorplan_bad_top.tcl > $(ECO_CHECKS)/bad_floorplan.log 2>&1
@@ -38,6 +38,7 @@ floorplan-check-eco-bad: ## the ECO's floorplan check fails on a cut chain, a tu
 	grep -q "MISS  .* macros fixed in their planned orientation (1 wrong" $(ECO_CHECKS)/bad_floorplan_check.log
 	grep -q "MISS  macros apart by their layers' and the NWell spacing (1 too close" $(ECO_CHECKS)/bad_floorplan_check.log
 	grep -q "MISS  rows clear of macros by the NWell spacing (" $(ECO_CHECKS)/bad_floorplan_check.log
+	grep -q "MISS  every scan enable pin behind u_scan_enable ([0-9]* pins, 1 elsewhere" $(ECO_CHECKS)/bad_floorplan_check.log
 	grep -q "not applied  bank channel middles" $(ECO_CHECKS)/bad_floorplan_check.log
 	grep check_floorplan $(ECO_CHECKS)/bad_floorplan_check.log
 

@@ -51,7 +51,8 @@ if {$mode eq "func"} {
   # Both pads are held low in operation. test_mode low selects the adc_clk and spi_sck pads in
   # the test clock muxes and keeps the reset synchronizers in use.
   set_case_analysis 0 [get_ports test_mode]
-  # scan_en is read only when test_mode is high, so it is low in this mode as well.
+  # The test_mode gate holds every SCE pin low whatever scan_en does, and the pad is held low
+  # as well so that the port opens no path of its own.
   set_case_analysis 0 [get_ports scan_en]
 } else {
   # Only the test clock muxes are held on the functional clocks, so that the adc_clk and
@@ -113,9 +114,10 @@ if {$mode eq "flow"} {
 
 # TEST INPUTS
 # In mode flow the tester's controls are core_clk inputs, so that their nets are buffered for
-# one core_clk cycle. Neither changes within a sign-off mode (func, shift and capture each hold
-# both by case analysis), so their hold checks, which against clock gates deep in the tree read
-# up to 3.4 ns short, would only draw hold buffers that no mode needs.
+# one core_clk cycle. test_mode never changes within a sign-off mode, and scan_en's hold is
+# checked and repaired in shift, where every scan flop runs on core_clk. In this mode the
+# adc_clk and spi_sck flops keep their own clocks, so hold checks from either port would be
+# read against the wrong clocks.
 if {$mode eq "flow"} {
   set_input_delay -clock core_clk 0.0 [get_ports {test_mode scan_en}]
   set_false_path -hold -from [get_ports {test_mode scan_en}]
@@ -155,8 +157,10 @@ set_false_path -hold -from [get_clocks adc_clk] -to $gray_to_core
 set gray_to_adc [get_pins u_snap_write.u_fifo_*.g_sync*.u_rd_to_wr/stage1*/D]
 set_max_delay 7.518 -ignore_clock_latency -from [get_clocks core_clk] -to $gray_to_adc
 set_false_path -hold -from [get_clocks core_clk] -to $gray_to_adc
-# FIFO words are written two adc_clk edges before their pointer moves and are read in
-# core_clk only after the pointer has passed the synchronizer, so one period is enough.
+# A FIFO word is written on the adc_clk edge that moves its pointer, and u_snap_write
+# registers it only on the core_clk edge after the pointer's second synchronizer stage, at
+# least two core_clk periods after the first stage took the pointer. Holding the word's path to
+# one period keeps it settled before that edge.
 set fifo_words [get_cells u_snap_write.u_fifo_*.store*]
 set_max_delay 7.518 -ignore_clock_latency -from $fifo_words -to [get_clocks core_clk]
 set_false_path -hold -from $fifo_words -to [get_clocks core_clk]

@@ -2165,7 +2165,11 @@ foreach move $::moves {
 # STITCHING
 # A flop with a new predecessor takes the net that the predecessor drove into its old successor,
 # so that the hold delay cells of that hop serve the new hop. A new flop's hop starts at its Q.
-set scan_root [pad_net scan_en p2c]
+set scan_enable_gate [$block findInst u_scan_enable/u_cell]
+if {$scan_enable_gate eq "NULL"} {
+  utl::error FLW 867 "no scan enable gate u_scan_enable/u_cell"
+}
+set scan_root [[$scan_enable_gate findITerm X] getNet]
 set scan_copies [buffered_copies [copy_tree $scan_root]]
 set rewired 0
 set ::new_hops {}

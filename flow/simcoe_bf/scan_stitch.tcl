@@ -14,7 +14,15 @@ proc pad_net {port pin} {
   }
   utl::error FLW 401 "port $port has no pad cell"
 }
-set scan_en [pad_net scan_en p2c]
+
+# SCAN ENABLE
+# The pad's net is read only through the test_mode gate, so every SCE pin and lane scan_in gate
+# takes the gate's output.
+set scan_enable_gate [$block findInst u_scan_enable/u_cell]
+if {$scan_enable_gate eq "NULL"} {
+  utl::error FLW 410 "no scan enable gate u_scan_enable/u_cell"
+}
+set scan_en [[$scan_enable_gate findITerm X] getNet]
 
 # CLOCK DOMAINS
 # A flop's clock is traced back through clock gates and buffers to the test clock mux of its

@@ -14,8 +14,9 @@ set_case_analysis 1 [get_ports rst_n]
 # test_mode high selects core_clk in the test clock muxes, opens every clock gate and bypasses
 # the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
-# scan_en high holds every scan flop in shift.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is a tester input like the others, so its arrival at every SCE pin through the
+# test_mode gate is checked against the shift period, with the capture paths beside the shift
+# paths.
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95
@@ -32,7 +33,7 @@ set_load 10.0 [get_ports {out_data[*] out_clk out_line_start out_valid irq spi_m
 # PORTS
 # The tester drives every input and strobes every output on core_clk, and each board path gets
 # half a shift period, so a chain bit is set up well before the next shift edge.
-set shift_inputs [get_ports {adc_a_data[*] adc_clk adc_a_fsync adc_b_data[*] adc_b_fsync spi_sck spi_cs_n spi_mosi ping_trig}]
+set shift_inputs [get_ports {adc_a_data[*] adc_clk adc_a_fsync adc_b_data[*] adc_b_fsync spi_sck spi_cs_n spi_mosi ping_trig scan_en}]
 set_input_delay -clock core_clk -max 20.0 $shift_inputs
 set_input_delay -clock core_clk -min 0.0 $shift_inputs
 set_output_delay -clock core_clk -max 20.0 [all_outputs]
