@@ -149,7 +149,7 @@ reason = "core_clk to adc_clk FIFO read pointer, Gray coded so one bit changes p
 [[crossing]]
 scheme = "qualified"
 from = ["u_snap_write.u_fifo_*.store*"]
-reason = "FIFO words, written two adc_clk edges before the write pointer moves and read only once the synchronized pointer shows them"
+reason = "FIFO words, written on the adc_clk edge that moves the write pointer and registered in core_clk only on the edge after the pointer's second synchronizer stage, at least two core_clk periods after the first stage took the pointer; the word's path is held to one core_clk period"
 
 [[crossing]]
 scheme = "synchroniser"
