@@ -72,6 +72,7 @@ export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/lane_names.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
 export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/metal5_straps.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55

@@ -12,9 +12,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 -core_offsets 6.0 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-# The rows get no Metal5 straps. Wherever one crossed them, pdngen could not stack vias from
-# TopMetal1 down to the Metal1 rails within about 8 um of it (PDN-0178, PDN-0179), so Metal5
-# straps are kept to the SRAM grid below.
+# The Metal5 straps over the rows are drawn after pdngen (metal5_straps.tcl).
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -spacing 32.8 -pitch 75.6 -offset 13.6 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -spacing 32.8 -pitch 75.6 -offset 13.6 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}

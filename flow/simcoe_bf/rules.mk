@@ -21,7 +21,7 @@ SIMCOE_BF_SYNTH_INPUTS = rtl/files.f \
   $(SIMCOE_BF_FLOW)/func.sdc $(SIMCOE_BF_FLOW)/scan_replace.tcl \
   $(SIMCOE_BF_LANE)/bf_lane_slow.lib $(SIMCOE_BF_LANE)/bf_lane_fast.lib
 SIMCOE_BF_FLOORPLAN_INPUTS = $(SIMCOE_BF_CONFIG)@FLOORPLAN \
-  $(addprefix $(SIMCOE_BF_FLOW)/,pad_ring.tcl pad_exits.tcl tracks.tcl fastroute.tcl lane_names.tcl macro_place.tcl tapcell.tcl pdn.tcl) \
+  $(addprefix $(SIMCOE_BF_FLOW)/,pad_ring.tcl pad_exits.tcl tracks.tcl fastroute.tcl lane_names.tcl macro_place.tcl tapcell.tcl pdn.tcl metal5_straps.tcl) \
   flow/common/kit_rules.tcl \
   $(SIMCOE_BF_LANE)/bf_lane.lef
 SIMCOE_BF_PLACE_INPUTS = $(SIMCOE_BF_CONFIG)@PLACEMENT flow/common/connect_supplies.tcl \
