@@ -714,6 +714,146 @@ module simcoe_bf_tb;
     end
   endtask
 
+  // STOP SWEEP
+  // CONTROL.stop is swept across the start of a window's third line, its
+  // 56th SCK edge in thirds of a core cycle from 4 cycles before the cycle
+  // that starts the line to 2 after. Done is raised in the first quiet cycle
+  // and out_clk parks only at the end of its period, so each step runs four
+  // windows that put every phase of out_clk on the stop.
+  localparam int  SWEEP_STEPS = 19;
+  localparam int  SWEEP_FIRST = -12;               // thirds of a core cycle
+  localparam int  CROSSING_EDGES = 17;
+  localparam int  STOP_EDGES = 3;
+  localparam int  PING_LEAD = 5800;                // core cycles from the ping to the stop
+  localparam real PHASE_TOLERANCE = 0.25;
+
+  realtime core_origin = 0;
+  realtime line_end = 0;                           // out_valid falling after a line's last byte
+
+  initial begin
+    @(posedge core_clk);
+    core_origin = $realtime;
+  end
+
+  always @(negedge out_valid) begin
+    if (rst_n && u_mon.byte_index == 96)
+      line_end = $realtime;
+  end
+
+  function automatic real core_phase(realtime moment);
+    real cycles;
+    cycles = (moment - core_origin) / core_period;
+    return cycles - $floor(cycles);
+  endfunction
+
+  // A group's last words pass the FIFO pointer synchronizer on the first
+  // core edge after the adc_clk edge two periods after its last sample, and
+  // the sequencer starts the line on the 17th core edge after that one. Only
+  // groups whose crossing falls within a quarter cycle of the middle of a
+  // core cycle are used, so that the line starts on that edge in every
+  // window. The result is 0 for any other group.
+  function automatic realtime line_start_edge(int group);
+    realtime crossing;
+    real phase;
+    crossing = u_adc.edge_time(group * 128 + 127, adc_period) + 2.0 * adc_period;
+    phase = core_phase(crossing);
+    if (phase < 0.5 - PHASE_TOLERANCE || phase > 0.5 + PHASE_TOLERANCE)
+      return 0;
+    return crossing + (1.0 - phase + CROSSING_EDGES) * core_period;
+  endfunction
+
+  // One window: CONTROL.ping, the stop, then the bus and irq checks. The
+  // write is taken on the third core edge after its 56th SCK edge. The ping
+  // leads the stop by a whole number of cycles, so both pass the SPI
+  // synchronizer alike and the lead sets the phase of out_clk at the stop.
+  task automatic stop_window(int step, int shift, int group, output int lines);
+    int      started;
+    int      finished;
+    realtime opened;
+    realtime line_start;
+    realtime stop_edge;
+    realtime ping_edge;
+    string   when;
+
+    when = $sformatf("stop step %0d (%.2f cycles) shift %0d", step, (SWEEP_FIRST + step) / 3.0, shift);
+    line_start = line_start_edge(group);
+    stop_edge = line_start - STOP_EDGES * core_period
+                + (SWEEP_FIRST + step + 0.5) / 3.0 * core_period;
+    ping_edge = stop_edge - (PING_LEAD + shift) * core_period;
+    started = u_mon.lines_started;
+    finished = u_mon.lines_done;
+    opened = $realtime;
+
+    #(ping_edge - SPI_LAST_EDGE - $realtime);
+    u_spi.write(CONTROL, PING);
+    #(stop_edge - SPI_LAST_EDGE - $realtime);
+    u_spi.write(CONTROL, STOP);
+    wait_irq(2.0 * GROUP_TIME, when);
+
+    // A third line leaves the bus about one group after its sample.
+    if (line_start + 1.3 * GROUP_TIME > $realtime)
+      #(line_start + 1.3 * GROUP_TIME - $realtime);
+    lines = u_mon.lines_started - started;
+    $display("%.0f ns bench: %s, group %0d, %0d lines, irq %.1f cycles after the last byte",
+             $realtime, when, group, lines, (irq_rise - line_end) / core_period);
+    if (lines < 2 || lines > 3)
+      note($sformatf("%s: %0d lines in the window, expected 2 or 3", when, lines));
+    if (u_mon.byte_index != 96 || u_mon.lines_done - finished != lines)
+      note($sformatf("%s: %0d lines started, %0d completed", when, lines, u_mon.lines_done - finished));
+    if (irq_rise > opened && line_end > opened && irq_rise < line_end)
+      note($sformatf("%s: irq rose %0d core cycles before the last byte of line %0d left the bus",
+                     when, int'((line_end - irq_rise) / core_period), lines));
+
+    check_closed(when);
+    check_filter_enables(when);
+    u_spi.expect_read(IRQ_STATUS, DONE, '1, {"IRQ_STATUS after ", when});
+    u_spi.write(IRQ_STATUS, DONE);
+    #(50.0);
+    if (irq !== 1'b0)
+      note($sformatf("irq still high after clearing done, %s", when));
+  endtask
+
+  task automatic run_stop_sweep();
+    int    lines [SWEEP_STEPS][4];
+    int    group;
+    int    first_late;
+    bit    ordered;
+    string counts;
+
+    prepare_case(10, DONE, 1, 1);
+    u_mon.compare = 0;
+    group = first_group + 1;
+
+    foreach (lines[step, shift]) begin
+      // next group with a usable crossing and room for the ping write
+      do
+        group++;
+      while (line_start_edge(group) == 0
+             || line_start_edge(group) - (PING_LEAD + STOP_EDGES + 10) * core_period
+                - SPI_LAST_EDGE < $realtime);
+      stop_window(step, shift, group, lines[step][shift]);
+    end
+
+    // Early steps must give two lines and late ones three, with one change
+    // between them inside the sweep, or the stop never met the line start.
+    first_late = -1;
+    ordered = 1;
+    counts = "";
+    foreach (lines[step, shift]) begin
+      counts = {counts, $sformatf("%0d", lines[step][shift]), (shift == 3) ? " " : ""};
+      if (lines[step][shift] == 3 && first_late < 0)
+        first_late = step;
+      if (lines[step][shift] != lines[step][0]
+          || lines[step][shift] != ((first_late >= 0 && step >= first_late) ? 3 : 2))
+        ordered = 0;
+    end
+    if (!ordered || first_late <= 0)
+      note($sformatf("stop sweep did not cross the third line's start in order, lines per step: %s", counts));
+    else
+      $display("stop sweep: the third line starts from step %0d (%.2f cycles)", first_late,
+               (SWEEP_FIRST + first_late) / 3.0);
+  endtask
+
   // Mid-traffic resets. A reset in the middle of a line that also cuts an
   // SPI transfer, then an SPI access, a ping and a frame sync each in the
   // first cycle allowed, then a transfer cut by spi_cs_n. The case's window
@@ -1087,6 +1227,8 @@ module simcoe_bf_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     core_clock_held = test_name == "resets_min";
+    if (test_name == "stop_sweep")
+      watchdog_ns = 1.2e7;
     $display("run %s, case %s, seed %0d, core_clk %.3f ns", test_name, case_name, seed, core_period);
 
     if (test_name != "resets_min" && test_name != "faults") begin
@@ -1101,6 +1243,7 @@ module simcoe_bf_tb;
       "idle_gap":       run_idle_gap();
       "load_idle":      run_load_idle();
       "window_phase":   run_window_phase();
+      "stop_sweep":     run_stop_sweep();
       "resets_traffic": run_resets_traffic();
       "resets_min":     run_resets_min();
       "faults":         run_faults();
