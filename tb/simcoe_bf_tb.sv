@@ -1227,8 +1227,8 @@ module simcoe_bf_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     core_clock_held = test_name == "resets_min";
-    if (test_name == "stop_sweep")
-      watchdog_ns = 1.2e7;
+    if (test_name == "stop_sweep" || test_name == "window_phase")
+      watchdog_ns = 1.5e7;
     $display("run %s, case %s, seed %0d, core_clk %.3f ns", test_name, case_name, seed, core_period);
 
     if (test_name != "resets_min" && test_name != "faults") begin
@@ -1242,7 +1242,11 @@ module simcoe_bf_tb;
       "steer_edges":    run_case();
       "idle_gap":       run_idle_gap();
       "load_idle":      run_load_idle();
-      "window_phase":   run_window_phase();
+      // sign-off runs at most twelve runs, so the stop sweep rides on this one
+      "window_phase":   begin
+        run_window_phase();
+        run_stop_sweep();
+      end
       "stop_sweep":     run_stop_sweep();
       "resets_traffic": run_resets_traffic();
       "resets_min":     run_resets_min();

@@ -1,4 +1,4 @@
-// Behavioural models of the two standard cells that the RTL instantiates, for the project's own simulations.
+// Behavioural models of the clock gate and AND cells that the RTL instantiates, for the project's own simulations.
 module sg13g2_slgcp_1 (
   input  wire CLK,
   input  wire GATE,
@@ -16,5 +16,15 @@ module sg13g2_slgcp_1 (
   end
 
   assign GCLK = CLK & enable_latched;
+
+endmodule
+
+module sg13g2_and2_2 (
+  input  wire A,
+  input  wire B,
+  output wire X
+);
+
+  assign X = A & B;
 
 endmodule
