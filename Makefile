@@ -83,11 +83,11 @@ ci-early: bf_lane-place bf_lane-abstract-place ## signoff --early on the placed 
 # both, and run beside the ECO's, the ECO's own checks after the frozen chip's. The ECO's drop
 # sum waits for its sign-off. The target fails at the end if any check failed or any level's
 # verdict is other than SIGNOFF PASS, an OPEN verdict included.
-SIGNOFF_CHECKS := fourstate fourstate-bad clock-report clock-report-bad floorplan-check-top floorplan-check-top-bad scan-shift scan-shift-bad \
+SIGNOFF_CHECKS := fourstate fourstate-bad clock-report clock-report-bad floorplan-check-top floorplan-check-top-bad scan-shift scan-shift-bad scan-en-func \
   flat-timing flat-timing-bad utilization utilization-bad idle-power-final idle-power-bad ir-sum ir-sum-bad \
   routing-layers routing-layers-bad drc-wells drc-wells-bad lane-fill-test pad-list pad-list-bad handoff \
   mutant-sram-enable-bad \
-  fourstate-eco scan-shift-eco floorplan-check-eco floorplan-check-eco-bad flat-timing-eco routing-layers-eco \
+  fourstate-eco scan-shift-eco scan-en-func-eco floorplan-check-eco floorplan-check-eco-bad flat-timing-eco routing-layers-eco \
   drc-wells-eco idle-power-eco idle-power-eco-bad clock-report-eco pad-list-eco
 SIGNOFF_LAST_CHECKS := ir-sum-eco
 SIGNOFF_THREADS ?= 6
