@@ -113,14 +113,17 @@ if {$mode eq "flow"} {
 }
 
 # TEST INPUTS
-# In mode flow the tester's controls are core_clk inputs, so that their nets are buffered for
-# one core_clk cycle. test_mode never changes within a sign-off mode, and scan_en's hold is
-# checked and repaired in shift, where every scan flop runs on core_clk. In this mode the
-# adc_clk and spi_sck flops keep their own clocks, so hold checks from either port would be
-# read against the wrong clocks.
+# In mode flow test_mode is a core_clk input, so that its net is buffered for one core_clk
+# cycle. It never changes within a sign-off mode, so its hold checks, which against clock gates
+# deep in the tree read up to 3.4 ns short, would only draw hold buffers that no mode needs.
+# scan_en is timed in shift alone, where every scan flop runs on core_clk at the test period
+# and the tree step and the ECO stage repair its hold. Timed here against core_clk, its SCE
+# paths into the adc_clk and spi_sck flops read as setup misses, and setup repair took the
+# shift hold delay cells off its trunk to meet them, so the flow leaves it out.
 if {$mode eq "flow"} {
   set_input_delay -clock core_clk 0.0 [get_ports {test_mode scan_en}]
-  set_false_path -hold -from [get_ports {test_mode scan_en}]
+  set_false_path -hold -from [get_ports test_mode]
+  set_false_path -from [get_ports scan_en]
 }
 
 # SPI
