@@ -158,7 +158,7 @@ checks in make signoff at the release (runs/make_signoff_3.rst).
    * - M8
      - The plan did not show that rows and Metal1 rails lie under the channel middles, without which the new cells would have no supply.
      - blocks a target
-     - No change to the script. The routed database has 20 rows and 19 Metal1 rails across each middle, tied to Metal5 by 219 and 218 via stacks, and the plan now says so.
+     - No change to the script. In route run 7 each middle is crossed by 19 Metal1 rails, tied to the TopMetal1 straps through Metal5 by 219 and 218 via stacks, and by one VDD and one VSS Metal5 strap over the rows, and the plan says so.
      - At the release, the ECO's grid group passes (VDD and VSS fed, 0 pins and shapes cut off, 0 supply pins on no net of their kind) and so does its lvs group (224,679 instances, 32,526 nets and 52 ports compared, 0 opens, 0 shorts). Its ir group reads 0.72% (drop/VSS), and ``make ir-sum-eco`` reads 0.45% at worst at the lane cells. The rows and rails under the middles were not counted again, because ``make floorplan-check-eco`` does not apply the channel middles to the routed ECO database.
    * - M9
      - The 224 zeroing gates drive only SRAM data pins, so scan capture cannot observe them, against the plan's claim.

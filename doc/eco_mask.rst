@@ -104,11 +104,13 @@ nets in channel N and 325 in channel S, on about a tenth of the Metal2 and
 Metal3 tracks (Metal3 in channel S 18%) and nothing on Metal1.
 
 The rows and the supply rails run on under the blockage. In the routed
-database each middle is crossed by 20 rows (18 whole and one cut at either
-edge) over the tower's full width, and by 19 Metal1 rails, VDD and VSS in
-turn, which via stacks tie to the Metal5 straps (219 stacks in channel S, 218
-in channel N). Removing the blockage therefore leaves sites and supply in
-place, and the ECO adds neither rows nor rails.
+database of route run 7 each middle is crossed by 20 rows (18 whole and one
+cut at either edge) over the tower's full width, and by 19 Metal1 rails, VDD
+and VSS in turn, which via stacks tie through Metal5 to the TopMetal1 straps
+(219 stacks in channel S, 218 in channel N). One VDD and one VSS Metal5 strap
+of the grid over the rows run along each middle. Removing the blockage
+therefore leaves sites and supply in place, and the ECO adds neither rows nor
+rails.
 
 =====================================  ==============================================
 cells                                  place

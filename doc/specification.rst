@@ -433,7 +433,9 @@ Power grid and IR drop
 The core ring is on TopMetal1 and TopMetal2 and joins every core supply pad.
 Standard cells have Metal1 rails, Metal5 straps (horizontal) cross the
 SRAMs' Metal4 supply pins and the rows, TopMetal1 straps run vertical and
-TopMetal2 horizontal. Each lane has Metal1 rails, Metal5 straps and TopMetal1
+TopMetal2 horizontal. Over the rows a 1.6 um Metal5 strap lies on a rail of
+its own net, a VDD and a VSS strap side by side every 16 rows (60.48 um), and
+joins the rail and the TopMetal1 straps through the via stacks under them. Each lane has Metal1 rails, Metal5 straps and TopMetal1
 straps as its supply pins, joined from the top's TopMetal2. The 3% static
 drop is shared because the drops of the two levels add: 2.0% for
 ``simcoe_bf`` (pads to every cell and to the lane pins) and 1.0% for
