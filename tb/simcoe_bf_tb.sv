@@ -1063,8 +1063,8 @@ module simcoe_bf_tb;
     end
   endtask
 
-  // Frame faults on each bus, FIFO overflow by a fast adc_clk burst, and the
-  // window controls that need no line.
+  // Frame faults on each bus, FIFO overflow by a fast adc_clk burst, the
+  // window controls that need no line, and overruns met by a reset.
   task automatic expect_irq_status(logic [31:0] expected, logic [31:0] mask, string when);
     logic [31:0] value;
     u_spi.read(IRQ_STATUS, value);
@@ -1167,6 +1167,7 @@ module simcoe_bf_tb;
     #(6.0 * 4.0 * 32.0 * adc_period);
     expect_irq_status(OVERRUN, OVERRUN, "after a window with adc_clk 10% fast");
     u_spi.write(CONTROL, STOP);
+    run_overrun_resets();
     @(posedge adc_clk);
     adc_period = ADC_PERIOD;
   endtask
@@ -1181,6 +1182,71 @@ module simcoe_bf_tb;
     end while (!value[2] && $realtime - start < timeout);
     if (!value[2])
       note("the part did not become warm");
+  endtask
+
+  // OVERRUN UNDER RESET
+  // The window's first line is the group before one whose completion crosses
+  // into core_clk near the middle of a cycle, so the overrun that this
+  // completion raises comes a fixed number of cycles after the edge that
+  // line_start_edge gives for it.
+  task automatic open_overrun_window(output realtime reference_edge);
+    int group;
+    wait_warm(40 * 4 * 32 * adc_period);
+    group = u_adc.cycle / 128 + 3;
+    while (line_start_edge(group + 1) == 0)
+      group++;
+    trigger_at(4 * group + 1, 0);
+    reference_edge = line_start_edge(group + 1);
+  endtask
+
+  // A first window finds the edge on which irq rises for the overrun. Then
+  // rst_n falls half a cycle before each of the five core edges up to that
+  // one, so one reset is asserted while the sequencer's overrun pulse is
+  // still on its way to IRQ_STATUS. After every reset IRQ_STATUS must read 0
+  // and irq must stay low with all events enabled.
+  localparam int OVERRUN_RESETS = 5;
+
+  task automatic run_overrun_resets();
+    realtime reference_edge;
+    realtime fall;
+    int lead;
+    string when;
+
+    // The frame faults above moved the frame boundaries off the bus A cycle
+    // count, so the stream is restarted by a reset first.
+    assert_reset();
+    #(RESET_MIN - 1.0);
+    release_reset(1);
+    wait_spi_allowed();
+    u_spi.write(IRQ_ENABLE, OVERRUN);
+    open_overrun_window(reference_edge);
+    if (irq !== 1'b0)
+      note("irq high before the overrun");
+    wait_irq(2.0 * 128.0 * adc_period, "the overrun before the resets");
+    if (irq !== 1'b1)
+      return;
+    lead = int'((irq_rise - reference_edge) / core_period);
+    $display("%.0f ns bench: irq for the overrun rose %0d core cycles after its reference edge", $realtime, lead);
+    u_spi.write(CONTROL, STOP);
+
+    for (int i = 0; i < OVERRUN_RESETS; i++) begin
+      when = $sformatf("a reset %.1f cycles before the edge of irq for an overrun", i + 0.5);
+      open_overrun_window(reference_edge);
+      fall = reference_edge + (lead - i - 0.5) * core_period;
+      if (fall < $realtime)
+        note($sformatf("%s comes too late", when));
+      else
+        #(fall - $realtime);
+      assert_reset();
+      #(RESET_MIN - 1.0);
+      release_reset(1);
+      wait_spi_allowed();
+      expect_irq_status(32'h0, ALL_EVENTS, {"after ", when});
+      u_spi.write(IRQ_ENABLE, ALL_EVENTS);
+      #(50.0);
+      if (irq !== 1'b0)
+        note($sformatf("irq high after %s", when));
+    end
   endtask
 
   // Two windows: a trigger inside the first is ignored, and one while its
@@ -1227,7 +1293,7 @@ module simcoe_bf_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     core_clock_held = test_name == "resets_min";
-    if (test_name == "stop_sweep" || test_name == "window_phase")
+    if (test_name == "stop_sweep" || test_name == "window_phase" || test_name == "faults")
       watchdog_ns = 1.5e7;
     $display("run %s, case %s, seed %0d, core_clk %.3f ns", test_name, case_name, seed, core_period);
 
