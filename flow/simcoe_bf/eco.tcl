@@ -220,6 +220,17 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# CLOCK EDITS
+# A round that edits clock nets reads them from their placement estimates, so it cannot see
+# the hold of the registers behind them, and the next round's late-register rule moved the same
+# twin again in ECO run 13 (three rounds ended at -0.180 ns of hold in shift and -0.109 ns in
+# func behind it). The last round therefore leaves the clock nets as routed and repairs against
+# their extracted delays.
+set ::clock_edits [expr {![info exists ::env(SIMCOE_BF_ECO_CLOCK_EDITS)] || $::env(SIMCOE_BF_ECO_CLOCK_EDITS)}]
+set clock_cells [expr {$::clock_edits ? [$block getInsts] : {}}]
+set clock_nets [expr {$::clock_edits ? [$block getNets] : {}}]
+utl::info FLW 717 "clock edits [expr {$::clock_edits ? "on" : "off"}]"
+
 # CLOCK DRIVERS
 # The sequencer's and env_out's root gates (sg13g2_slgcp_1) sit with bf_clocks at the top of the
 # core and drive their branch's first buffer across it. In route run 3 their outputs had 1.17 and
@@ -266,7 +277,7 @@ proc add_clock_driver {cell net place loads {kind clock}} {
 }
 set ::clock_drivers 0
 
-foreach inst [$block getInsts] {
+foreach inst $clock_cells {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || ![regexp {u_(seq|env)_gate} [$inst getName]]} continue
   set output [$inst findITerm GCLK]
   set loads {}
@@ -280,7 +291,7 @@ foreach inst [$block getInsts] {
   add_clock_driver sg13g2_buf_16 [$output getNet] [list $output] $loads
 }
 
-foreach inst [$block getInsts] {
+foreach inst $clock_cells {
   if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
   set clock [$inst findITerm A_CLK]
   set slew [get_property [sta_pin $clock] slew_max_rise]
@@ -350,7 +361,7 @@ proc move_clock_buffer {buffer loads} {
 # of them missed hold by 0.080 ns from u_lane_seq's unbuffered registers. A leaf driven by
 # anything but a buffer gets the buf_8 still.
 set late {}
-foreach inst [$block getInsts] {
+foreach inst $clock_cells {
   if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
   set clock [$inst findITerm CLK]
   if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
@@ -399,7 +410,7 @@ proc by_x {a b} {
 proc by_y {a b} {
   expr {[pin_center $a y] - [pin_center $b y]}
 }
-foreach net [$block getNets] {
+foreach net $clock_nets {
   if {[$net getSigType] ne "CLOCK" || ![signal_net $net]} continue
   set driver ""
   set loads {}
