@@ -418,10 +418,12 @@ if {[env_var_equals SIMCOE_BF_ECO_STEP before]} {
     sta::redirect_string_begin
     report_net -corner slow -digits 5 [get_full_name [get_nets -of_objects $pin]]
     set text [sta::redirect_string_end]
-    if {![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $text -> cap]} {
+    # The timer gives a range (min-max) where a load pin has one in the Liberty, and a single
+    # value otherwise; the upper end is taken.
+    if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
       utl::error FLW 861 "no capacitance for [get_full_name $pin]: $text"
     }
-    return $cap
+    return [expr {$high ne "" ? $high : $low}]
   }
   set setup_drivers [dict create]
   foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0.35 -group_path_count 10000 \
