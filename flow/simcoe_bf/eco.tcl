@@ -360,6 +360,31 @@ proc move_clock_buffer {buffer loads} {
 # as up to ECO run 8, put its registers a level later than their neighbours: a second round
 # of them missed hold by 0.080 ns from u_lane_seq's unbuffered registers. A leaf driven by
 # anything but a buffer gets the buf_8 still.
+# Late pins are grouped by place, at most eight within 80 um of the group's first pin, because a
+# twin or a moved buffer stands in the middle of its group. Grouped in net order, one group of
+# ECO run 13 held three registers of u_lane_seq and u_lane_seq.bank_lane[10] 850 um away, and
+# the moved eco_clock_twin_2 gave that register 281 ps of clock slew at the typical corner.
+proc place_groups {pins} {
+  set reach [ord::microns_to_dbu 80.0]
+  set groups {}
+  while {[llength $pins]} {
+    set seed [lindex $pins 0]
+    set group {}
+    set rest {}
+    foreach pin $pins {
+      set distance [expr {(abs([pin_center $pin x] - [pin_center $seed x]) + abs([pin_center $pin y] - [pin_center $seed y])) / 2}]
+      if {[llength $group] < 8 && $distance <= $reach} {
+        lappend group $pin
+      } else {
+        lappend rest $pin
+      }
+    }
+    lappend groups $group
+    set pins $rest
+  }
+  return $groups
+}
+
 set late {}
 foreach inst $clock_cells {
   if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
@@ -381,22 +406,27 @@ dict for {name pins} $late {
   # among it. Up to ECO run 9 it kept the load nearest to it, which in ECO run 9 was
   # g_bank[5].u_bank.access_data[9], 280 um from clkbuf_2_2_0__14135_ with 276 ps of clock
   # slew at the typical corner.
+  set groups [place_groups $pins]
   if {$buffer ne ""} {
     set loads [lsearch -all -inline -not [lmap iterm [[[lindex $pins 0] getNet] getITerms] {
       expr {[$iterm isInputSignal] ? $iterm : ""} }] ""]
     if {[llength $loads] <= [llength $pins]} {
-      move_clock_buffer $buffer [lrange $pins 0 7]
-      set pins [lrange $pins 8 end]
+      set largest 0
+      for {set index 1} {$index < [llength $groups]} {incr index} {
+        if {[llength [lindex $groups $index]] > [llength [lindex $groups $largest]]} {
+          set largest $index
+        }
+      }
+      move_clock_buffer $buffer [lindex $groups $largest]
+      set groups [lreplace $groups $largest $largest]
     }
   }
-  while {[llength $pins]} {
-    set group [lrange $pins 0 7]
+  foreach group $groups {
     if {$buffer ne ""} {
       add_clock_twin $buffer $group
     } else {
       add_clock_driver sg13g2_buf_8 [[lindex $group 0] getNet] $group $group
     }
-    set pins [lrange $pins 8 end]
   }
 }
 
