@@ -1618,8 +1618,14 @@ foreach inst $::added_insts {
 pick_sites $::added_insts
 global_connect
 place_new_cells
+# Frozen cells stay locked until the database is written, because repair_timing legalizes what
+# it inserts with the whole detailed placer. On route run 7, with the frozen cells only placed,
+# the hold repair moved 91 of them in ctrl by up to 22 um, which sign-off's frozen check fails.
+set ::frozen_locked {}
 foreach inst $locked {
-  $inst setPlacementStatus PLACED
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    lappend ::frozen_locked [$inst getName]
+  }
 }
 set displaced 0
 foreach inst $::added_insts {
@@ -2682,6 +2688,12 @@ if {![design_is_routed]} {
 }
 if {[llength $eco_violations] > 0 || $antenna_nets > 0} {
   utl::warn FLW 854 "routing not clean after the ECO: [llength $eco_violations] violations, $antenna_nets antenna nets"
+}
+foreach name $::frozen_locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
 }
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_final.odb
