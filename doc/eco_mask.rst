@@ -175,7 +175,7 @@ lane-to-bank paths, get no new load.
 Buffers beside frozen pins
 --------------------------
 
-The layout script adds ``buf_4`` cells on frozen nets in three cases, each
+The layout script adds ``buf_4`` cells on frozen nets in four cases, each
 beside the pin it serves, with the pin on a short net of its own (the
 buffers are in the cell count; mask ECO run 4 added 80):
 
@@ -187,10 +187,32 @@ buffers are in the cell count; mask ECO run 4 added 80):
   66.5 fF); the read paths from the SRAMs have over 1.2 ns of setup slack;
 * a weak driver (size 1 or 2) over 40 fF on the worst path to a frozen
   endpoint with under 0.35 ns of setup slack at the start (mask ECO run 3:
-  ``u_snap_write.partial_high[17]`` lost 0.30 ns).
+  ``u_snap_write.partial_high[17]`` lost 0.30 ns);
+* an SRAM input whose slew at the start is over 0.45 ns, three quarters of
+  the pins' 0.595 ns, with over 0.3 ns of setup slack, where its net is not
+  otherwise changed (mask ECO run 8: bank 4's ``A_ADDR[5]`` went from 0.544
+  to 0.62 ns once the change's wires passed its net). The buffer then stands
+  between the frozen net and the pin.
 
-Both lists come from the start's own extraction at the slow corner in mode
-func, in the script's first step. A new register with no compact clock leaf
+The last three lists come from the start's own extraction at the slow
+corner in mode func, in the script's first step.
+
+Two more rules cover the new cells. A new gate of the smallest drive whose
+loads stand more than 100 um from it once placed drives them through a
+``buf_4`` beside it, because its routed wire can be much longer than its
+placement suggests (mask ECO run 7: a ``nor4_1`` below the coefficient SRAM
+drove a mask word gate's enable above it over 119 fF of wire, 3.5 ns of
+slew against 2.507 ns). Where every buffered copy of a frozen source already
+has eight loads, the new tap takes over one frozen load, the nearest to the
+new loads of those with at least 1 ns of setup slack at the start, so that
+the source keeps eight (mask ECO run 7: ``u_ctrl.u_spi.write_data[21]``
+drove nine).
+
+The start routes clean, so a router violation on a frozen net after the
+incremental route is on a net that the router took up and routed again on
+its own. Such nets lose their wires and are routed once more, at most twice
+(mask ECO run 8: bank 7's ``A_ADDR[7]`` net left on the SRAM's Metal4
+supply pins, four shorts). A new register with no compact clock leaf
 within 200 um gets a twin of the nearest leaf's driver beside it (mask ECO
 run 2: 350 ps of clock slew on ``g_bank[5].u_bank.access_mask``).
 

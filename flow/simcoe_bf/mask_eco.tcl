@@ -455,8 +455,28 @@ if {[env_var_equals SIMCOE_BF_ECO_STEP before]} {
       }
     }
   }
+  # An SRAM input whose slew is over 0.45 ns (three quarters of the pins' 0.595 ns) gets a buffer
+  # beside it where its net stays frozen, since the change's wires couple into the nets that they
+  # pass. In mask ECO run 8 bank 4's A_ADDR[5] went from 0.544 to 0.62 ns. Only pins with 0.3 ns
+  # of setup slack are taken, for the buffer's delay.
+  set sram_inputs [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || $name eq "A_CLK"} continue
+      set pin [get_pins [$inst getName]/$name]
+      set slew [get_property $pin slew_max]
+      if {$slew > 0.45 && [get_property $pin slack_max] > 0.3} {
+        dict set sram_inputs [list [$inst getName] $name] [format "%.3f ns" $slew]
+      }
+    }
+  }
   dict for {pin why} $setup_drivers {
     utl::info FLW 862 "setup margin: [join $pin /] ($why)"
+  }
+  dict for {pin why} $sram_inputs {
+    utl::info FLW 871 "SRAM input: [join $pin /] ($why)"
   }
   dict for {pin why} $sram_outputs {
     utl::info FLW 863 "SRAM output: [join $pin /] ($why)"
@@ -464,6 +484,7 @@ if {[env_var_equals SIMCOE_BF_ECO_STEP before]} {
   set file [open $figures_file a]
   puts $file [list set ::setup_drivers $setup_drivers]
   puts $file [list set ::sram_outputs $sram_outputs]
+  puts $file [list set ::sram_inputs $sram_inputs]
   close $file
   step_done "margins of the start"
   exit
@@ -933,6 +954,26 @@ proc split_groups {sinks} {
   concat [split_groups [lrange $sorted 0 [expr {$half - 1}]]] [split_groups [lrange $sorted $half end]]
 }
 
+# Where every copy of a source has its eight loads, the new tap takes over one frozen load, the
+# nearest to the new loads of those with a second of setup to spare in the start, so that the
+# source keeps eight. In mask ECO run 7 the tap on u_ctrl.u_coef.wdata[21] was its ninth load.
+proc spare_load {net target} {
+  read_corners before
+  set ranked {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [$inst isBlock] || [[$inst getMaster] getType] eq "CORE_ANTENNACELL"
+        || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "" || [get_property $pin slack_max] < 1.0} continue
+    lappend ranked [list $iterm [distance [iterm_xy $iterm] $target]]
+  }
+  if {[llength $ranked] == 0} {
+    return ""
+  }
+  lindex [lsort -integer -index 1 $ranked] 0 0
+}
+
 # A tap buffer takes the strongest copy near the loads that has a free slot.
 set ::tap_count 0
 proc tap_group {net tree group master} {
@@ -970,7 +1011,15 @@ proc tap_group {net tree group master} {
         }
       }
       if {[load_count $tap] >= 8} {
-        utl::warn FLW 855 "no copy of $net has a free slot for [$buffer getName]"
+        set spare [spare_load $tap $target]
+        if {$spare eq ""} {
+          utl::warn FLW 855 "no copy of $net has a free slot for [$buffer getName]"
+        } else {
+          utl::info FLW 868 "[[$spare getInst] getName]/[[$spare getMTerm] getName] moves from\
+            [$tap getName] to [$buffer getName], which takes its slot"
+          $spare disconnect
+          lappend group [list $spare [iterm_xy $spare] ""]
+        }
       }
     }
     set target [driver_xy $tap]
@@ -1307,6 +1356,27 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 860 "$sram_buffers SRAM pins on frozen nets with new loads get a buffer"
+
+# The SRAM inputs listed from the start (see MARGINS OF THE START) whose nets are still as they
+# were get a buffer beside the pin in the same way.
+set input_buffers 0
+dict for {pin why} $::sram_inputs {
+  lassign $pin inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || ![dict exists $::connections [$net getName]]
+      || [dict get $::connections [$net getName]] ne [net_pins $net]} continue
+  set buffer [create_inst sg13g2_buf_4 eco_mask_sram_in_$input_buffers]
+  set pin_net [create_net eco_mask_sram_in_net_$input_buffers]
+  $iterm disconnect
+  $iterm connect $pin_net
+  connect $buffer A $net
+  connect $buffer X $pin_net
+  set_target $buffer [iterm_xy $iterm]
+  dict set ::anchored [$buffer getName] 1
+  incr input_buffers
+}
+utl::info FLW 873 "$input_buffers of [dict size $::sram_inputs] SRAM inputs near their slew limit get a buffer"
 
 # MARGIN BUFFERS
 # The drivers and SRAM outputs listed from the start (see MARGINS OF THE START) get a buf_4
@@ -1755,6 +1825,62 @@ if {[llength $far_buffers]} {
   }
 }
 utl::info FLW 858 "$far_moved far mask bit loads moved to bit buffers, [llength $far_buffers] of them new"
+
+# FAR LOADS OF WEAK GATES
+# A new gate of the smallest drive whose loads stand more than 100 um from it once placed drives
+# them through a buf_4 beside it. repair_design sees such a net on its global route, which can
+# still differ from the detailed one, and the wire may have to go round an SRAM. In mask ECO run
+# 7 a nor4_1 below the coefficient SRAM drove the enable of a mask word clock gate above it, 145
+# um away, over 119 fF of routed wire: 3.5 ns of slew at the slow corner against 2.507.
+set weak_span [ord::microns_to_dbu 100.0]
+set weak_buffers {}
+foreach inst $::added_insts {
+  set master [$inst getMaster]
+  if {![regexp {_1$} [$master getName]] || [is_buffer $master] || [is_sequential $master]
+      || [is_clock_gate $master] || [$master findMTerm L_HI] ne "NULL" || [$master findMTerm L_LO] ne "NULL"} continue
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    set origin [iterm_xy $output]
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [distance [iterm_xy $iterm] $origin] > $weak_span} {
+        lappend far $iterm
+      }
+    }
+    if {[llength $far] == 0} continue
+    set buffer [create_inst sg13g2_buf_4 eco_mask_drive_[llength $weak_buffers]]
+    set long [create_net eco_mask_drive_net_[llength $weak_buffers]]
+    connect $buffer A $net
+    connect $buffer X $long
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $long
+    }
+    lassign $origin x y
+    set buffer_master [$buffer getMaster]
+    $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] [expr {$y - [$buffer_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    dict set ::targets [$buffer getName] $origin
+    dict set ::anchored [$buffer getName] 1
+    lappend weak_buffers $buffer
+    utl::info FLW 869 "[$inst getName] ([$master getName]) drives [llength $far] far loads through [$buffer getName]"
+  }
+}
+if {[llength $weak_buffers]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $weak_buffers} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  pick_sites $weak_buffers
+  place_new_cells
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # SCAN CHAINS
 # Each chain is traced back from its output mux to its adc_b_data pad, through buffers, delay
@@ -2660,6 +2786,36 @@ proc split_violations {report} {
 }
 
 lassign [split_violations $::env(REPORTS_DIR)/mask_eco_drc.rpt] eco_violations frozen_violations
+
+# The start routes clean, so a frozen net with a violation is one that the router took up and
+# routed again itself. Such nets lose their wires and are routed once more, at most twice. In
+# mask ECO run 8 the router left bank 7's A_ADDR[7] net on the SRAM's Metal4 supply pins (four
+# shorts).
+for {set retry 0} {[llength $frozen_violations] && $retry < 2} {incr retry} {
+  set names [dict create]
+  foreach line $frozen_violations {
+    foreach {- name} [regexp -all -inline {net:([^\s,]+)} $line] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [signal_net $net]} {
+        dict set names $name $net
+      }
+    }
+  }
+  if {[dict size $names] == 0} break
+  dict for {name net} $names {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set ::touched $name 1
+  }
+  incr ::router_nets [dict size $names]
+  utl::warn FLW 872 "[dict size $names] frozen nets with router violations are routed again: [dict keys $names]"
+  route_eco $route_args
+  set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/mask_eco_antennas.log]
+  set router_violations [drt::detailed_route_num_drvs]
+  lassign [split_violations $::env(REPORTS_DIR)/mask_eco_drc.rpt] eco_violations frozen_violations
+}
+step_done "frozen nets with router violations"
 if {[llength $eco_violations] + [llength $frozen_violations] != $router_violations} {
   utl::warn FLW 846 "the router counts $router_violations violations, its report\
     [expr {[llength $eco_violations] + [llength $frozen_violations]}]"
@@ -2770,6 +2926,27 @@ foreach {label pins from} [list \
     "read word D" [pins_of $read_words D] {}] {
   lappend path_rows [list func $label [worst $pins $from max slow] [worst $pins $from min fast]]
 }
+
+# Slew and capacitance at the slow corner, and fanout without antenna diodes, which the timer
+# counts as loads. The output pads' pins carry the board's 10 pF above their Liberty limits and
+# are left to sign-off, which judges them by their tables.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators -corner slow
+set text [sta::redirect_string_end]
+set electrical {}
+foreach line [split $text "\n"] {
+  if {[string match *VIOLATED* $line] && ![regexp {^\s*(g_pad_|u_pad_)} $line]} {
+    lappend electrical [string trim $line]
+  }
+}
+foreach net [$block getNets] {
+  if {[signal_net $net] && [load_count $net] > 8} {
+    lappend electrical "[$net getName] fanout [load_count $net] (at most 8)"
+  }
+}
+foreach line $electrical {
+  utl::warn FLW 870 "electrical limit missed: $line"
+}
 load_mode shift
 read_corners after
 set hop_pins [lmap iterm $::new_hops {
@@ -2805,6 +2982,10 @@ foreach line $frozen_violations {
   puts $summary "frozen design: $line"
 }
 puts $summary "antenna rounds $antenna_rounds, antenna nets left $antenna_nets"
+puts $summary "electrical misses at the slow corner [llength $electrical]"
+foreach line $electrical {
+  puts $summary "electrical: $line"
+}
 puts $summary "scan chains $lengths_before before, $lengths_after after"
 foreach move $::moves {
   puts $summary "moved: $move"
