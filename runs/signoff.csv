@@ -18,20 +18,20 @@ simcoe_bf,bench_lane_latency,7
 simcoe_bf,bench_range_cycles,2139
 simcoe_bf,bench_window_end_ns,939691
 simcoe_bf,bench_window_start_ns,733627
-simcoe_bf,cell_area_um2,626057
+simcoe_bf,cell_area_um2,626951
 simcoe_bf,core_area_um2,2.76623e+06
 simcoe_bf,die_area_um2,5.63398e+06
 simcoe_bf,excepted_endpoints,11568
 simcoe_bf,exceptions,33
-simcoe_bf,hold_slack_ns,0.05152
+simcoe_bf,hold_slack_ns,0.04894
 simcoe_bf,max_delays_ns,7.518
 simcoe_bf,multicycles,6
 simcoe_bf,period_ns,7.518
-simcoe_bf,power_mw,42.9456
-simcoe_bf,setup_slack_ns,0.074697
+simcoe_bf,power_mw,42.9627
+simcoe_bf,setup_slack_ns,0.102276
 simcoe_bf,synth_cells,19656
 simcoe_bf,timed_endpoints,39720
-simcoe_bf,wire_length_um,2.28966e+06
+simcoe_bf,wire_length_um,2.27651e+06
 simcoe_bf_eco,bench_idle_end_ns,352375
 simcoe_bf_eco,bench_idle_start_ns,252371
 simcoe_bf_eco,bench_lane_latency,7

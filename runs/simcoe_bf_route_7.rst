@@ -1,5 +1,5 @@
-simcoe_bf route run 7 with ECO run 13
-=====================================
+simcoe_bf route run 7 with ECO runs 13 and 14
+=============================================
 
 Route run 7 rebuilds the chip from synthesis on the lane of record (unchanged, rebuilt from its
 own stamps at commit 5c0e325 with ``make bf_lane-abstract LANE_CORES=8``). Three defects and
@@ -138,13 +138,62 @@ database (not a sign-off)::
     PASS  clocks       21 of 21 items passed, 209 s
     figures: period_ns=7.518 setup_slack_ns=0.10228 hold_slack_ns=0.04894
 
-Worst clock slew 125.8 ps (limit 150 ps). A second run of the groups that need neither the
-GDS nor a new simulation of the RTL (``--only lock,design,size,structure,equiv,crossings,
-placement,macros,grid,routing,antenna,power,ir,corners,parasitics,sdc,constrained,exceptions,
-gatesim -j 4``) passes 18 groups, gate-level simulation (24 items) and equivalence among them,
-with routing open on its ``tool:`` row. DRC, LVS, bench, coverage, mutants, levels, goals and
-record have not run on ECO run 14, nor have the project's own checks, so it is not signed off
-and ECO run 13 stays the database of record.
+Worst clock slew 125.8 ps (limit 150 ps).
+
+Sign-off of ECO run 14
+----------------------
+
+ECO run 14 is the chip's database of record. The three clock slew rows of ECO run 13 were
+taken out of signoff/pending (commit 70bc2b1), because a first full run at d33d6b4, stopped
+during its DRC, had failed the clocks group only on them ("nothing fails under the pending row
+... remove the row"), and
+``signoff run signoff/simcoe_bf.toml -j 6 --record`` then ran at 70bc2b1 (build/signoff/simcoe_bf,
+about an hour beside the mask ECO's layout)::
+
+    PASS  clocks       24 of 24 items passed, 280 s
+    OPEN  routing      5 of 6 items passed, 300 s
+            fail top_layer: 48 nets above Metal5: adc_a_data[0] on TopMetal2 at 98.000 1810.000 um, ...
+    OPEN  drc          3 of 4 items passed, 3525 s
+            fail rule/NW.b1: 194 of '5.1.NW.b1 : Min. PWell width between NWell regions ...
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF OPEN simcoe_bf (not signed off): 28 passed; open: routing, drc; not applicable: frozen, rebuilt, faults, record
+
+Every other group passes: setup +0.102 ns (func, slow), hold +0.049 ns (every mode, fast),
+worst clock slew 125.81 ps at the typical corner (``g_bank[7].u_bank.access_data[24]``), IR
+0.44% on VSS and 0.27% on VDD, power 42.96 mW, LVS 26 of 26, gate-level simulation 24 of 24,
+mutants 29 of 30 and 19 of 20, 36,568 cells at all levels. Both open groups are the rows of
+signoff/pending that stood before the rebuild: the bond pads counted above Metal5 (a
+``tool:`` row, tried again with signoff 1.6d, same result) and the same 194 NW.b1 markers.
+The lane's sign-off was run again at the same commit (``signoff run signoff/bf_lane.toml -j
+3``): SIGNOFF PASS, figures unchanged.
+
+==================  ================  ================
+figure              ECO run 13        ECO run 14
+==================  ================  ================
+verdict             FAIL (clocks)     OPEN (pending rows only)
+setup, func slow    +0.075 ns         +0.102 ns
+hold, fast          +0.052 ns         +0.049 ns
+clock slew, typ     280.52 ps         125.81 ps
+cell area           626,057 um2       626,951 um2
+power               42.95 mW          42.96 mW
+==================  ================  ================
+
+Own checks on ECO run 14
+------------------------
+
+Every target of the chip's ``SIGNOFF_CHECKS`` ran on ECO run 14 (``make TARGET THREADS=8
+LANE_CORES=8`` at commit 70bc2b1, one at a time, beside the sign-off runs) and passed, each
+planted bad input failing as it must. ``ir-sum-bad`` was started before the chip's sign-off
+had written its drop tables and failed on the missing file; run again after it, it passed.
+The figures: fourstate 164 out_clk edges without an unknown sample, clock-report SRAM clocks
+within 0.1 ns of their read registers, floorplan-check-top 5,008 scan enable pins behind
+u_scan_enable, scan-shift 6,406 flops in 4,870 cycles, scan-en-func 31 registers and 4 lines
+right with scan_en at 1, flat-timing passing in every mode, utilization 53.0%,
+idle-power-final 10.91% (6.52 of 59.70 mW), ir-sum 0.46% at the lane cells, routing-layers
+440,897 signal shapes none above Metal5, drc-wells no marker, pad-list 64 pads.
+
+.. image:: simcoe_bf_eco_14.png
 
 Own checks on ECO run 13
 ------------------------
