@@ -2460,7 +2460,13 @@ proc mend_hold {margin} {
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
     set held [expr {$net ne "NULL" && [$net isDoNotTouch]}]
-    if {$net eq "NULL" || ($held && [dict exists $::cells [[$iterm getInst] getName]])} continue
+    # A scan input on a net that the change stitched takes its delay cell even where the net is
+    # held, since the cell stands in front of that pin alone. In mask ECO run 9 the hop of a
+    # moved run from g_bank[7].u_bank.access_data[2] into g_bank[5].u_bank.access_data[0]/SCD,
+    # on a frozen net that shift repair holds, ended at -0.029 ns of hold in shift.
+    set stitched [expr {$net ne "NULL" && [[$iterm getMTerm] getName] eq "SCD"
+      && (![dict exists $::connections [$net getName]] || [dict get $::connections [$net getName]] ne [net_pins $net])}]
+    if {$net eq "NULL" || ($held && !$stitched && [dict exists $::cells [[$iterm getInst] getName]])} continue
     if {[get_property $pin slack_max] < 1.0} {
       utl::warn FLW 837 "hold at [get_full_name $pin] left at [format %.3f $slack] ns, too little setup slack"
       continue
@@ -2693,6 +2699,8 @@ step_done "detailed route"
 # diode loses its wires and is routed again. The global router's guides are congested by then,
 # which repair_antennas would otherwise refuse. A round's route stops after 12 iterations,
 # because on route run 3 the first round was still working at bank 7's corner after 13 minutes.
+# Diodes are placed for a tenth below the kit's ratio, and up to four rounds run, because in mask
+# ECO run 9 three rounds left test_mode's net to the clock gates' SCE pins at 205 against 200.
 write_db $::env(OBJECTS_DIR)/mask_eco/routed.odb
 set antenna_args $route_args
 set index [lsearch -exact $antenna_args -droute_end_iter]
@@ -2702,7 +2710,7 @@ if {$index >= 0} {
   lappend antenna_args -droute_end_iter 12
 }
 set antenna_rounds 0
-while {[check_antennas] > 0 && $antenna_rounds < 3} {
+while {[check_antennas] > 0 && $antenna_rounds < 4} {
   set present [dict create]
   set wiring [dict create]
   foreach inst [$block getInsts] {
@@ -2720,7 +2728,7 @@ while {[check_antennas] > 0 && $antenna_rounds < 3} {
       lappend locked $inst
     }
   }
-  repair_antennas -allow_congestion
+  repair_antennas -allow_congestion -ratio_margin 10
   place_new_cells
   foreach inst $locked {
     $inst setPlacementStatus PLACED
