@@ -954,18 +954,15 @@ proc split_groups {sinks} {
   concat [split_groups [lrange $sorted 0 [expr {$half - 1}]]] [split_groups [lrange $sorted $half end]]
 }
 
-# Where every copy of a source has its eight loads, the new tap takes over one frozen load, the
-# nearest to the new loads of those with a second of setup to spare in the start, so that the
-# source keeps eight. In mask ECO run 7 the tap on u_ctrl.u_coef.wdata[21] was its ninth load.
+# Where every copy of a source has its eight loads, the new tap takes over one frozen scan data
+# pin, the nearest to the new loads, so that the source keeps eight. A scan data pin is captured
+# only in shift, where the hop has over 30 ns of setup, so the tap's delay costs nothing. In mask
+# ECO run 7 the tap on u_ctrl.u_coef.wdata[21] was its ninth load. The start's timing is not
+# read here: read_spef on the half-changed netlist stopped a trial of mask ECO run 11 in malloc.
 proc spare_load {net target} {
-  read_corners before
   set ranked {}
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [$inst isBlock] || [[$inst getMaster] getType] eq "CORE_ANTENNACELL"
-        || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
-    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
-    if {$pin eq "" || [get_property $pin slack_max] < 1.0} continue
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "SCD"} continue
     lappend ranked [list $iterm [distance [iterm_xy $iterm] $target]]
   }
   if {[llength $ranked] == 0} {
@@ -2440,9 +2437,46 @@ proc legalize_new {} {
   }
 }
 
+# Registers whose clock comes through a clock net that the change routes again, such as a net
+# that gains a clock twin. The timer reads that net from the start's extraction until the end,
+# so their latency is not known before the route.
+proc moved_clock_registers {} {
+  set found [dict create]
+  set seen [dict create]
+  set frontier {}
+  foreach net [changed_nets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend frontier $net
+    }
+  }
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [$inst isBlock]} continue
+        if {[is_sequential [$inst getMaster]]} {
+          dict set found [$inst getName] 1
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
 # repair_timing -hold can stop with endpoints still short (RSZ-0064). Each gets a delay cell in
 # front of its pin, unless the cell would cost the pin its setup or the pin lies on a held net.
 set ::hold_cells 0
+set ::moved_clocks [dict create]
 # The paths are read before the first insertion, which invalidates them.
 proc mend_hold {margin} {
   set ends {}
@@ -2451,22 +2485,32 @@ proc mend_hold {margin} {
   # u_ctrl.element_mask[61] at -0.016 ns.
   foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $margin \
     -group_path_count 100000 -endpoint_path_count 1] {
-    lappend ends [list [get_property $path endpoint] [get_property $path slack]]
+    lappend ends [list [get_property $path endpoint] [get_property $path slack] [get_property $path startpoint]]
   }
   set inserted 0
   foreach end $ends {
-    lassign $end pin slack
+    lassign $end pin slack start
     if {[$pin is_top_level_port]} continue
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
     set held [expr {$net ne "NULL" && [$net isDoNotTouch]}]
-    # A scan input on a net that the change stitched takes its delay cell even where the net is
-    # held, since the cell stands in front of that pin alone. In mask ECO run 9 the hop of a
-    # moved run from g_bank[7].u_bank.access_data[2] into g_bank[5].u_bank.access_data[0]/SCD,
-    # on a frozen net that shift repair holds, ended at -0.029 ns of hold in shift.
-    set stitched [expr {$net ne "NULL" && [[$iterm getMTerm] getName] eq "SCD"
-      && (![dict exists $::connections [$net getName]] || [dict get $::connections [$net getName]] ne [net_pins $net])}]
-    if {$net eq "NULL" || ($held && !$stitched && [dict exists $::cells [[$iterm getInst] getName]])} continue
+    # A scan input takes its delay cell even where its net is held, since the cell stands in
+    # front of that pin alone: where the change stitched its hop, and where a register at either
+    # end is clocked through a clock net that the change routes again. In mask ECO runs 9 and 10
+    # the frozen hop from g_bank[7].u_bank.access_data[2] into
+    # g_bank[5].u_bank.access_data[0]/SCD ended at -0.03 ns of hold in shift (+0.18 ns at the
+    # start and in the estimate): the clock twin put on clknet_1_1_0__14267_ had that net routed
+    # again, and the launching leaf clkbuf_2_2_0__14267_ came 0.17 ns earlier.
+    set scan_pin [expr {$net ne "NULL" && [[$iterm getMTerm] getName] eq "SCD"}]
+    set stitched [expr {$scan_pin && (![dict exists $::connections [$net getName]]
+      || [dict get $::connections [$net getName]] ne [net_pins $net])}]
+    set launch ""
+    if {![$start is_top_level_port]} {
+      set launch [[[sta::sta_to_db_pin $start] getInst] getName]
+    }
+    set moved [expr {$scan_pin && ([dict exists $::moved_clocks [[$iterm getInst] getName]]
+      || [dict exists $::moved_clocks $launch])}]
+    if {$net eq "NULL" || ($held && !$stitched && !$moved && [dict exists $::cells [[$iterm getInst] getName]])} continue
     if {[get_property $pin slack_max] < 1.0} {
       utl::warn FLW 837 "hold at [get_full_name $pin] left at [format %.3f $slack] ns, too little setup slack"
       continue
@@ -2522,6 +2566,8 @@ step_done "repair_timing -hold, flow"
 # that mode flow does not see. Shift repair cannot see func setup, so it gets only the new nets,
 # and no frozen net that also carries func data gains a delay cell.
 load_mode shift
+set ::moved_clocks [moved_clock_registers]
+utl::info FLW 874 "[dict size $::moved_clocks] registers clocked through clock nets that are routed again"
 hold_frozen 1
 repair_parasitics
 repair_timing -hold -hold_margin $hold_margin
