@@ -22,7 +22,8 @@ netlist, where every run starts from three random states and from all ones.
 Where a test is not part of the release run, the row says so. The release is
 release 1.1, so the last column of rows R, C, D and M gives the state of that
 release's databases. The chip has since been rebuilt (route run 7, rows E1 to
-E4), and that rebuild has been signed off in part only (runs/simcoe_bf_route_7.rst).
+E4). Its database of record, route run 7 with ECO run 14, gives SIGNOFF OPEN, open only on
+the rows of signoff/pending that stood before it (runs/simcoe_bf_route_7.rst).
 
 .. list-table::
    :header-rows: 1
@@ -109,8 +110,8 @@ Faults found in the laid-out design
 
 Rows E1 to E4 are faults of release 1.1 found by working cases through the specification, the
 RTL and the layout scripts, in the same way. All four went into one rebuild of the chip from
-synthesis, route run 7 with ECO run 13 (runs/simcoe_bf_route_7.rst). Each design bug has a
-test that failed before its fix.
+synthesis, route run 7, whose database of record is ECO run 14 (runs/simcoe_bf_route_7.rst).
+Each design bug has a test that failed before its fix.
 
 .. list-table::
    :header-rows: 1
@@ -130,17 +131,17 @@ test that failed before its fix.
      - With ``test_mode`` at 0 and ``scan_en`` at 1, every scan flop takes its chain neighbour, because stitching joined every SCE pin and the lanes' ``scan_en`` to the pad's net.
      - breaks function
      - ``cell_scan_enable`` (a kit AND) qualifies ``scan_en`` with ``test_mode`` beside the pads, and every SCE pin, lane ``scan_en`` and lane ``scan_in`` gate takes its output.
-     - ``make scan-en-func`` (a gate-level functional run with ``scan_en`` held at 1: 31 register reads and 4 lines against the model) failed on the placed netlists of ``5c0e325`` (31 of 31 reads wrong, no line) and passes on those of route run 7. The floorplan check fails any scan enable pin not behind the gate (5,130 of 5,130 on ``5c0e325``).
+     - ``make scan-en-func`` (a gate-level functional run with ``scan_en`` held at 1: 31 register reads and 4 lines against the model) failed on the placed netlists of ``5c0e325`` (31 of 31 reads wrong, no line) and passes on the routed netlists of route run 7 with ECO run 14. The floorplan check fails any scan enable pin not behind the gate (5,130 of 5,130 on ``5c0e325``).
    * - E3
      - ``scan_en`` was timed in no sign-off mode, though it switches between shift and capture within the 40 ns test period.
      - blocks a target
      - shift.sdc times ``scan_en`` with the 0 to 20 ns port budget, and the tree step and the ECO stage repair its hold. The flow's own mode leaves it out, because there its SCE paths into the adc_clk and spi_sck flops read against the wrong clocks and setup repair undid the hold cells.
-     - Sign-off's shift mode on route run 7 with ECO run 13 times ``scan_en`` at every SCE pin: hold +0.052 ns at fast, setup +8.206 ns at slow, and the slack group passes.
+     - Sign-off's shift mode on route run 7 with ECO run 14 times ``scan_en`` at every SCE pin: hold +0.049 ns at fast, setup +8.201 ns at slow, and the slack group passes.
    * - E4
      - The core grid had Metal5 only over the SRAMs, against the requirement of a core grid on Metal5, TopMetal1 and TopMetal2.
      - blocks a target
      - Metal5 straps over the rows, drawn after pdngen over rails of their own net (86 straps, 663 stacks).
-     - On route run 7 with ECO run 13 sign-off's grid (11 of 11) and lvs (26 of 26) groups pass, and the static drop is 0.44% on VSS and 0.26% on VDD (0.72% without the straps, ECO run 10).
+     - On route run 7 with ECO run 14 sign-off's grid (11 of 11) and lvs (26 of 26) groups pass, and the static drop is 0.44% on VSS and 0.27% on VDD (0.72% without the straps, ECO run 10).
 
 Failed-element mask
 -------------------

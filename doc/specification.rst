@@ -486,6 +486,20 @@ to the middle between the address and the read registers. Stage 2 keeps its
   about 7.5 ns after ``out_clk`` rises, against 2 ns of hold (the -2 ns
   budget) and about 10 ns of setup margin against the 12 ns budget.
 
+Two timing exceptions of functional mode lie inside one clock, and each rests
+on a check of its own:
+
+* The output bus is timed with a multicycle of three ``core_clk`` periods for
+  setup, and hold goes back to the edge before. The chip testbench's output
+  monitor checks in every run that the bus changes exactly one core period
+  after ``out_clk`` rises, never with it.
+* Hold is not checked at the scan data pins (every SCD pin and each lane's
+  ``scan_in``). With ``test_mode`` at 0 the scan enable AND gives 0 at every
+  SCE pin, so no scan data pin is captured. The floorplan check fails any SCE
+  pin, lane ``scan_en`` pin or lane ``scan_in`` gate that does not hang on
+  that gate, and ``make scan-en-func`` runs the routed netlist with
+  ``scan_en`` at 1 against the model. Shift times these hops with hold.
+
 Size
 ----
 
