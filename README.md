@@ -9,46 +9,48 @@ replica, and the 8-bit log envelope leaves on a bus with a forwarded clock.
 The host sets it up over SPI. The chip has 64 pads, twelve SRAMs and two
 levels: the pad-ring top `simcoe_bf` and the lane partition `bf_lane`.
 
-![Routed chip top, three lanes, route run 7 with ECO run 13](runs/simcoe_bf_route_7.png)
+![Routed chip top, three lanes, route run 7 with ECO run 14](runs/simcoe_bf_eco_14.png)
 
-The chip is **not signed off**. The lane partition is signed off
+The chip is **not signed off**: its sign-off gives SIGNOFF OPEN, with two
+rows of `signoff/pending` still open. The lane partition is signed off
 (`signoff run signoff/bf_lane.toml`: SIGNOFF PASS, with its own metal fill).
 The chip top was rebuilt from synthesis after release 1.1 (route run 7,
 runs/simcoe_bf_route_7.rst) for four faults of that release: done and irq
 raised a line early after a stop at a line start, `scan_en` not qualified by
 `test_mode`, `scan_en` timed in no sign-off mode, and no Metal5 straps over
 the standard-cell rows. Its database of record is route run 7 with ECO run
-13, routed with GDS, seal ring and fill. Its sign-off gives **SIGNOFF FAIL**
-on one group, clocks: 281 ps of clock slew at the typical corner on five
-register clock pins behind one ECO clock twin (limit 150 ps). Setup
-(+0.075 ns), hold in every mode (+0.052 ns), slew, capacitance, IR (0.44%),
-LVS, equivalence and gate-level simulation pass, and routing and DRC are
-open only on their rows of `signoff/pending` (the bond pads counted above
-Metal5, a `tool:` row, and 194 NW.b1 markers of the release 1.1 floorplan).
-ECO run 14, the ECO stage with late registers grouped by place (commit
-1d05dc7) on the same routed database, passes clocks (worst clock slew
-126 ps), slack (setup +0.102 ns, hold +0.049 ns), electrical and 18 more
-groups in runs of those groups alone; its DRC, LVS and RTL groups and the
-project's own checks have not run on it.
-The late change, a failed-element mask, is laid out as mask ECO run 7 on
-ECO run 13. Its sign-off fails on the frozen chip's clock slew, on frozen
-placement (91 frozen cells moved by the hold repair's legalization, mended
-in commit 9847a97) and on electrical limits (one enable net at 3.5 ns of
-slew, one frozen net at a fanout of 9), with setup (+0.166 ns) and hold
-(+0.047 ns) passing. Release 1.1 (commit 26a2f04) stays the last release.
+14, routed with GDS, seal ring and fill. Its sign-off passes 28 groups,
+among them setup (+0.102 ns), hold in every mode (+0.049 ns), clock slew
+(126 ps), slew, capacitance, IR (0.44%), LVS, equivalence and gate-level
+simulation, and leaves routing and DRC open on their rows of
+`signoff/pending`: sign-off counts the bond pads' pins on TopMetal2 as
+signal nets above Metal5 (a `tool:` row), and 194 NW.b1 markers of the
+release 1.1 floorplan remain. Every check of the project's own passes on it.
+The late change, a failed-element mask, is laid out as mask ECO run 11 on
+ECO run 14 (runs/simcoe_bf_mask_eco_10.rst). Its sign-off had passed 27
+groups at this commit, among them frozen placement (no frozen cell moved),
+setup (+0.108 ns), hold in every mode (+0.014 ns), slew, capacitance,
+fanout, clock slew, antennas, LVS and gate-level simulation, with routing
+open on the frozen design's `tool:` row; its DRC, goals and record groups
+had not ended. The change adds 1,108 cells (the script's count) against its
+own budget of 1,100, so the goals group will fail. Every check of the
+project's own passes on it.
+Release 1.1 (commit 26a2f04) stays the last release.
 
 ## Targets and results
 
 Figures come from the runs named. The chip of record is route run 7 with
-ECO run 13 (runs/simcoe_bf_route_7.rst), built by `make simcoe_bf-chip-gds
-THREADS=8 LANE_CORES=8` at commit 7e27e7e and signed off with `signoff run
-signoff/simcoe_bf.toml -j 6 --record` at that commit (build/signoff/simcoe_bf,
-figures in runs/signoff.csv). The project's own checks on it ran from the
-same build (`make` with each target of `SIGNOFF_CHECKS`). The lane's figures
-are from `signoff run signoff/bf_lane.toml -j 3` on the lane of the same
-build, whose record group finds the lane's figures in runs/signoff.csv
-unchanged. The mask ECO's figures are from mask
-ECO run 7 on route run 7 with ECO run 13 (runs/simcoe_bf_mask_eco_7.rst).
+ECO run 14 (runs/simcoe_bf_route_7.rst), built by `make simcoe_bf-chip-gds
+THREADS=8 LANE_CORES=8` at commit 1d05dc7 (every stage input as at 70bc2b1)
+and signed off with `signoff run signoff/simcoe_bf.toml -j 6 --record` at
+commit 70bc2b1 (build/signoff/simcoe_bf, figures in runs/signoff.csv). The
+project's own checks on it ran from the same build at that commit (`make`
+with each target of `SIGNOFF_CHECKS`). The lane's figures are from `signoff
+run signoff/bf_lane.toml -j 3` at 70bc2b1 on the lane of the same build.
+The mask ECO's figures are from mask ECO run 11 on route run 7 with ECO run
+14 (runs/simcoe_bf_mask_eco_10.rst), laid out at commit f584201 and signed
+off with `signoff run signoff/simcoe_bf_eco.toml -j 6 --record` at commit
+90f6b20.
 `make signoff` has not been run from a clean checkout since release 1.1
 (runs/make_signoff_3.rst).
 
@@ -60,21 +62,21 @@ ECO run 7 on route run 7 with ECO run 13 (runs/simcoe_bf_mask_eco_7.rst).
 | lane static IR drop | at most 1.0% | 0.19% | same run |
 | lane DRC and LVS | clean | clean, with the lane's own metal fill | same run |
 | top placed setup, slow corner | WNS no worse than -0.376 ns | +0.052 ns in func (`make simcoe_bf-place-timing`) | route run 7 |
-| top setup, func, slow corner, OCV | no violation | +0.075 ns, passes | route run 7 with ECO run 13 sign-off |
-| top hold, every mode and corner | no violation | +0.052 ns, passes; `scan_en` is timed in shift (hold +0.052 ns fast, setup +8.206 ns slow) | same run |
-| top static IR drop | at most 2.0% | 0.44% (VSS), 0.26% (VDD) with the Metal5 straps over the rows; 0.46% at the lane cells with the lane's own (`make ir-sum`) | same run |
-| idle standard-cell power | at most 15% of full load | 10.92% (6.51 of 59.62 mW, routed netlists with SPEF, typical) | `make idle-power-final` on route run 7 with ECO run 13 |
+| top setup, func, slow corner, OCV | no violation | +0.102 ns, passes | route run 7 with ECO run 14 sign-off |
+| top hold, every mode and corner | no violation | +0.049 ns, passes; `scan_en` is timed in shift (hold +0.049 ns fast, setup +8.201 ns slow) | same run |
+| top static IR drop | at most 2.0% | 0.44% (VSS), 0.27% (VDD) with the Metal5 straps over the rows; 0.46% at the lane cells with the lane's own (`make ir-sum`) | same run |
+| idle standard-cell power | at most 15% of full load | 10.91% (6.52 of 59.70 mW, routed netlists with SPEF, typical) | `make idle-power-final` on route run 7 with ECO run 14 |
 | starting utilization | 52% | 53.0% on the 1,663.20 um core (die 2,373.60 um, die_area_um2 goal passes) | `make utilization`, route run 7 |
-| cells, all levels | about 32,000 (estimate) | 36,568 at three lanes, the nearest to 32,000 within 3 to 5 (all_levels_cells) | route run 7 with ECO run 13 sign-off |
+| cells, all levels | about 32,000 (estimate) | 36,568 at three lanes, the nearest to 32,000 within 3 to 5 (all_levels_cells) | route run 7 with ECO run 14 sign-off |
 | top slew, capacitance, fanout | within the Liberty limits | no pin over | same run |
-| top clock slew | at most 150 ps | **281 ps, fails**: five register clock pins behind the ECO twin `eco_clock_twin_2` (ECO run 14: 126 ps, passes, in `signoff run --only clocks,slack,electrical`) | same run |
-| chip power | (reported) | 42.95 mW, func workload (runs/signoff.csv) | same run |
+| top clock slew | at most 150 ps | 125.81 ps at the typical corner, passes (ECO run 13 had 281 ps behind one clock twin) | same run |
+| chip power | (reported) | 42.96 mW, func workload (runs/signoff.csv) | same run |
 | chip LVS | clean | passes (26 items) | same run |
 | chip DRC | clean | 194 NW.b1 (**open**, the floorplan's, below); no other marker with the Metal5 straps | same run |
 | gate-level simulation | every run passes | 24 items pass on the synthesized and routed netlists | same run |
-| scan | four equal chains, `scan_en` read only in test mode | 1,602, 1,602, 1,601, 1,601 flops; shift passes pad to pad; `make scan-en-func` passes with `scan_en` held at 1 in operation | own checks on route run 7 with ECO run 13 |
-| late change (mask ECO) | sign-off of the change on the frozen database | **fails** on mask ECO run 7: clocks (the frozen chip's five pins), frozen placement (91 cells moved) and electrical (6 slew pins, worst 3.498 ns against 2.507 ns, one fanout of 9); setup +0.166 ns and hold +0.047 ns, slack group passes; 948 cells added, 1,451 nets rerouted | mask ECO run 7 |
-| pad list | every pad, side and order as in the interface | 64 pads, matches `doc/interface.rst` (`doc/pad_list.rst`) | `make pad-list` on route run 7 with ECO run 13 |
+| scan | four equal chains, `scan_en` read only in test mode | 1,602, 1,602, 1,601, 1,601 flops; shift passes pad to pad; `make scan-en-func` passes with `scan_en` held at 1 in operation | own checks on route run 7 with ECO run 14 |
+| late change (mask ECO) | sign-off of the change on the frozen database | **not signed off**: 27 groups pass on mask ECO run 11, among them frozen placement, setup +0.108 ns, hold +0.014 ns, electrical, clocks, antennas, LVS and gate-level simulation; routing open on the frozen design's row; DRC, goals and record not ended at this commit; 1,108 cells added against the change's own budget of 1,100 | mask ECO run 11 |
+| pad list | every pad, side and order as in the interface | 64 pads, matches `doc/interface.rst` (`doc/pad_list.rst`) | `make pad-list` on route run 7 with ECO run 14 |
 
 ## Status
 
@@ -91,10 +93,10 @@ Route run 7 (runs/simcoe_bf_route_7.rst) is the frozen chip rebuilt from
 synthesis with those two fixes, `scan_en` timed in shift (shift.sdc) and left
 out of the flow's own mode, and Metal5 straps over the rows
 (flow/simcoe_bf/metal5_straps.tcl: 86 straps, a VDD and a VSS strap every 16
-rows, on rails of their own net). It was built with `make simcoe_bf-chip-gds
-THREADS=8 LANE_CORES=8` at commit 7e27e7e. Every stage and ECO script in the
-tree runs on it; none of the earlier layouts' scripts is kept outside the
-build.
+rows, on rails of their own net). Its ECO run 14 was built with `make
+simcoe_bf-chip-gds THREADS=8 LANE_CORES=8` at commit 1d05dc7; no chip stage
+input has changed since. Every stage and ECO script in the tree runs on it;
+none of the earlier layouts' scripts is kept outside the build.
 
 Closed:
 - Specification, interface and integration notes (`doc/`), with the review
@@ -114,7 +116,7 @@ Closed:
   functional mode with `scan_en` held at 1 (31 register reads and four lines
   against the model). It failed on the placed netlists of commit 5c0e325 (31
   of 31 reads wrong, no line) and passes since the gate (on the routed
-  netlists of route run 7 with ECO run 13 and of mask ECO run 7). The
+  netlists of route run 7 with ECO runs 13 and 14 and of mask ECO run 7). The
   floorplan check fails any scan flop SCE pin, lane `scan_en` pin or lane
   `scan_in` gate that does not hang on the gate, and its bad copy plants one.
 - The project's own checks on the frozen chip, each with a planted bad input
@@ -124,17 +126,19 @@ Closed:
   (`make floorplan-check-top`), the SRAM clocks (`make clock-report`), flat
   timing across the levels (`make flat-timing`), starting utilization (`make
   utilization`, 53.0%), idle power on the routed netlists (`make
-  idle-power-final`, 10.92%), the drop at the lane cells (`make ir-sum`,
-  0.46%), routing layers (`make routing-layers`, 440,456 signal shapes, none
+  idle-power-final`, 10.91%), the drop at the lane cells (`make ir-sum`,
+  0.46%), routing layers (`make routing-layers`, 440,897 signal shapes, none
   above Metal5), the kit's well rules on the chip GDS with the SRAMs' own
   layout (`make drc-wells`), the lane's fill and the pad list, all passing on
-  route run 7 with ECO run 13, with every planted bad input failing. The
-  hand-off views (`make handoff`: GDS, LEF, Liberty, netlists, SPEF and SDC)
-  are written from it and read back.
-  On the mask ECO, `fourstate-eco`, `scan-shift-eco` (6,478 flops),
-  `scan-en-func-eco`, `floorplan-check-eco` and its bad copy,
-  `flat-timing-eco`, `routing-layers-eco`, `drc-wells-eco`, `idle-power-eco`
-  (11.05%) and its bad copy, `clock-report-eco` and `pad-list-eco` pass.
+  route run 7 with ECO run 14 at commit 70bc2b1, with every planted bad input
+  failing. The hand-off views (`make handoff`: GDS, LEF, Liberty, netlists,
+  SPEF and SDC of the frozen chip and of the mask ECO) are written from
+  route run 7 with ECO run 14 and mask ECO run 11 and read back.
+  On mask ECO run 11, `fourstate-eco`, `scan-shift-eco` (6,478 flops, 4,924
+  cycles), `scan-en-func-eco`, `floorplan-check-eco` and its bad copy,
+  `flat-timing-eco`, `routing-layers-eco` (465,003 signal shapes),
+  `drc-wells-eco`, `idle-power-eco` (11.04%, 6.61 of 59.89 mW) and its bad
+  copy, `clock-report-eco`, `pad-list-eco` and `ir-sum-eco` (0.46%) pass.
 - ECO stage on the routed database (`make simcoe_bf-eco`), now in four
   rounds; the fourth makes no clock edit, so hold is repaired against the
   routed clock nets (ECO run 13: three rounds had left -0.180 ns in shift).
@@ -143,35 +147,35 @@ Closed:
   eco-source`).
 
 Open:
-- The chip is not signed off. Route run 7 with ECO run 13 (`signoff run
-  signoff/simcoe_bf.toml -j 6 --record` at commit 7e27e7e,
-  build/signoff/simcoe_bf) gives SIGNOFF FAIL: 27 groups pass, and the
-  clocks group fails on 281 ps of clock slew at the typical corner on five
-  register clock pins (limit 150 ps; three rows in `signoff/pending`). The ECO
-  stage's late-register rule grouped a net's late pins in net order, so the
-  twin `eco_clock_twin_2` stood between registers 850 um apart; commit
-  1d05dc7 groups them by place. ECO run 14 with that rule passes clocks,
-  slack and electrical when those groups are run alone; its full sign-off,
-  its GDS checks and its own checks have not run, and it is not the database
-  of record yet.
+- The chip is not signed off. Route run 7 with ECO run 14 (`signoff run
+  signoff/simcoe_bf.toml -j 6 --record` at commit 70bc2b1,
+  build/signoff/simcoe_bf) gives SIGNOFF OPEN: 28 groups pass, and routing
+  and DRC fail only on the two rows below.
 - Routing top_layer, a `tool:` row: sign-off counts the 48 bond pads' pins on
   TopMetal2 as signal nets above Metal5. `make routing-layers` stands in and
-  passes. Retried with signoff 1.6d on route run 7, same result.
+  passes. Retried with signoff 1.6d on route run 7 with ECO runs 13 and 14,
+  same result.
 - 194 NW.b1 markers (drc): PWell strips 1.0 to 1.68 um wide between the
   rows' NWell and the SRAMs' edge NWell, all outside the SRAMs, which
   sign-off reads as black boxes. The rows' keep-out is measured from the
   SRAM outline, not from its NWell, and route run 7 kept the release 1.1
   floorplan. `make drc-wells` (the kit deck's well rules with the SRAMs' own
-  layout) reads none.
-- The mask ECO is not signed off. Mask ECO run 7 on ECO run 13 fails
-  [frozen] placement, mended in commit 9847a97 (on ECO run 14 the script then
-  moves no frozen cell), and electrical: `eco_mask_26515` (nor4_1) drives the
-  mask word clock gate's enable 145 um away with 3.5 ns of slew, and the new
-  load of `u_ctrl.u_coef.wdata[21]` found no copy with a free slot, so
-  `u_ctrl.u_spi.write_data[21]` drives nine pins. Neither is mended yet
-  (runs/simcoe_bf_mask_eco_7.rst).
+  layout) reads none. The fix is a floorplan that measures the keep-out from
+  NWell to NWell, which needs another rebuild of the chip.
+- The mask ECO is not signed off. Mask ECO run 11 (`signoff run
+  signoff/simcoe_bf_eco.toml -j 6 --record` at commit 90f6b20) had passed
+  27 groups at this commit; its DRC, goals and record groups had not ended.
+  It adds 1,108 cells against the change's own budget of 1,100 (a goal of
+  signoff/simcoe_bf_eco.toml, twice the plan's estimate of 544 cells, which
+  left out hold, margin and repair cells). Runs 8 to 11 added buffers beside
+  SRAM inputs near their slew limit and beside weak gates with far loads, and
+  delay cells for the scan hops behind rerouted clock nets, each for a
+  sign-off miss (runs/simcoe_bf_mask_eco_8.rst,
+  runs/simcoe_bf_mask_eco_10.rst). The budget has not been changed.
 - `make signoff` from a clean checkout has not been run on route run 7, and
-  `signoff run --release` not since release 1.0.
+  `signoff run --release` not since release 1.0. doc/figures.rst is
+  regenerated from this build's three sign-off reports (`make doc-figures`),
+  not from such a run.
 - Standard-cell Liberty revision: the flow and sign-off read the flow
   platform's copy of the standard cells (revision 0.1.3). At the kit's 0.1.4
   the chip of release 1.1 missed setup by 0.243 ns, all of it from that
@@ -194,7 +198,11 @@ Open:
   check relies on the wording of the interface's pad section; a round of the
   ECO stage reads the clock nets that it edits from their placement
   estimates, so the last round makes no clock edit; the mask ECO's
-  incremental route reroutes frozen nets that the change does not touch.
+  incremental route reroutes frozen nets that the change does not touch, and
+  its repair reads every frozen net, changed or not, from the start's
+  extraction, so a frozen clock net that gains a twin has its new latency
+  only after the route (the scan hops behind such nets get delay cells at
+  the shift margin for that reason).
 
 ## Building and testing
 
@@ -213,8 +221,8 @@ placement, `signoff run --early` on the placed lane and on the synthesized
 top, and the floorplan and scan checks of the placed lane and the placed chip,
 each with a planted bad input that must fail. CI synthesizes and places the
 top against views of the placed lane, so it routes nothing. In a clean clone
-at commit 7e27e7e, `make ci THREADS=3 LANE_CORES=3` with an empty HOME passed
-in 586 s, beside the ECO stage.
+at commit a2ab6ed, `make ci THREADS=3 LANE_CORES=3` with an empty HOME passed
+in 580 s, beside the mask ECO's layout.
 
 `make signoff` builds both levels and the mask ECO to GDS, runs `signoff` on
 each level as soon as its layout is built (beside the next level's flow),
@@ -224,5 +232,6 @@ writes doc/figures.rst from the three sign-off reports (`make
 doc-figures`), and fails at the end if any check failed or any verdict is
 other than SIGNOFF PASS. From a clean clone of the release commit 26a2f04
 it took 4 h 1 min (14,475 s) on 15 cores, beside other runs
-(runs/make_signoff_3.rst); it has not been run since. doc/figures.rst is
-still that run's. Other targets: `make help`.
+(runs/make_signoff_3.rst); it has not been run since. doc/figures.rst now
+comes from the sign-off runs of this build named in it. Other targets: `make
+help`.
