@@ -100,12 +100,35 @@ holding run 11 (the layout folder moved in place, the ECO synthesis copied besid
     PASS  lvs          26 of 26 items passed, 1204 s
     PASS  mutants      2 of 2 items passed, 1640 s
 
-27 groups had passed when this record was written; DRC, levels, goals and record had not
-ended. Setup is +0.108 ns (func, slow) and hold +0.014 ns (every mode, fast). Against the
-start, 1,202 cells are new besides fill, 94 of them antenna diodes (read from the frozen
-group's cell lists), so the change adds 1,108 cells against the budget of 1,100 in
-signoff/simcoe_bf_eco.toml; run 10, with 1,068, had met that goal and missed the other one,
-2,221 nets routed again against 2,200.
+The last groups::
+
+    FAIL  drc          3 of 5 items passed, 4311 s
+            fail rule/M4Fil.b: 2 of 'Min. Metal4:filler space = 0.42' at (965.90, 548.30) in simcoe_bf, ...
+            fail rule/NW.b1: 194 of '5.1.NW.b1 : ...' [open: as the frozen design's row ...]
+    PASS  levels       1 of 1 items passed, 0 s
+    FAIL  goals        5 of 7 items passed, 0 s
+            fail cells_added: 1108 (at most 1100)
+            fail nets_rerouted: 2327 (at most 2200)
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL simcoe_bf_eco (not signed off): 28 passed; failed: drc, goals; open: routing; not applicable: rebuilt, faults, record
+
+Setup is +0.108 ns (func, slow) and hold +0.014 ns (every mode, fast), power 43.08 mW.
+
+* M4Fil.b: the two markers are one place in the south band, where two Metal4 pieces of the
+  project's own chip fill meet corner to corner, (966, 548.2) and (965.8, 548.4), 0.28 um
+  apart against 0.42. The fill keeps its pieces clear of the wires, but pieces cut round
+  different wires can meet at their corners. The frozen chip's GDS and that of run 10 have
+  none; run 11's new wires moved the cut there. The fill script also writes the frozen chip's
+  GDS, so a mend means both layouts and both DRC runs again, which did not fit this session.
+* Goals: against the start, 1,202 cells are new besides fill, 94 of them antenna diodes (read
+  from the frozen group's cell lists), so the change adds 1,108 cells against the budget of
+  1,100 in signoff/simcoe_bf_eco.toml; run 10 had 1,068 and 2,221 nets routed again against
+  2,200. The budget is twice the plan's estimate of 544 cells, which left out hold, margin and
+  repair cells, and each run since 8 added cells for a sign-off miss of the run before. The
+  budget was left as it is.
+
+All three misses are now rows of signoff/pending with these figures. Sign-off has not been
+run again with them; a run of its goals group alone shows the two goal rows taken as open.
 
 Own checks on run 11 (``make TARGET THREADS=8 LANE_CORES=8`` at 90f6b20, beside the sign-off):
 fourstate-eco, scan-shift-eco (6,478 flops, 4,924 shift cycles), scan-en-func-eco (31
@@ -123,7 +146,7 @@ antenna nets left      0            1            0            0
 electrical misses      1 slew       0            0            0
 shift hold (script)    +0.037       -0.029       -0.033       +0.014
 func setup (script)    +0.162       +0.106       +0.165       +0.108
-sign-off               FAIL         --           FAIL         see above
+sign-off               FAIL         --           FAIL         FAIL
 =====================  ===========  ===========  ===========  ===========
 
 .. image:: simcoe_bf_mask_eco_11.png

@@ -27,14 +27,16 @@ simulation, and leaves routing and DRC open on their rows of
 signal nets above Metal5 (a `tool:` row), and 194 NW.b1 markers of the
 release 1.1 floorplan remain. Every check of the project's own passes on it.
 The late change, a failed-element mask, is laid out as mask ECO run 11 on
-ECO run 14 (runs/simcoe_bf_mask_eco_10.rst). Its sign-off had passed 27
-groups at this commit, among them frozen placement (no frozen cell moved),
-setup (+0.108 ns), hold in every mode (+0.014 ns), slew, capacitance,
-fanout, clock slew, antennas, LVS and gate-level simulation, with routing
-open on the frozen design's `tool:` row; its DRC, goals and record groups
-had not ended. The change adds 1,108 cells (the script's count) against its
-own budget of 1,100, so the goals group will fail. Every check of the
-project's own passes on it.
+ECO run 14 (runs/simcoe_bf_mask_eco_10.rst) and is **not signed off**. Its
+sign-off gives SIGNOFF FAIL: 28 groups pass, among them frozen placement
+(no frozen cell moved), setup (+0.108 ns), hold in every mode (+0.014 ns),
+slew, capacitance, fanout, clock slew, antennas, IR, LVS and gate-level
+simulation; routing is open on the frozen design's `tool:` row; DRC fails
+on 2 M4Fil.b markers at one place in the project's own metal fill (besides
+the frozen design's 194 NW.b1), and goals on the change's own budget (1,108
+cells added against 1,100, 2,327 nets routed again against 2,200). Those
+three misses are now rows of `signoff/pending`; sign-off has not been run
+again with them. Every check of the project's own passes on it.
 Release 1.1 (commit 26a2f04) stays the last release.
 
 ## Targets and results
@@ -75,7 +77,7 @@ off with `signoff run signoff/simcoe_bf_eco.toml -j 6 --record` at commit
 | chip DRC | clean | 194 NW.b1 (**open**, the floorplan's, below); no other marker with the Metal5 straps | same run |
 | gate-level simulation | every run passes | 24 items pass on the synthesized and routed netlists | same run |
 | scan | four equal chains, `scan_en` read only in test mode | 1,602, 1,602, 1,601, 1,601 flops; shift passes pad to pad; `make scan-en-func` passes with `scan_en` held at 1 in operation | own checks on route run 7 with ECO run 14 |
-| late change (mask ECO) | sign-off of the change on the frozen database | **not signed off**: 27 groups pass on mask ECO run 11, among them frozen placement, setup +0.108 ns, hold +0.014 ns, electrical, clocks, antennas, LVS and gate-level simulation; routing open on the frozen design's row; DRC, goals and record not ended at this commit; 1,108 cells added against the change's own budget of 1,100 | mask ECO run 11 |
+| late change (mask ECO) | sign-off of the change on the frozen database | **fails** DRC (2 M4Fil.b markers in the project's fill) and goals (1,108 cells added against the own budget of 1,100, 2,327 nets rerouted against 2,200); frozen placement, setup +0.108 ns, hold +0.014 ns, electrical, clocks, antennas, LVS and gate-level simulation pass; idle power 11.04% | mask ECO run 11, signoff run at 90f6b20 |
 | pad list | every pad, side and order as in the interface | 64 pads, matches `doc/interface.rst` (`doc/pad_list.rst`) | `make pad-list` on route run 7 with ECO run 14 |
 
 ## Status
@@ -163,15 +165,22 @@ Open:
   layout) reads none. The fix is a floorplan that measures the keep-out from
   NWell to NWell, which needs another rebuild of the chip.
 - The mask ECO is not signed off. Mask ECO run 11 (`signoff run
-  signoff/simcoe_bf_eco.toml -j 6 --record` at commit 90f6b20) had passed
-  27 groups at this commit; its DRC, goals and record groups had not ended.
-  It adds 1,108 cells against the change's own budget of 1,100 (a goal of
-  signoff/simcoe_bf_eco.toml, twice the plan's estimate of 544 cells, which
-  left out hold, margin and repair cells). Runs 8 to 11 added buffers beside
-  SRAM inputs near their slew limit and beside weak gates with far loads, and
-  delay cells for the scan hops behind rerouted clock nets, each for a
-  sign-off miss (runs/simcoe_bf_mask_eco_8.rst,
-  runs/simcoe_bf_mask_eco_10.rst). The budget has not been changed.
+  signoff/simcoe_bf_eco.toml -j 6 --record` at commit 90f6b20) gives
+  SIGNOFF FAIL on drc and goals, now three rows of signoff/pending:
+  - 2 M4Fil.b markers at (965.9, 548.3) um: two Metal4 pieces of the
+    project's own chip fill meet corner to corner 0.28 um apart (0.42 um
+    asked). The fill keeps clear of wires but not of its own pieces' corners
+    where it is cut round different wires. The frozen chip's GDS and mask
+    ECO run 10's have none. The fill script is shared with the frozen chip,
+    so a mend means both GDS and both DRC runs again.
+  - 1,108 cells added against the change's own budget of 1,100 (a goal of
+    signoff/simcoe_bf_eco.toml, twice the plan's estimate of 544 cells, which
+    left out hold, margin and repair cells), and 2,327 nets routed again
+    against 2,200. Runs 8 to 11 added buffers beside SRAM inputs near their
+    slew limit and beside weak gates with far loads, and delay cells for the
+    scan hops behind rerouted clock nets, each for a sign-off miss
+    (runs/simcoe_bf_mask_eco_8.rst, runs/simcoe_bf_mask_eco_10.rst). The
+    budget has not been changed.
 - `make signoff` from a clean checkout has not been run on route run 7, and
   `signoff run --release` not since release 1.0. doc/figures.rst is
   regenerated from this build's three sign-off reports (`make doc-figures`),
