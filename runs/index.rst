@@ -69,7 +69,7 @@ mask_eco_7             mask ECO   sign-off      +0.166    0.000    +0.047    0  
 mask_eco_8             mask ECO   sign-off      +0.162    0.000    +0.037    0         4      --         on eco_14; FAIL routing, LVS (short), A_ADDR[5] slew
 mask_eco_9             mask ECO   ECO           +0.106    0.000    -0.029    --        0      --         SRAM input buffers; shift hold, 1 antenna net
 mask_eco_10            mask ECO   sign-off      +0.165    0.000    -0.033    0         0      --         FAIL slack: frozen hop behind a rerouted clock
-mask_eco_11            mask ECO   sign-off      +0.108    0.000    +0.014    0         0      645,803    FAIL drc (M4Fil.b, own fill), goals (1,108 cells)
+mask_eco_11            mask ECO   sign-off      +0.108    0.000    +0.014    0         0      645,803    FAIL drc (M4Fil.b), goals; OPEN on pending rows
 =====================  =========  ============  ========  =======  ========  ========  =====  =========  =======================================
 
 Records: eco_1 in runs/simcoe_bf_route_3.rst (ECO stage), the route_3 rows in the same record,

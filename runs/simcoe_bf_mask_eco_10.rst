@@ -127,8 +127,10 @@ Setup is +0.108 ns (func, slow) and hold +0.014 ns (every mode, fast), power 43.
   repair cells, and each run since 8 added cells for a sign-off miss of the run before. The
   budget was left as it is.
 
-All three misses are now rows of signoff/pending with these figures. Sign-off has not been
-run again with them; a run of its goals group alone shows the two goal rows taken as open.
+All three misses are now rows of signoff/pending with these figures (commit 1fcca64). The
+same sign-off run again at 1fcca64 (``-j 8 --record``) gives the same figures and::
+
+    SIGNOFF OPEN simcoe_bf_eco (not signed off): 28 passed; open: routing, drc, goals; not applicable: rebuilt, faults, record
 
 Own checks on run 11 (``make TARGET THREADS=8 LANE_CORES=8`` at 90f6b20, beside the sign-off):
 fourstate-eco, scan-shift-eco (6,478 flops, 4,924 shift cycles), scan-en-func-eco (31

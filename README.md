@@ -35,8 +35,9 @@ simulation; routing is open on the frozen design's `tool:` row; DRC fails
 on 2 M4Fil.b markers at one place in the project's own metal fill (besides
 the frozen design's 194 NW.b1), and goals on the change's own budget (1,108
 cells added against 1,100, 2,327 nets routed again against 2,200). Those
-three misses are now rows of `signoff/pending`; sign-off has not been run
-again with them. Every check of the project's own passes on it.
+three misses are now rows of `signoff/pending`, and the same sign-off run
+again with them at commit 1fcca64 gives SIGNOFF OPEN. Every check of the
+project's own passes on it.
 Release 1.1 (commit 26a2f04) stays the last release.
 
 ## Targets and results
@@ -52,7 +53,8 @@ run signoff/bf_lane.toml -j 3` at 70bc2b1 on the lane of the same build.
 The mask ECO's figures are from mask ECO run 11 on route run 7 with ECO run
 14 (runs/simcoe_bf_mask_eco_10.rst), laid out at commit f584201 and signed
 off with `signoff run signoff/simcoe_bf_eco.toml -j 6 --record` at commit
-90f6b20.
+90f6b20, and again with `-j 8 --record` at 1fcca64 once its three misses
+stood in signoff/pending (same figures, SIGNOFF OPEN).
 `make signoff` has not been run from a clean checkout since release 1.1
 (runs/make_signoff_3.rst).
 
@@ -166,7 +168,8 @@ Open:
   NWell to NWell, which needs another rebuild of the chip.
 - The mask ECO is not signed off. Mask ECO run 11 (`signoff run
   signoff/simcoe_bf_eco.toml -j 6 --record` at commit 90f6b20) gives
-  SIGNOFF FAIL on drc and goals, now three rows of signoff/pending:
+  SIGNOFF FAIL on drc and goals, now three rows of signoff/pending (run
+  again at 1fcca64: SIGNOFF OPEN):
   - 2 M4Fil.b markers at (965.9, 548.3) um: two Metal4 pieces of the
     project's own chip fill meet corner to corner 0.28 um apart (0.42 um
     asked). The fill keeps clear of wires but not of its own pieces' corners
