@@ -248,7 +248,7 @@ signal                               dir    meaning
 ``out_valid_o``
 ``env_busy``                         out    FIFO not empty or ``out_valid_o`` high
 ``line_written``                     out    one cycle: beam 95's byte entered the FIFO
-``line_sent``                        out    one cycle: beam 95's byte left on the bus
+``line_sent``                        out    one cycle: beam 95's byte put on the bus
 ===================================  =====  ==========================================
 
 ctrl

@@ -145,8 +145,8 @@ address            name          type   reset       fields
                                                     issue to its first accumulator update,
                                                     in the last line
 0x008              LINE_COUNT    RO     0           [15:0] lines output since reset,
-                                                    counted when the line's last byte has
-                                                    left (wraps)
+                                                    counted when the line's last byte is
+                                                    put on out_data (wraps)
 0x00A to 0x00B     ELEMENT_MASK  RW     0           late change only: word ``k`` at 0x00A + k,
                                                     [j] masks element 32k + j (see
                                                     "Failed-element mask" below)
