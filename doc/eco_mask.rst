@@ -213,8 +213,14 @@ incremental route is on a net that the router took up and routed again on
 its own. Such nets lose their wires and are routed once more, at most twice
 (mask ECO run 8: bank 7's ``A_ADDR[7]`` net left on the SRAM's Metal4
 supply pins, four shorts). A new register with no compact clock leaf
-within 200 um gets a twin of the nearest leaf's driver beside it (mask ECO
-run 2: 350 ps of clock slew on ``g_bank[5].u_bank.access_mask``).
+within 200 um hangs on a ``buf_8`` that the nearest compact leaf with a
+free slot drives from beside its sink nearest the register (mask ECO run 2:
+350 ps of clock slew on ``g_bank[5].u_bank.access_mask`` on a long leaf).
+Only leaves are routed again, because a clock net above the leaves that is
+routed again moves the clock of every register below it (mask ECO run 11:
+a twin of a leaf driver brought bank 7's ``access_data`` registers 0.145 ns
+earlier at the fast corner). A twin of the nearest leaf's driver is left for
+a register with no such leaf.
 
 Timing at the bank write port
 -----------------------------

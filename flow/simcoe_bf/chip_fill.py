@@ -237,6 +237,34 @@ def pieces(cells, number):
     return found
 
 
+# fill_region keeps its margin only within the polygon that it fills, so a piece in one part of
+# the room can end up corner to corner with a piece in a neighbouring part, closer than the gap
+# (two Metal4 pieces 0.28 um apart in mask ECO run 11 against MFil.b's 0.42). One piece of every
+# such pair is dropped, splitting arrays where needed.
+def drop_crowded(cells, number, gap):
+    markers = pieces(cells, number).space_check(units(gap))
+    wanted = {cell.cell_index() for cell in cells}
+    dropped = 0
+    for pair in markers.each():
+        spots = [edge.bbox().enlarged(1, 1) for edge in (pair.first, pair.second)]
+        found = [[instance for instance in top.each_overlapping_inst(spot) if instance.cell_index in wanted]
+                 for spot in spots]
+        if not all(found):
+            continue
+        for instance in found[1]:
+            if instance.is_regular_array():
+                instance.explode()
+        for instance in list(top.each_overlapping_inst(spots[1])):
+            if instance.cell_index in wanted and instance.bbox().overlaps(spots[1]):
+                instance.delete()
+                dropped += 1
+    left = pieces(cells, number).space_check(units(gap))
+    if not left.is_empty():
+        first = next(iter(left.each())).bbox().to_dtype(dbu)
+        sys.exit(f"chip_fill: FAIL {left.count()} pairs of fill pieces still closer than {gap} um, first at {first}")
+    return dropped
+
+
 class TileAreas(db.TileOutputReceiver):
     def __init__(self):
         self.tiles = {}
@@ -343,6 +371,9 @@ for layers, patterns, spacing, trans_spacing, gap, narrowest in groups[:1] if ar
                 size, pitch = patterns[choice]
                 cells += fill_squares(f"{name}_{choice}", number, allowed & chosen, size, pitch, narrowest, direction)
         fill_cells += cells
+        dropped = drop_crowded(cells, number, gap)
+        if dropped:
+            print(f"chip_fill: {name:<9} {dropped} pieces dropped, closer than {gap} um to another")
         placed = pieces(cells, number)
         density = (drawn_area + placed.area()) / die_area
         print(f"chip_fill: {name:<9} tile target {100.0 * target:.0f}%, die expected at {100.0 * guess:.1f}%")

@@ -1223,6 +1223,7 @@ proc in_keep_out {net} {
 # the typical corner. Such a leaf takes a new register only when no other serves.
 set ::leaf_span [ord::microns_to_dbu 250.0]
 set ::clock_twins 0
+set ::clock_taps 0
 proc leaf_reach {net} {
   set origin [driver_xy $net]
   set reach 0
@@ -1263,15 +1264,46 @@ foreach request $::clock_requests {
       }
     }
   }
-  # A compact leaf with a free slot within 200 um takes the register. Otherwise the register
-  # gets a twin of the nearest leaf's driver beside it, on the driver's input net, so that its
-  # clock pin sees a short wire at the leaf's depth in the tree.
+  # A compact leaf with a free slot within 200 um takes the register. Otherwise the nearest
+  # compact leaf with a free slot drives a buffer at its sink nearest the register, and the buffer
+  # drives the register, so that only a leaf is routed again. A clock net above the leaves that
+  # is routed again moves the clock of every register below it: in mask ECO run 11 a twin of a
+  # leaf driver on clknet_1_1_0__14267_ brought bank 7's access_data registers 0.145 ns earlier at
+  # the fast corner, and the hops behind the twins took about 70 delay cells. Where no such leaf
+  # exists, the register gets a twin of the nearest leaf's driver beside it, on the driver's input
+  # net, so that its clock pin sees a short wire at the leaf's depth in the tree.
   set chosen ""
   if {[llength $compact]} {
     set near [nearest_copy $compact $target]
     if {[load_count $near] < 8 && [net_distance $near $target] < [ord::microns_to_dbu 200.0]} {
       set chosen $near
     }
+  }
+  set free {}
+  foreach candidate $compact {
+    if {[free_slot [lindex $candidate 0]]} {
+      lappend free $candidate
+    }
+  }
+  if {$chosen eq "" && [llength $free]} {
+    set near [nearest_copy $free $target]
+    set sink ""
+    foreach load [$near getITerms] {
+      if {[$load isInputSignal] && ($sink eq "" || [distance [iterm_xy $load] $target] < [distance [iterm_xy $sink] $target])} {
+        set sink $load
+      }
+    }
+    set buffer [create_inst sg13g2_buf_8 eco_mask_clktap_$::clock_taps]
+    set tap_net [create_net eco_mask_clktap_net_$::clock_taps]
+    $tap_net setSigType CLOCK
+    connect $buffer A $near
+    connect $buffer X $tap_net
+    set_target $buffer [iterm_xy $sink]
+    dict set ::anchored [$buffer getName] 1
+    incr ::clock_taps
+    set chosen $tap_net
+    utl::info FLW 875 "[$buffer getName] on leaf [$near getName] for [[$iterm getInst] getName],\
+      [format %.0f [ord::dbu_to_microns [net_distance $near $target]]] um away"
   }
   if {$chosen eq ""} {
     set pool [expr {[llength $outside] ? $outside : $candidates}]
@@ -2437,15 +2469,34 @@ proc legalize_new {} {
   }
 }
 
-# Registers whose clock comes through a clock net that the change routes again, such as a net
-# that gains a clock twin. The timer reads that net from the start's extraction until the end,
-# so their latency is not known before the route.
+# Registers whose clock comes through a clock net above the leaves that the change routes again,
+# such as a net that gains a clock twin. The timer reads that net from the start's extraction
+# until the end, so their latency is not known before the route. A leaf that gains a register
+# moves its other registers by a few ps only: on mask ECO run 11 the 48 registers of such leaves
+# moved 6 to 19 ps at the fast corner, with their domains at 16 to 34 ps.
+proc feeds_clock_cells {net} {
+  if {![dict exists $::connections [$net getName]]} {
+    return 0
+  }
+  foreach pin [dict get $::connections [$net getName]] {
+    set inst [[ord::get_db_block] findInst [file dirname $pin]]
+    if {$inst eq "NULL" || [$inst isBlock]} continue
+    set master [$inst getMaster]
+    if {[is_sequential $master] && ![is_clock_gate $master]} continue
+    set iterm [$inst findITerm [file tail $pin]]
+    if {$iterm ne "NULL" && [$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc moved_clock_registers {} {
   set found [dict create]
   set seen [dict create]
   set frontier {}
   foreach net [changed_nets] {
-    if {[$net getSigType] eq "CLOCK"} {
+    if {[$net getSigType] eq "CLOCK" && [feeds_clock_cells $net]} {
       lappend frontier $net
     }
   }
@@ -2457,7 +2508,7 @@ proc moved_clock_registers {} {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {![$iterm isInputSignal] || [$inst isBlock]} continue
-        if {[is_sequential [$inst getMaster]]} {
+        if {[is_sequential [$inst getMaster]] && ![is_clock_gate [$inst getMaster]]} {
           dict set found [$inst getName] 1
           continue
         }
@@ -2496,7 +2547,7 @@ proc mend_hold {margin} {
     set held [expr {$net ne "NULL" && [$net isDoNotTouch]}]
     # A scan input takes its delay cell even where its net is held, since the cell stands in
     # front of that pin alone: where the change stitched its hop, and where a register at either
-    # end is clocked through a clock net that the change routes again. In mask ECO runs 9 and 10
+    # end is clocked through a clock net above the leaves that the change routes again. In mask ECO runs 9 and 10
     # the frozen hop from g_bank[7].u_bank.access_data[2] into
     # g_bank[5].u_bank.access_data[0]/SCD ended at -0.03 ns of hold in shift (+0.18 ns at the
     # start and in the estimate): the clock twin put on clknet_1_1_0__14267_ had that net routed
@@ -2567,7 +2618,7 @@ step_done "repair_timing -hold, flow"
 # and no frozen net that also carries func data gains a delay cell.
 load_mode shift
 set ::moved_clocks [moved_clock_registers]
-utl::info FLW 874 "[dict size $::moved_clocks] registers clocked through clock nets that are routed again"
+utl::info FLW 874 "[dict size $::moved_clocks] registers clocked through clock nets above the leaves that are routed again"
 hold_frozen 1
 repair_parasitics
 repair_timing -hold -hold_margin $hold_margin
