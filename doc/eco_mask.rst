@@ -195,7 +195,11 @@ buffers are in the cell count; mask ECO run 4 added 80):
   between the frozen net and the pin.
 
 The last three lists come from the start's own extraction at the slow
-corner in mode func, in the script's first step.
+corner in mode func, in the script's first step. A pin on them gets its
+buffer only where its net passes within 150 um of a new cell's target,
+because the incremental router routes frozen nets again only near the
+change (mask ECO run 11: 99% of the 624 frozen nets that it routed again
+with their pins unchanged had a new cell within 148 um of their pins).
 
 Two more rules cover the new cells. A new gate of the smallest drive whose
 loads stand more than 100 um from it once placed drives them through a

@@ -1386,60 +1386,6 @@ foreach net [$block getNets] {
 }
 utl::info FLW 860 "$sram_buffers SRAM pins on frozen nets with new loads get a buffer"
 
-# The SRAM inputs listed from the start (see MARGINS OF THE START) whose nets are still as they
-# were get a buffer beside the pin in the same way.
-set input_buffers 0
-dict for {pin why} $::sram_inputs {
-  lassign $pin inst_name pin_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  set net [$iterm getNet]
-  if {$net eq "NULL" || ![dict exists $::connections [$net getName]]
-      || [dict get $::connections [$net getName]] ne [net_pins $net]} continue
-  set buffer [create_inst sg13g2_buf_4 eco_mask_sram_in_$input_buffers]
-  set pin_net [create_net eco_mask_sram_in_net_$input_buffers]
-  $iterm disconnect
-  $iterm connect $pin_net
-  connect $buffer A $net
-  connect $buffer X $pin_net
-  set_target $buffer [iterm_xy $iterm]
-  dict set ::anchored [$buffer getName] 1
-  incr input_buffers
-}
-utl::info FLW 873 "$input_buffers of [dict size $::sram_inputs] SRAM inputs near their slew limit get a buffer"
-
-# MARGIN BUFFERS
-# The drivers and SRAM outputs listed from the start (see MARGINS OF THE START) get a buf_4
-# beside their pin. The pin keeps a short net to the buffer, and the buffer drives the frozen
-# net's loads, antenna diodes included.
-proc buffer_driver {iterm stem index} {
-  set net [$iterm getNet]
-  set buffer [create_inst sg13g2_buf_4 ${stem}_$index]
-  set pin_net [create_net ${stem}_net_$index]
-  $iterm disconnect
-  $iterm connect $pin_net
-  connect $buffer A $pin_net
-  connect $buffer X $net
-  set_target $buffer [iterm_xy $iterm]
-  dict set ::anchored [$buffer getName] 1
-}
-set margin_buffers 0
-foreach {list stem} [list $::setup_drivers eco_mask_setup $::sram_outputs eco_mask_sram_out] {
-  dict for {pin why} $list {
-    lassign $pin inst_name pin_name
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
-      utl::error FLW 864 "margin buffer: no pin $inst_name/$pin_name in the start"
-    }
-    set iterm [$inst findITerm $pin_name]
-    if {[$iterm getNet] eq "NULL" || [driver_iterm [$iterm getNet]] ne $iterm} {
-      utl::error FLW 865 "margin buffer: $inst_name/$pin_name no longer drives its net"
-    }
-    buffer_driver $iterm $stem $margin_buffers
-    incr margin_buffers
-  }
-}
-utl::info FLW 866 "$margin_buffers margin buffers ([dict size $::setup_drivers] setup, [dict size $::sram_outputs] SRAM output)"
-
 # PLACEMENT TARGETS
 # A cell copied for an endpoint in a channel stays at its endpoint, in that channel's middle, so
 # that the mask mux and the zeroing gates sit at the bank's write port and only the mask bits
@@ -1542,6 +1488,87 @@ for {set round 0} {$round < 8} {incr round} {
     }
   }
 }
+
+# MARGIN BUFFERS
+# The drivers, SRAM outputs and SRAM inputs listed from the start (see MARGINS OF THE START) get a
+# buf_4 beside their pin, with the pin on a short net of its own, where their net passes within
+# 150 um of a new cell. The router routes frozen nets again only near the change: on mask ECO run
+# 11, 99% of the 624 frozen nets that it routed again with their pins unchanged had a new cell
+# within 148 um of their pins. A driver's buffer drives the frozen net's loads, antenna diodes
+# included, and an SRAM input's buffer stands between the frozen net and the pin, where that net
+# is not otherwise changed.
+set ::change_points [lmap inst $::added_insts { dict get $::targets [$inst getName] }]
+set ::change_reach [ord::microns_to_dbu 150.0]
+proc near_change {net} {
+  set boxes [lmap iterm [$net getITerms] { $iterm getBBox }]
+  set x1 [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+  set y1 [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+  set x2 [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+  set y2 [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+  foreach point $::change_points {
+    lassign $point x y
+    if {max(0, $x1 - $x, $x - $x2) + max(0, $y1 - $y, $y - $y2) <= $::change_reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc place_margin_buffer {buffer iterm} {
+  set xy [iterm_xy $iterm]
+  set_target $buffer [clamp $xy [region_of $xy]]
+  dict set ::anchored [$buffer getName] 1
+}
+
+set input_buffers 0
+dict for {pin why} $::sram_inputs {
+  lassign $pin inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || ![dict exists $::connections [$net getName]]
+      || [dict get $::connections [$net getName]] ne [net_pins $net] || ![near_change $net]} continue
+  set buffer [create_inst sg13g2_buf_4 eco_mask_sram_in_$input_buffers]
+  set pin_net [create_net eco_mask_sram_in_net_$input_buffers]
+  $iterm disconnect
+  $iterm connect $pin_net
+  connect $buffer A $net
+  connect $buffer X $pin_net
+  place_margin_buffer $buffer $iterm
+  incr input_buffers
+}
+utl::info FLW 873 "$input_buffers of [dict size $::sram_inputs] SRAM inputs near their slew limit get a buffer"
+
+proc buffer_driver {iterm stem index} {
+  set net [$iterm getNet]
+  set buffer [create_inst sg13g2_buf_4 ${stem}_$index]
+  set pin_net [create_net ${stem}_net_$index]
+  $iterm disconnect
+  $iterm connect $pin_net
+  connect $buffer A $pin_net
+  connect $buffer X $net
+  place_margin_buffer $buffer $iterm
+}
+set margin_buffers 0
+set listed 0
+foreach {list stem} [list $::setup_drivers eco_mask_setup $::sram_outputs eco_mask_sram_out] {
+  dict for {pin why} $list {
+    lassign $pin inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+      utl::error FLW 864 "margin buffer: no pin $inst_name/$pin_name in the start"
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {[$iterm getNet] eq "NULL" || [driver_iterm [$iterm getNet]] ne $iterm} {
+      utl::error FLW 865 "margin buffer: $inst_name/$pin_name no longer drives its net"
+    }
+    incr listed
+    if {![near_change [$iterm getNet]]} continue
+    buffer_driver $iterm $stem $margin_buffers
+    incr margin_buffers
+  }
+}
+utl::info FLW 866 "$margin_buffers of $listed drivers get a margin buffer\
+  ([dict size $::setup_drivers] setup, [dict size $::sram_outputs] SRAM output listed)"
 
 # FREE SITES
 # A new cell under a frozen Metal2 wire makes the router rip that wire up, and every net of the
