@@ -1300,8 +1300,21 @@ foreach request $::clock_requests {
     connect $buffer X $tap_net
     set_target $buffer [iterm_xy $sink]
     dict set ::anchored [$buffer getName] 1
-    incr ::clock_taps
     set chosen $tap_net
+    # A register more than 200 um from the leaf gets a second buf_8 beside it, because the long
+    # wire alone leaves its clock pin slow: in mask ECO run 13 the tap 345 um from bank 5's
+    # access_mask gave that pin 229 ps of slew at the typical corner against 150 ps.
+    if {[distance [iterm_xy $sink] $target] > [ord::microns_to_dbu 200.0]} {
+      set far [create_inst sg13g2_buf_8 eco_mask_clkfar_$::clock_taps]
+      set far_net [create_net eco_mask_clkfar_net_$::clock_taps]
+      $far_net setSigType CLOCK
+      connect $far A $tap_net
+      connect $far X $far_net
+      set_target $far $target
+      dict set ::anchored [$far getName] 1
+      set chosen $far_net
+    }
+    incr ::clock_taps
     utl::info FLW 875 "[$buffer getName] on leaf [$near getName] for [[$iterm getInst] getName],\
       [format %.0f [ord::dbu_to_microns [net_distance $near $target]]] um away"
   }
