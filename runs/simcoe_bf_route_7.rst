@@ -195,6 +195,25 @@ idle-power-final 10.91% (6.52 of 59.70 mW), ir-sum 0.46% at the lane cells, rout
 
 .. image:: simcoe_bf_eco_14.png
 
+Chip GDS with the fill's corner check
+-------------------------------------
+
+Commit 2da0900 made ``chip_fill.py`` drop one piece of every pair of fill pieces closer than the
+fill gap (runs/simcoe_bf_mask_eco_12.rst). ``make simcoe_bf-chip-gds THREADS=4 LANE_CORES=4``
+wrote the frozen chip's GDS again from the same ``6_final.gds`` (every chip stage kept): no
+piece dropped, a file of the same size as before (107,283,978 bytes), and the kit's density,
+fill and seal ring rules pass. ``signoff run signoff/simcoe_bf.toml -j 3 --record`` at commit 66a9e08 on it::
+
+    OPEN  routing      5 of 6 items passed, 406 s
+    OPEN  drc          3 of 4 items passed, 3648 s
+            fail rule/NW.b1: 194 of '5.1.NW.b1 : Min. PWell width between NWell regions ...' [open: ...]
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF OPEN simcoe_bf (not signed off): 28 passed; open: routing, drc; not applicable: frozen, rebuilt, faults, record
+
+The figures are those of the run at 70bc2b1: setup +0.102 ns, hold +0.049 ns, IR 0.44%, power
+42.96 mW, clock slew 125.81 ps. ``make drc-wells`` and ``drc-wells-bad`` pass on the new GDS
+(``make TARGET THREADS=8 LANE_CORES=8`` at 66a9e08).
+
 Own checks on ECO run 13
 ------------------------
 
