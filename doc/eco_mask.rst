@@ -220,6 +220,9 @@ supply pins, four shorts). A new register with no compact clock leaf
 within 200 um hangs on a ``buf_8`` that the nearest compact leaf with a
 free slot drives from beside its sink nearest the register (mask ECO run 2:
 350 ps of clock slew on ``g_bank[5].u_bank.access_mask`` on a long leaf).
+Where the register is more than 200 um from that buffer, a second ``buf_8``
+beside the register drives its clock pin (mask ECO run 13: 229 ps at the
+typical corner at the end of a 345 um wire from the tap).
 Only leaves are routed again, because a clock net above the leaves that is
 routed again moves the clock of every register below it (mask ECO run 11:
 a twin of a leaf driver brought bank 7's ``access_data`` registers 0.145 ns

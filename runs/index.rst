@@ -70,11 +70,14 @@ mask_eco_8             mask ECO   sign-off      +0.162    0.000    +0.037    0  
 mask_eco_9             mask ECO   ECO           +0.106    0.000    -0.029    --        0      --         SRAM input buffers; shift hold, 1 antenna net
 mask_eco_10            mask ECO   sign-off      +0.165    0.000    -0.033    0         0      --         FAIL slack: frozen hop behind a rerouted clock
 mask_eco_11            mask ECO   sign-off      +0.108    0.000    +0.014    0         0      645,803    FAIL drc (M4Fil.b), goals; OPEN on pending rows
+mask_eco_12            mask ECO   ECO           --        --       --        --        0      --         leaf taps, 1,048 cells; stopped, script rewritten
+mask_eco_13            mask ECO   sign-off      +0.127    0.000    +0.039    0         0      643,811    near margins, 991 cells; FAIL clocks, 1 pin
+mask_eco_14            mask ECO   sign-off      +0.128    0.000    +0.044    0         0      643,925    far clock buffers, 1,000 cells; OPEN, old rows only
 =====================  =========  ============  ========  =======  ========  ========  =====  =========  =======================================
 
 Records: eco_1 in runs/simcoe_bf_route_3.rst (ECO stage), the route_3 rows in the same record,
 eco_2 and eco_3 in runs/simcoe_bf_eco_2.rst, the route_4 and route_5 rows, eco_4, simcoe_bf_route_4 and
-simcoe_bf_route_5 in runs/simcoe_bf_route_4.rst, eco_7, eco_8 and eco_9 in runs/simcoe_bf_eco_7.rst, eco_10 in runs/simcoe_bf_eco_10.rst, mask_eco_2 in runs/simcoe_bf_mask_eco_2.rst, make_signoff_1 in runs/make_signoff_1.rst, make_signoff_2 in runs/make_signoff_2.rst, make_signoff_3 in runs/make_signoff_3.rst, liberty_revision_1 in runs/liberty_revision_1.rst, simcoe_bf_place_5, simcoe_bf_route_6, simcoe_bf_cts_3, eco_11, mask_eco_5, eco_12 and mask_eco_6 in their own records, simcoe_bf_place_6, the route_7 rows, eco_13 and eco_14 in runs/simcoe_bf_route_7.rst, mask_eco_7 in runs/simcoe_bf_mask_eco_7.rst, mask_eco_8 and mask_eco_9 in runs/simcoe_bf_mask_eco_8.rst, mask_eco_10 and mask_eco_11 in runs/simcoe_bf_mask_eco_10.rst, mask_eco_3 and mask_eco_4 in runs/simcoe_bf_mask_eco_3.rst and runs/simcoe_bf_mask_eco_4.rst (mask ECO run 1 in
+simcoe_bf_route_5 in runs/simcoe_bf_route_4.rst, eco_7, eco_8 and eco_9 in runs/simcoe_bf_eco_7.rst, eco_10 in runs/simcoe_bf_eco_10.rst, mask_eco_2 in runs/simcoe_bf_mask_eco_2.rst, make_signoff_1 in runs/make_signoff_1.rst, make_signoff_2 in runs/make_signoff_2.rst, make_signoff_3 in runs/make_signoff_3.rst, liberty_revision_1 in runs/liberty_revision_1.rst, simcoe_bf_place_5, simcoe_bf_route_6, simcoe_bf_cts_3, eco_11, mask_eco_5, eco_12 and mask_eco_6 in their own records, simcoe_bf_place_6, the route_7 rows, eco_13 and eco_14 in runs/simcoe_bf_route_7.rst, mask_eco_7 in runs/simcoe_bf_mask_eco_7.rst, mask_eco_8 and mask_eco_9 in runs/simcoe_bf_mask_eco_8.rst, mask_eco_10 and mask_eco_11 in runs/simcoe_bf_mask_eco_10.rst, mask_eco_12 to mask_eco_14 in runs/simcoe_bf_mask_eco_12.rst, mask_eco_3 and mask_eco_4 in runs/simcoe_bf_mask_eco_3.rst and runs/simcoe_bf_mask_eco_4.rst (mask ECO run 1 in
 runs/simcoe_bf_mask_eco_1.rst). The ECO rows' figures,
 eco_7, eco_9 and eco_10 aside, are the stage's own extraction (reports/5_4_eco.txt to 5_6_eco.txt), not
 sign-off's; the eco_7, eco_9 and eco_10 rows are sign-off's.

@@ -1,5 +1,5 @@
-simcoe_bf mask ECO runs 12 and 13 on route run 7 with ECO run 14
-=================================================================
+simcoe_bf mask ECO runs 12 to 14 on route run 7 with ECO run 14
+================================================================
 
 The failed-element mask ECO on the chip's database of record, route run 7 with ECO run 14,
 after run 11 (runs/simcoe_bf_mask_eco_10.rst), whose sign-off failed DRC on two M4Fil.b
@@ -138,4 +138,86 @@ nearest free leaf's sink, 345 um from the register, and the wire to the clock pi
 pin at 229 ps of slew at the typical corner against 150 ps. Commit 7856fc1 adds a second
 ``buf_8`` beside a register more than 200 um from its tap.
 
-.. image:: simcoe_bf_mask_eco_13.png
+Mask ECO run 14
+---------------
+
+Commit 7856fc1, ``THREADS=8``, in a layout folder of its own beside run 13's sign-off
+(``make -o eco-source``, so that the patched sources that sign-off was reading stayed in
+place). Layout 40 min (detailed route 924 s, three antenna rounds 1,082 s with 61, 3 and 4
+diodes), final stage and chip GDS 24 min. The three leaf taps are those of run 13, and each
+register or gate, 261 to 345 um from its tap, now has a second ``buf_8`` beside it. The
+script's own extraction::
+
+    mode   when         setup       tns   ends      hold   ends
+    func   after        0.128      0.00      0     0.049      0
+    shift  after        8.183      0.00      0     0.044      0
+    flow   after       -0.799     -4.61      7    -0.029      2
+
+    mode   new paths                         setup slow   hold fast
+    func   mask word clock gate enable            4.172       0.411
+    func   access_mask D                          2.848       0.371
+    func   SRAM data pins, every path             3.343       0.279
+    func   read word D                            0.489       0.285
+    shift  new scan hops                         35.172       0.129
+
+    cells added 1000 (181 buf_4, 22 buf_8, 257 dlygate4sd3_1, 72 mask and read registers, ...)
+    nets routed 1498, router violations 0 of the change and 0 of the frozen design
+    antenna rounds 3, antenna nets left 0
+    electrical misses at the slow corner 0
+    scan chains 1602 1602 1601 1601 before, 1620 1620 1619 1619 after
+
+The chip GDS fill dropped no piece, and the space check finds no pair on any metal layer.
+
+Sign-off of mask ECO run 14
+---------------------------
+
+``signoff run signoff/simcoe_bf_eco.toml -j 8 --record`` at commit db840c3, with
+build/simcoe_bf_eco holding run 14::
+
+    PASS  antenna      1 of 1 items passed, 98 s
+    PASS  frozen       5 of 5 items passed, 121 s
+    PASS  electrical   28 of 28 items passed, 204 s
+    PASS  slack        51 of 51 items passed, 207 s
+    PASS  clocks       21 of 21 items passed, 320 s
+    PASS  gatesim      24 of 24 items passed, 341 s
+    OPEN  routing      5 of 6 items passed, 369 s
+    PASS  ir           2 of 2 items passed, 445 s
+    PASS  lvs          26 of 26 items passed, 922 s
+    OPEN  drc          3 of 4 items passed, 3771 s
+            fail rule/NW.b1: 194 of '5.1.NW.b1 : ...' [open: as the frozen design's row ...]
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF OPEN simcoe_bf_eco (not signed off): 29 passed; open: routing, drc; not applicable: rebuilt, faults, record
+
+Only the frozen design's two rows stay open (routing top_layer, a ``tool:`` row, and the 194
+NW.b1 markers of the floorplan). Setup +0.128 ns (func, slow), hold +0.044 ns (every mode,
+fast), clock slew 146.47 ps against 150 ps, power 43.08 mW, IR 0.44%, 1,000 cells added
+against 1,100 and 2,150 nets routed again against 2,200, no frozen cell moved or removed.
+
+The worst clock pin is ``g_bank[7].u_bank.access_data[24]`` on ``clknet_2_3_0__14267_``, a
+frozen leaf whose pins the change leaves alone and which the incremental router routed again
+on its own; the frozen chip's worst is 125.81 ps. Bank 5's ``access_mask`` behind its second
+buffer is no longer the worst.
+
+Own checks on run 14 (``make -o eco-source TARGET THREADS=4 LANE_CORES=4`` at db840c3,
+beside the sign-off; ``ir-sum-eco`` after its IR group): fourstate-eco (164 out_clk edges,
+no unknown sample), scan-shift-eco (6,478 flops, 4,924 shift cycles), scan-en-func-eco (31
+registers and 4 lines right with scan_en at 1), floorplan-check-eco and its bad copy,
+flat-timing-eco, routing-layers-eco (464,742 signal shapes, none above Metal5),
+drc-wells-eco, idle-power-eco (11.05%, 6.62 of 59.89 mW) and its bad copy, clock-report-eco,
+pad-list-eco, ir-sum-eco (0.46% at the lane cells) and handoff (both designs' views) pass.
+
+=====================  ===========  ===========  ===========
+figure                 run 11       run 13       run 14
+=====================  ===========  ===========  ===========
+cells added            1,108        991          1,000
+nets routed again      2,327        2,128        2,150
+setup (sign-off)       +0.108       +0.127       +0.128
+hold (sign-off)        +0.014       +0.039       +0.044
+clock slew (typical)   passed       229.09       146.47
+M4Fil.b markers        2            0            0
+sign-off               FAIL         FAIL         OPEN
+=====================  ===========  ===========  ===========
+
+Not run: ``make signoff`` from a clean checkout on these databases.
+
+.. image:: simcoe_bf_mask_eco_14.png

@@ -19,24 +19,24 @@ runs/simcoe_bf_route_7.rst) for four faults of that release: done and irq
 raised a line early after a stop at a line start, `scan_en` not qualified by
 `test_mode`, `scan_en` timed in no sign-off mode, and no Metal5 straps over
 the standard-cell rows. Its database of record is route run 7 with ECO run
-14, routed with GDS, seal ring and fill. Its sign-off passes 28 groups,
-among them setup (+0.102 ns), hold in every mode (+0.049 ns), clock slew
+14, routed with GDS, seal ring and fill (the GDS written again with the
+fill's corner check and signed off again at commit 66a9e08, same figures).
+Its sign-off passes 28 groups, among them setup (+0.102 ns), hold in every
+mode (+0.049 ns), clock slew
 (126 ps), slew, capacitance, IR (0.44%), LVS, equivalence and gate-level
 simulation, and leaves routing and DRC open on their rows of
 `signoff/pending`: sign-off counts the bond pads' pins on TopMetal2 as
 signal nets above Metal5 (a `tool:` row), and 194 NW.b1 markers of the
 release 1.1 floorplan remain. Every check of the project's own passes on it.
-The late change, a failed-element mask, is laid out as mask ECO run 11 on
-ECO run 14 (runs/simcoe_bf_mask_eco_10.rst) and is **not signed off**. Its
-sign-off gives SIGNOFF FAIL: 28 groups pass, among them frozen placement
-(no frozen cell moved), setup (+0.108 ns), hold in every mode (+0.014 ns),
-slew, capacitance, fanout, clock slew, antennas, IR, LVS and gate-level
-simulation; routing is open on the frozen design's `tool:` row; DRC fails
-on 2 M4Fil.b markers at one place in the project's own metal fill (besides
-the frozen design's 194 NW.b1), and goals on the change's own budget (1,108
-cells added against 1,100, 2,327 nets routed again against 2,200). Those
-three misses are now rows of `signoff/pending`, and the same sign-off run
-again with them at commit 1fcca64 gives SIGNOFF OPEN. Every check of the
+The late change, a failed-element mask, is laid out as mask ECO run 14 on
+ECO run 14 (runs/simcoe_bf_mask_eco_12.rst) and is **not signed off** only
+for the frozen design's two rows: its sign-off gives SIGNOFF OPEN, with
+routing open on the frozen design's `tool:` row and DRC on the same 194
+NW.b1 markers. 29 groups pass, among them frozen placement (no frozen cell
+moved or removed), setup (+0.128 ns), hold in every mode (+0.044 ns),
+slew, capacitance, fanout, clock slew (146 ps), antennas, IR, LVS,
+gate-level simulation and the change's own budget (1,000 cells added
+against 1,100, 2,150 nets routed again against 2,200). Every check of the
 project's own passes on it.
 Release 1.1 (commit 26a2f04) stays the last release.
 
@@ -46,15 +46,19 @@ Figures come from the runs named. The chip of record is route run 7 with
 ECO run 14 (runs/simcoe_bf_route_7.rst), built by `make simcoe_bf-chip-gds
 THREADS=8 LANE_CORES=8` at commit 1d05dc7 (every stage input as at 70bc2b1)
 and signed off with `signoff run signoff/simcoe_bf.toml -j 6 --record` at
-commit 70bc2b1 (build/signoff/simcoe_bf, figures in runs/signoff.csv). The
+commit 70bc2b1; its GDS was written again by `make simcoe_bf-chip-gds
+THREADS=4 LANE_CORES=4` at 2da0900 (fill's corner check, no piece dropped)
+and signed off again with `-j 3 --record` at 66a9e08, with the same figures
+(build/signoff/simcoe_bf, figures in runs/signoff.csv). The
 project's own checks on it ran from the same build at that commit (`make`
 with each target of `SIGNOFF_CHECKS`). The lane's figures are from `signoff
 run signoff/bf_lane.toml -j 3` at 70bc2b1 on the lane of the same build.
-The mask ECO's figures are from mask ECO run 11 on route run 7 with ECO run
-14 (runs/simcoe_bf_mask_eco_10.rst), laid out at commit f584201 and signed
-off with `signoff run signoff/simcoe_bf_eco.toml -j 6 --record` at commit
-90f6b20, and again with `-j 8 --record` at 1fcca64 once its three misses
-stood in signoff/pending (same figures, SIGNOFF OPEN).
+The mask ECO's figures are from mask ECO run 14 on route run 7 with ECO run
+14 (runs/simcoe_bf_mask_eco_12.rst), laid out with `make
+simcoe_bf_eco-final THREADS=8 LANE_CORES=8` at commit 7856fc1 and signed off
+with `signoff run signoff/simcoe_bf_eco.toml -j 8 --record` at commit
+db840c3; its own checks ran on the same build (`make -o eco-source TARGET
+THREADS=4`).
 `make signoff` has not been run from a clean checkout since release 1.1
 (runs/make_signoff_3.rst).
 
@@ -79,7 +83,7 @@ stood in signoff/pending (same figures, SIGNOFF OPEN).
 | chip DRC | clean | 194 NW.b1 (**open**, the floorplan's, below); no other marker with the Metal5 straps | same run |
 | gate-level simulation | every run passes | 24 items pass on the synthesized and routed netlists | same run |
 | scan | four equal chains, `scan_en` read only in test mode | 1,602, 1,602, 1,601, 1,601 flops; shift passes pad to pad; `make scan-en-func` passes with `scan_en` held at 1 in operation | own checks on route run 7 with ECO run 14 |
-| late change (mask ECO) | sign-off of the change on the frozen database | **fails** DRC (2 M4Fil.b markers in the project's fill) and goals (1,108 cells added against the own budget of 1,100, 2,327 nets rerouted against 2,200); frozen placement, setup +0.108 ns, hold +0.014 ns, electrical, clocks, antennas, LVS and gate-level simulation pass; idle power 11.04% | mask ECO run 11, signoff run at 90f6b20 |
+| late change (mask ECO) | sign-off of the change on the frozen database | SIGNOFF OPEN on the frozen design's two rows only; frozen placement, setup +0.128 ns, hold +0.044 ns, electrical, clocks (146 ps), antennas, LVS, gate-level simulation and goals pass (1,000 cells added of 1,100, 2,150 nets routed again of 2,200); idle power 11.05% | mask ECO run 14, signoff run at db840c3 |
 | pad list | every pad, side and order as in the interface | 64 pads, matches `doc/interface.rst` (`doc/pad_list.rst`) | `make pad-list` on route run 7 with ECO run 14 |
 
 ## Status
@@ -137,11 +141,11 @@ Closed:
   route run 7 with ECO run 14 at commit 70bc2b1, with every planted bad input
   failing. The hand-off views (`make handoff`: GDS, LEF, Liberty, netlists,
   SPEF and SDC of the frozen chip and of the mask ECO) are written from
-  route run 7 with ECO run 14 and mask ECO run 11 and read back.
-  On mask ECO run 11, `fourstate-eco`, `scan-shift-eco` (6,478 flops, 4,924
+  route run 7 with ECO run 14 and mask ECO run 14 and read back.
+  On mask ECO run 14, `fourstate-eco`, `scan-shift-eco` (6,478 flops, 4,924
   cycles), `scan-en-func-eco`, `floorplan-check-eco` and its bad copy,
-  `flat-timing-eco`, `routing-layers-eco` (465,003 signal shapes),
-  `drc-wells-eco`, `idle-power-eco` (11.04%, 6.61 of 59.89 mW) and its bad
+  `flat-timing-eco`, `routing-layers-eco` (464,742 signal shapes),
+  `drc-wells-eco`, `idle-power-eco` (11.05%, 6.62 of 59.89 mW) and its bad
   copy, `clock-report-eco`, `pad-list-eco` and `ir-sum-eco` (0.46%) pass.
 - ECO stage on the routed database (`make simcoe_bf-eco`), now in four
   rounds; the fourth makes no clock edit, so hold is repaired against the
@@ -152,9 +156,10 @@ Closed:
 
 Open:
 - The chip is not signed off. Route run 7 with ECO run 14 (`signoff run
-  signoff/simcoe_bf.toml -j 6 --record` at commit 70bc2b1,
-  build/signoff/simcoe_bf) gives SIGNOFF OPEN: 28 groups pass, and routing
-  and DRC fail only on the two rows below.
+  signoff/simcoe_bf.toml -j 6 --record` at commit 70bc2b1, and `-j 3
+  --record` at 66a9e08 on its GDS written again, build/signoff/simcoe_bf)
+  gives SIGNOFF OPEN: 28 groups pass, and routing and DRC fail only on the
+  two rows below.
 - Routing top_layer, a `tool:` row: sign-off counts the 48 bond pads' pins on
   TopMetal2 as signal nets above Metal5. `make routing-layers` stands in and
   passes. Retried with signoff 1.6d on route run 7 with ECO runs 13 and 14,
@@ -166,28 +171,18 @@ Open:
   floorplan. `make drc-wells` (the kit deck's well rules with the SRAMs' own
   layout) reads none. The fix is a floorplan that measures the keep-out from
   NWell to NWell, which needs another rebuild of the chip.
-- The mask ECO is not signed off. Mask ECO run 11 (`signoff run
-  signoff/simcoe_bf_eco.toml -j 6 --record` at commit 90f6b20) gives
-  SIGNOFF FAIL on drc and goals, now three rows of signoff/pending (run
-  again at 1fcca64: SIGNOFF OPEN):
-  - 2 M4Fil.b markers at (965.9, 548.3) um: two Metal4 pieces of the
-    project's own chip fill meet corner to corner 0.28 um apart (0.42 um
-    asked). The fill keeps clear of wires but not of its own pieces' corners
-    where it is cut round different wires. The frozen chip's GDS and mask
-    ECO run 10's have none. The fill script is shared with the frozen chip,
-    so a mend means both GDS and both DRC runs again.
-  - 1,108 cells added against the change's own budget of 1,100 (a goal of
-    signoff/simcoe_bf_eco.toml, twice the plan's estimate of 544 cells, which
-    left out hold, margin and repair cells), and 2,327 nets routed again
-    against 2,200. Runs 8 to 11 added buffers beside SRAM inputs near their
-    slew limit and beside weak gates with far loads, and delay cells for the
-    scan hops behind rerouted clock nets, each for a sign-off miss
-    (runs/simcoe_bf_mask_eco_8.rst, runs/simcoe_bf_mask_eco_10.rst). The
-    budget has not been changed.
+- The mask ECO is not signed off, for the frozen design's two rows alone
+  (routing top_layer and NW.b1, each with a row of its own for the ECO in
+  signoff/pending). Mask ECO run 14 (`signoff run
+  signoff/simcoe_bf_eco.toml -j 8 --record` at commit db840c3) gives
+  SIGNOFF OPEN with no other miss.
 - `make signoff` from a clean checkout has not been run on route run 7, and
   `signoff run --release` not since release 1.0. doc/figures.rst is
   regenerated from this build's three sign-off reports (`make doc-figures`),
-  not from such a run.
+  not from such a run. The lane's filled GDS in this build comes from the
+  fill script before its corner check (commit 2da0900); a space check finds
+  no two of its fill pieces closer than the gap, and the lane's final stage
+  was not run again.
 - Standard-cell Liberty revision: the flow and sign-off read the flow
   platform's copy of the standard cells (revision 0.1.3). At the kit's 0.1.4
   the chip of release 1.1 missed setup by 0.243 ns, all of it from that
@@ -210,11 +205,21 @@ Open:
   check relies on the wording of the interface's pad section; a round of the
   ECO stage reads the clock nets that it edits from their placement
   estimates, so the last round makes no clock edit; the mask ECO's
-  incremental route reroutes frozen nets that the change does not touch, and
-  its repair reads every frozen net, changed or not, from the start's
-  extraction, so a frozen clock net that gains a twin has its new latency
-  only after the route (the scan hops behind such nets get delay cells at
-  the shift margin for that reason).
+  incremental route reroutes frozen nets that the change does not touch (659
+  on run 14, by a comparison of the start's DEF with the ECO's), and its repair reads every frozen net, changed or not, from
+  the start's extraction, so a changed clock net has its new latency only
+  after the route (the new registers hang on leaf taps, so only leaves
+  change, and the scan hops behind the 37 registers of changed nets above
+  the leaves get delay cells at the shift margin); the margin buffers go
+  only where a listed net passes within 150 um of a new cell's target, not
+  of the delay cells that hold repair adds later; the script does not check
+  the clock slew limit of 150 ps at the typical corner, which only
+  sign-off reads (mask ECO run 13 missed it on one pin); on mask ECO run 14
+  the worst clock pin, 146.47 ps against the frozen chip's 125.81 ps, is on
+  `clknet_2_3_0__14267_`, a frozen leaf of bank 7 that the change does not
+  touch and the router routed again on its own; the flow's own mode, which
+  sign-off does not time, reads -0.029 ns of hold on two endpoints of mask
+  ECO run 14.
 
 ## Building and testing
 
@@ -233,8 +238,8 @@ placement, `signoff run --early` on the placed lane and on the synthesized
 top, and the floorplan and scan checks of the placed lane and the placed chip,
 each with a planted bad input that must fail. CI synthesizes and places the
 top against views of the placed lane, so it routes nothing. In a clean clone
-at commit a2ab6ed, `make ci THREADS=3 LANE_CORES=3` with an empty HOME passed
-in 580 s, beside the mask ECO's layout.
+at commit db840c3, `make ci THREADS=3 LANE_CORES=3` with an empty HOME passed
+in 560 s, beside the mask ECO's sign-off.
 
 `make signoff` builds both levels and the mask ECO to GDS, runs `signoff` on
 each level as soon as its layout is built (beside the next level's flow),
