@@ -79,13 +79,14 @@ ci-early: bf_lane-place bf_lane-abstract-place ## signoff --early on the placed 
 # FULL SIGN-OFF
 # Every level is built to GDS and signed off, and the project's own checks run. Each level's
 # sign-off starts in the background once its layout is built, so that it runs beside the next
-# level's flow. The checks wait for the lane's and the chip's sign-off, since the drop sum reads
-# both, and run beside the ECO's, the ECO's own checks after the frozen chip's. The ECO's drop
-# sum waits for its sign-off. The target fails at the end if any check failed or any level's
+# level's flow. The GDS antenna checks, about half an hour each, start beside the sign-off of
+# their level. The other checks wait for the lane's and the chip's sign-off, since the drop sum
+# reads both, and run beside the ECO's, the ECO's own checks after the frozen chip's. The ECO's
+# drop sum waits for its sign-off. The target fails at the end if any check failed or any level's
 # verdict is other than SIGNOFF PASS, an OPEN verdict included.
 SIGNOFF_CHECKS := fourstate fourstate-bad clock-report clock-report-bad floorplan-check-top floorplan-check-top-bad scan-shift scan-shift-bad scan-en-func \
   flat-timing flat-timing-bad utilization utilization-bad idle-power-final idle-power-bad ir-sum ir-sum-bad \
-  routing-layers routing-layers-bad drc-wells drc-wells-bad lane-fill-test pad-list pad-list-bad handoff \
+  routing-layers routing-layers-bad drc-wells drc-wells-bad antennas-gds-bad lane-fill-test pad-list pad-list-bad handoff \
   mutant-sram-enable-bad \
   fourstate-eco scan-shift-eco scan-en-func-eco floorplan-check-eco floorplan-check-eco-bad flat-timing-eco routing-layers-eco \
   drc-wells-eco idle-power-eco idle-power-eco-bad clock-report-eco pad-list-eco
@@ -96,18 +97,23 @@ signoff: ## every level to GDS, the mask ECO included, signoff on each and the p
 	@mkdir -p $(SIGNOFF_OUT); failed=""; \
 	level() { signoff run signoff/$$1.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$$1 > $(BUILD)/signoff_$$1.log 2>&1; \
 	  tail -1 $(BUILD)/signoff_$$1.log; tail -1 $(BUILD)/signoff_$$1.log | grep -q '^SIGNOFF PASS '; }; \
+	check() { $(MAKE) --no-print-directory $$1 > $(BUILD)/signoff_$$1.log 2>&1; status=$$?; tail -3 $(BUILD)/signoff_$$1.log; return $$status; }; \
 	$(MAKE) --no-print-directory bf_lane-abstract || exit 1; \
 	level bf_lane & lane=$$!; \
 	$(MAKE) --no-print-directory simcoe_bf-chip-gds || { wait; exit 1; }; \
 	level simcoe_bf & chip=$$!; \
+	check antennas-gds & antennas=$$!; \
 	$(MAKE) --no-print-directory simcoe_bf_eco-final || { wait; exit 1; }; \
 	level simcoe_bf_eco & eco=$$!; \
+	check antennas-gds-eco & antennas_eco=$$!; \
 	wait $$lane || failed="$$failed bf_lane"; \
 	wait $$chip || failed="$$failed simcoe_bf"; \
+	wait $$antennas || failed="$$failed antennas-gds"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check > $(BUILD)/signoff_$$check.log 2>&1 || failed="$$failed $$check"; \
 	  tail -3 $(BUILD)/signoff_$$check.log; \
 	done; \
+	wait $$antennas_eco || failed="$$failed antennas-gds-eco"; \
 	wait $$eco || failed="$$failed simcoe_bf_eco"; \
 	for check in $(SIGNOFF_LAST_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check > $(BUILD)/signoff_$$check.log 2>&1 || failed="$$failed $$check"; \

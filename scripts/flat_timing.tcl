@@ -120,8 +120,8 @@ if {[llength $black_boxes]} {
 
 # PARASITICS
 # The netlists leave out the antenna diodes and bond pads as cells without function, so the
-# SPEF's references to them (ANTENNA_*, lane_antenna_*, IO_BOND_*) are dropped. Any other
-# message fails.
+# SPEF's references to them (ANTENNA_*, lane_antenna_*, sram_antenna_*, IO_BOND_*) are dropped.
+# Any other message fails.
 proc read_parasitics {file args} {
   need $file
   sta::redirect_string_begin
@@ -133,7 +133,7 @@ proc read_parasitics {file args} {
   set dropped 0
   foreach line [split $text "\n"] {
     if {[string trim $line] eq ""} continue
-    if {[regexp {(?:instance|net) (ANTENNA_|lane_antenna_|IO_BOND_)\S* not found} $line]} {
+    if {[regexp {(?:instance|net) (ANTENNA_|lane_antenna_|sram_antenna_|IO_BOND_)\S* not found} $line]} {
       incr dropped
       continue
     }

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] lane_antennas.tcl]
+source [file join [file dirname [info script]] macro_antennas.tcl]
 
 # LAYER ADJUSTMENTS
 # The SRAMs block Metal1 to Metal4, so every north-south wire past the bank tower runs on Metal2

@@ -2669,6 +2669,29 @@ hold_frozen 0
 check_placement
 step_done "repair_timing -hold, shift"
 
+# DIODES WITH THEIR PINS
+# A diode that the frozen flow put at an SRAM or lane input, or beside a gate that a lane drives,
+# records that pin (macro_antennas.tcl). Where the change or its repair moved the pin to another
+# net, the diode goes with it, so that the pin's lowest metal still joins diffusion. A diode
+# whose pin left with a swept gate stays where it is.
+set followed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
+  set property [odb::dbStringProperty_find $inst antenna_pin]
+  if {$property eq "NULL"} continue
+  set value [$property getValue]
+  set cut [string last / $value]
+  set owner [$block findInst [string range $value 0 [expr {$cut - 1}]]]
+  if {$owner eq "NULL"} continue
+  set net [[$owner findITerm [string range $value [expr {$cut + 1}] end]] getNet]
+  set diode_pin [$inst findITerm A]
+  if {$net eq "NULL" || $net eq [$diode_pin getNet]} continue
+  $diode_pin disconnect
+  $diode_pin connect $net
+  incr followed
+}
+utl::info FLW 876 "$followed antenna diodes follow their pin to another net"
+
 # CHANGED CELLS
 set added {}
 set moved 0

@@ -30,7 +30,7 @@ SIMCOE_BF_PLACE_INPUTS = $(SIMCOE_BF_CONFIG)@PLACEMENT flow/common/connect_suppl
 SIMCOE_BF_CTS_INPUTS = $(SIMCOE_BF_CONFIG)@CLOCK\ TREE $(SIMCOE_BF_FLOW)/post_cts.tcl \
   $(SIMCOE_BF_FLOW)/shift_hold.tcl $(SIMCOE_BF_FLOW)/shift.sdc
 SIMCOE_BF_GROUTE_INPUTS = $(SIMCOE_BF_CONFIG)@GLOBAL\ ROUTE $(SIMCOE_BF_FLOW)/groute_setup.tcl \
-  $(SIMCOE_BF_FLOW)/lane_antennas.tcl
+  $(SIMCOE_BF_FLOW)/macro_antennas.tcl flow/common/kit_rules.tcl
 SIMCOE_BF_ROUTE_INPUTS = $(SIMCOE_BF_CONFIG)@DETAILED\ ROUTE $(SIMCOE_BF_FLOW)/decap.tcl
 SIMCOE_BF_FINAL_INPUTS = $(SIMCOE_BF_CONFIG)@FINISH $(SIMCOE_BF_LANE)/../results/6_final.gds
 
@@ -57,7 +57,7 @@ simcoe_bf-cts: simcoe_bf-place ## simcoe_bf: clock tree and repair against the b
 	  bash -c 'set -e; $(SIMCOE_BF_ORFS) do-cts; \
 	    $(SIMCOE_BF_ORFS) run RUN_SCRIPT=$(abspath $(SIMCOE_BF_FLOW)/shift_hold.tcl)' 
 
-simcoe_bf-groute: simcoe_bf-cts ## simcoe_bf: lane antenna diodes and global route
+simcoe_bf-groute: simcoe_bf-cts ## simcoe_bf: lane and SRAM antenna diodes and global route
 	@$(SIMCOE_BF_STAGE) groute cts $(SIMCOE_BF_WORK)/groute.log -- $(SIMCOE_BF_GROUTE_INPUTS) -- \
 	  $(SIMCOE_BF_ORFS) do-5_1_grt
 
