@@ -427,6 +427,15 @@ supply pins run upright on Metal4. Channels between facing SRAMs are at least
 has spare cells, for the failed-element mask that is planned as a late change
 at the bank write port.
 
+Every SRAM input, every lane input and every gate that a lane output drives
+gets an antenna diode (``sg13g2_antennanp``) beside it before global routing.
+The router's antenna check sees neither the lane's wires nor the SRAM's own
+wire from a pin to its gates, which takes up to 41% of the kit's ratio of 200,
+so a routed Metal2 stub at such a pin could break the rule in the GDS. An SRAM
+input tied by a tie cell within 20 um is protected by that cell's diffusion.
+The GDS antenna check (``make antennas-gds``) counts each layer's metal until
+diffusion joins the net at that layer or below.
+
 Power grid and IR drop
 ----------------------
 
