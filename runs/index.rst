@@ -73,6 +73,7 @@ mask_eco_11            mask ECO   sign-off      +0.108    0.000    +0.014    0  
 mask_eco_12            mask ECO   ECO           --        --       --        --        0      --         leaf taps, 1,048 cells; stopped, script rewritten
 mask_eco_13            mask ECO   sign-off      +0.127    0.000    +0.039    0         0      643,811    near margins, 991 cells; FAIL clocks, 1 pin
 mask_eco_14            mask ECO   sign-off      +0.128    0.000    +0.044    0         0      643,925    far clock buffers, 1,000 cells; OPEN, old rows only
+route_8 eco_15         simcoe_bf  ECO           +0.127    0.000    +0.053    0         0      --         SRAM input diodes; GDS antennas 204.87 worst
 =====================  =========  ============  ========  =======  ========  ========  =====  =========  =======================================
 
 Records: eco_1 in runs/simcoe_bf_route_3.rst (ECO stage), the route_3 rows in the same record,

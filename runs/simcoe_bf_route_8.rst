@@ -1,0 +1,91 @@
+simcoe_bf route run 8 with ECO run 15, and mask ECO run 15
+=========================================================
+
+The strict reading of the kit's antenna rules (each layer's metal counts until diffusion joins
+the net at that layer or below) found one net over the limit in the GDS of route run 7 with ECO
+run 14 and in that of mask ECO run 14::
+
+    u_mf.u_history_1.u_macro/A_ADDR[4] (net9941): 234 on Metal2, against 200
+
+check_antennas passed it, because it does not count the SRAM's own wire from a pin to its
+gates, which takes up to 41% of the limit. The kit's antenna deck passed it too, because it
+takes a net as protected wherever its driver joins it, even through a higher metal.
+
+Fix (commits fbe4485 and 2c5391e):
+
+* ``flow/simcoe_bf/macro_antennas.tcl`` (was ``lane_antennas.tcl``) puts an sg13g2_antennanp in
+  front of every SRAM input, just outside the macro keep-out, before global route, besides the
+  lane diodes. An input tied by a tie cell within 20 um is left to that cell. Each diode
+  records the pin that it protects.
+* ``flow/simcoe_bf/mask_eco.tcl``: a diode whose pin the change moves to another net goes with
+  it before the route.
+* ``scripts/check_antennas_gds.sh`` (``make antennas-gds``, ``antennas-gds-eco``,
+  ``antennas-gds-bad``) runs a strict copy of the kit's deck, written at run time, on the chip
+  GDS with the SRAMs' and lanes' own layout. Every marker over 200 is printed with its ratio.
+  A metal ratio up to 220 may stand, since the copy counts a layer's metal even where the
+  driver joins it a layer higher; a ratio over 220 or any other marker fails. It fails on a
+  planted inverter with a 300 um unprotected Metal1 wire (ratio 373) and on a missing GDS.
+
+Build
+-----
+
+The machine's build folder was empty, so every level was built again: ``make bf_lane-abstract``
+and ``make simcoe_bf-cts`` (``THREADS=8 LANE_CORES=8``) at fbe4485, then ``make signoff
+THREADS=8 LANE_CORES=8 SIGNOFF_THREADS=6`` started at fbe4485 at 20:00. The only later change,
+2c5391e (the antenna check's marker listing and the specification's paragraph), was
+committed at 20:03, before that check first ran at 23:41.
+
+=======================================  =====  =======
+stage                                    start  minutes
+=======================================  =====  =======
+lane, synthesis to timing views          19:40  15
+chip, synthesis to clock tree            19:55  5
+chip global route with the diodes        20:00  9
+chip detailed route, 3 antenna rounds    20:09  55
+chip ECO stage, four rounds              21:04  110
+chip final report, GDS, seal ring, fill  22:54  47
+mask ECO sources, synthesis, layout      23:41  --
+=======================================  =====  =======
+
+The placed chip takes 1,201 SRAM diodes (1,019 inputs are tied by a tie cell within 20 um)
+and 370 lane diodes before global route, which ended with no overflow (Metal2 17.1%, Metal3
+19.4%). The detailed route reached 0 violations at iteration 8; the flow's antenna repair then
+added 76 and 11 diodes in two more routes, and ended with 0 antenna nets.
+
+ECO run 15
+----------
+
+The ECO stage of the tree (four rounds, the fourth without clock edits), its own extraction::
+
+    round  mode   when         setup       tns   ends      hold   ends   slew    cap
+    1      func   before      -1.924    -26.59     49    -0.056      3     86    102
+    1      func   after       -0.118     -0.12      1    -0.288     31     12      8
+    2      func   after        0.087      0.00      0     0.045      0      1      1
+    3      func   after        0.135      0.00      0     0.053      0      1      1
+    4      func   after        0.127      0.00      0     0.053      0      0      0
+    4      shift  after        8.124      0.00      0     0.052      0      0      0
+    round 1: cells added 550 (415 buf_4, 101 delay cells, 26 buf_16), nets routed again 1,087,
+             101 diodes, antenna nets 0
+    round 2: cells added 101, nets routed again 202, 33 diodes
+    round 3: cells added 23, nets routed again 53, 11 diodes
+    round 4: cells added 4, nets routed again 7, router violations 0, antenna nets 0
+
+Route run 7's ECO run 14 ended at +0.102 ns of setup and +0.049 ns of hold by the same report.
+
+.. image:: simcoe_bf_route_8.png
+
+GDS antenna check
+-----------------
+
+``make antennas-gds`` on build/simcoe_bf/results/7_chip.gds (33 min, beside the sign-off)::
+
+    check_antennas_gds: PASS no antenna marker over 220 in .../simcoe_bf/results/7_chip.gds, 32 between 200 and 220
+
+The 32 markers are three nets, each listed on every layer from the one where it passes 200
+and on each of its two gate polygons: 204.87 (from Metal3) and 200.47 (from Metal2) on two
+nets of the top, and 200.25 (from Metal3) on a net of the lane's clock gate ``_12028_``, which
+the lane's own GDS shows alone as well. No SRAM input is among them, and net9941's pin now
+has its diode.
+
+Not yet read when this record was written: the chip's and the mask ECO's sign-off, the GDS
+antenna check of the mask ECO, and the project's own checks of ``make signoff``.

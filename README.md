@@ -40,6 +40,18 @@ against 1,100, 2,150 nets routed again against 2,200). Every check of the
 project's own passes on it.
 Release 1.1 (commit 26a2f04) stays the last release.
 
+Route run 8 with ECO run 15 (runs/simcoe_bf_route_8.rst) is the chip built
+again from a clean build folder with an antenna diode in front of every SRAM
+input (flow/simcoe_bf/macro_antennas.tcl), because a strict reading of the
+kit's antenna rules on the GDS found the filter SRAM pin
+`u_mf.u_history_1.u_macro/A_ADDR[4]` at 234 against 200 in route run 7 and
+mask ECO run 14, which sign-off's antenna check does not see. The flow's own
+extraction reads setup +0.127 ns and hold +0.053 ns after its ECO stage, and
+`make antennas-gds` passes on its GDS (no ratio over 220; three nets between
+200 and 220, the worst 204.87). Its sign-off, the mask ECO on it (mask ECO
+run 15) and the rest of `make signoff` were still running when this was
+written; the figures below are still those of route run 7.
+
 ## Targets and results
 
 Figures come from the runs named. The chip of record is route run 7 with
