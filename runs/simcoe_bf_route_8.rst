@@ -87,5 +87,68 @@ nets of the top, and 200.25 (from Metal3) on a net of the lane's clock gate ``_1
 the lane's own GDS shows alone as well. No SRAM input is among them, and net9941's pin now
 has its diode.
 
-Not yet read when this record was written: the chip's and the mask ECO's sign-off, the GDS
-antenna check of the mask ECO, and the project's own checks of ``make signoff``.
+Sign-off of the chip
+--------------------
+
+``signoff run signoff/simcoe_bf.toml -j 6`` inside ``make signoff`` (build/signoff/simcoe_bf,
+115 min of DRC beside the mask ECO's layout)::
+
+    OPEN  routing      5 of 6 items passed, 998 s
+    OPEN  drc          3 of 4 items passed, 6908 s
+            fail rule/NW.b1: 194 of '5.1.NW.b1 : Min. PWell width between NWell regions ...
+    FAIL  record       21 of 22 items passed, 0 s
+            fail excepted_endpoints: 11590, recorded as 11568 (within 0.02)
+    SIGNOFF FAIL simcoe_bf (not signed off): 28 passed; failed: record; open: routing, drc; not applicable: frozen, rebuilt, faults
+
+Setup +0.127 ns (func, slow), hold +0.052 ns (shift and capture, fast; func +0.053 ns), clock
+slew 120.09 ps, IR 0.43%, power 42.94 mW, LVS 26 of 26, gate-level simulation 24 of 24,
+36,568 cells at all levels, antenna 1 of 1. Routing and DRC fail only on their rows of
+signoff/pending, with the same 48 ports and 194 markers as route run 7. The record group
+failed because the diodes changed two endpoint counts (timed 39,720 to 39,731, excepted
+11,568 to 11,590). They were recorded again with ``signoff run signoff/simcoe_bf.toml --only
+exceptions,constrained,sdc --record -j 4``; the whole run was not repeated against the new
+record, so the chip's last full verdict is the FAIL above, on the record alone.
+
+Mask ECO run 15
+---------------
+
+``make simcoe_bf_eco-final`` inside ``make signoff``, on route run 8 with ECO run 15. The
+layout script moved 300 frozen diodes with their SRAM pins to the change's new nets::
+
+    [INFO FLW-0876] 300 antenna diodes follow their pin to another net
+    cells added 1044 ..., resized 0, moved 0, removed 1 besides fill
+    nets routed 1618, and 0 more after router stops, router violations 0 of the change and 0 of the frozen design
+    antenna rounds 2, antenna nets left 0
+
+``make antennas-gds-eco`` on its GDS::
+
+    check_antennas_gds: PASS no antenna marker over 220 in .../simcoe_bf_eco/results/7_chip.gds, 30 between 200 and 220
+
+The full sign-off of the ECO inside ``make signoff`` could not end within the session (its DRC
+takes about two hours beside the other runs). A second run, ``signoff run
+signoff/simcoe_bf_eco.toml --only`` every group but drc, mutants and coverage, ``--record -j
+4`` (build/signoff/eco_nodrc), gave::
+
+    FAIL  frozen       4 of 5 items passed, 283 s
+            fail placement: 1 changes: place11111 (removed)
+    FAIL  goals        6 of 7 items passed, 0 s
+            fail cells_removed: 1 (at most 0)
+    SIGNOFF FAIL simcoe_bf_eco (not signed off): 25 passed; failed: frozen, goals; open: routing; not applicable: rebuilt, record; not run: coverage, mutants, drc, faults
+
+Setup +0.146 ns, hold +0.040 ns, clock slew 123.01 ps, power 43.07 mW, IR 0.43%, 1,044 cells
+added (budget 1,100), 2,183 nets routed again (budget 2,200), LVS, gate-level simulation,
+slack, clocks and electrical pass. The one frozen cell removed, ``place11111``, is a miss of
+this run and stands in signoff/pending; its cause was not read. The layout script's sweep
+takes the driver of a cut net that has no load but antenna diodes, and the SRAM diodes are new
+on this chip; mask ECO run 14 removed none. The record was renewed from this run for the
+groups that ran.
+
+Own checks
+----------
+
+Every check of ``make signoff`` that had ended when this record was written passed, each
+``-bad`` check failing its planted inputs: fourstate, clock-report, floorplan-check-top, scan-shift,
+scan-en-func, flat-timing, utilization (53.0%), idle-power-final, ir-sum (0.46%),
+routing-layers (445,802 signal shapes, none above Metal5), drc-wells, antennas-gds-bad,
+lane-fill-test, pad-list and handoff. The ECO's own checks had not run. ``make signoff`` was
+stopped by the end of the session, so it gives no final line.

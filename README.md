@@ -41,16 +41,26 @@ project's own passes on it.
 Release 1.1 (commit 26a2f04) stays the last release.
 
 Route run 8 with ECO run 15 (runs/simcoe_bf_route_8.rst) is the chip built
-again from a clean build folder with an antenna diode in front of every SRAM
-input (flow/simcoe_bf/macro_antennas.tcl), because a strict reading of the
-kit's antenna rules on the GDS found the filter SRAM pin
+again from an empty build folder (`make signoff` started at commit fbe4485)
+with an antenna diode in front of every SRAM input
+(flow/simcoe_bf/macro_antennas.tcl), because a strict reading of the kit's
+antenna rules on the GDS found the filter SRAM pin
 `u_mf.u_history_1.u_macro/A_ADDR[4]` at 234 against 200 in route run 7 and
-mask ECO run 14, which sign-off's antenna check does not see. The flow's own
-extraction reads setup +0.127 ns and hold +0.053 ns after its ECO stage, and
-`make antennas-gds` passes on its GDS (no ratio over 220; three nets between
-200 and 220, the worst 204.87). Its sign-off, the mask ECO on it (mask ECO
-run 15) and the rest of `make signoff` were still running when this was
-written; the figures below are still those of route run 7.
+mask ECO run 14, which sign-off's antenna check does not see. The project's
+own `make antennas-gds` (a strict copy of the kit's deck, which lets a metal
+ratio up to 220 stand and lists every marker over 200) passes on both new
+GDS files: three nets of the chip between 200 and 220 (worst 204.87; one is
+a net of the lane's clock gate at 200.25), and 30 such markers on the mask
+ECO's GDS. Route run 8's sign-off gave SIGNOFF FAIL on the record alone
+(two endpoint counts that the diodes moved; recorded again with `--only`,
+the full run not repeated) besides the two open rows, with setup
++0.127 ns, hold +0.052 ns, clock slew 120.09 ps and IR 0.43%. Mask ECO run 15
+on it is **not signed off**: a sign-off of every group but DRC, mutants and
+coverage fails frozen placement and the cells_removed goal on one frozen
+cell (`place11111`) that the layout script's dead-gate sweep removed, now a
+row of signoff/pending; its DRC did not run within the session. The
+figures below are still those of route run 7 and mask ECO run 14, which
+this build replaces.
 
 ## Targets and results
 
