@@ -138,9 +138,13 @@ signoff/simcoe_bf_eco.toml --only`` every group but drc, mutants and coverage, `
 Setup +0.146 ns, hold +0.040 ns, clock slew 123.01 ps, power 43.07 mW, IR 0.43%, 1,044 cells
 added (budget 1,100), 2,183 nets routed again (budget 2,200), LVS, gate-level simulation,
 slack, clocks and electrical pass. The one frozen cell removed, ``place11111``, is a miss of
-this run and stands in signoff/pending; its cause was not read. The layout script's sweep
-takes the driver of a cut net that has no load but antenna diodes, and the SRAM diodes are new
-on this chip; mask ECO run 14 removed none. The record was renewed from this run for the
+this run and stands in signoff/pending. ``place11111`` (a buf_1 of the frozen chip) carries
+``g_bank[4].u_bank.access_data[29]`` to two of bank 4's ``A_DIN`` pins. The cone copy lets a
+zeroing gate take such a buffered net only when the net has no other load, and it counted the
+net's two new SRAM diodes as loads, so the gate took the unbuffered net; the buffered net was
+left with the diodes alone and the dead-gate sweep removed its buffer. Mask ECO run 14, on a
+chip without SRAM diodes, removed none. The script now leaves diodes out of that count; the
+mask ECO was not laid out again with it in this session. The record was renewed from this run for the
 groups that ran.
 
 Own checks

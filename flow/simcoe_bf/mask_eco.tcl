@@ -706,14 +706,15 @@ dict for {name inst} $::new_register_insts {
 # The SRAM data pins keep the net that they had as the input of their new gate, so that its
 # hold delay cells stay in the path. Where a merged flop reaches some of its pins through a
 # buffer, the gate takes the buffered net, because a net left with no load would take a frozen
-# cell with it.
+# cell with it. The SRAM pins' diodes are no such load, since they follow their pins.
 set gate_input [dict create]
 foreach endpoint $macro_endpoints {
   lassign $endpoint name pin
   set old [[[$block findInst $name] findITerm $pin] getNet]
   set other_loads 0
   foreach iterm [$old getITerms] {
-    if {[$iterm isInputSignal] && ![[$iterm getInst] isBlock]} {
+    if {[$iterm isInputSignal] && ![[$iterm getInst] isBlock] &&
+        [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
       incr other_loads
     }
   }
