@@ -64,7 +64,7 @@ eco_13 (try 1)         simcoe_bf  ECO           +0.075    0.000    -0.109    -- 
 eco_13                 simcoe_bf  ECO           +0.075    0.000    +0.052    --        0      --         fourth round without clock edits
 eco_13 sign-off        simcoe_bf  sign-off      +0.075    0.000    +0.052    0         0      626,057    FAIL clocks 281 ps (5 pins); IR 0.44%
 eco_14                 simcoe_bf  ECO           +0.102    0.000    +0.049    --        0      --         twins by place; clocks group 126 ps
-eco_14 sign-off        simcoe_bf  sign-off      +0.102    0.000    +0.049    0         0      626,951    OPEN, pending rows only; database of record
+eco_14 sign-off        simcoe_bf  sign-off      +0.102    0.000    +0.049    0         0      626,951    OPEN, pending rows only; replaced by route_8
 mask_eco_7             mask ECO   sign-off      +0.166    0.000    +0.047    0         0      --         on eco_13; FAIL frozen (91), electrical
 mask_eco_8             mask ECO   sign-off      +0.162    0.000    +0.037    0         4      --         on eco_14; FAIL routing, LVS (short), A_ADDR[5] slew
 mask_eco_9             mask ECO   ECO           +0.106    0.000    -0.029    --        0      --         SRAM input buffers; shift hold, 1 antenna net
@@ -74,11 +74,13 @@ mask_eco_12            mask ECO   ECO           --        --       --        -- 
 mask_eco_13            mask ECO   sign-off      +0.127    0.000    +0.039    0         0      643,811    near margins, 991 cells; FAIL clocks, 1 pin
 mask_eco_14            mask ECO   sign-off      +0.128    0.000    +0.044    0         0      643,925    far clock buffers, 1,000 cells; OPEN, old rows only
 route_8 eco_15         simcoe_bf  ECO           +0.127    0.000    +0.053    0         0      --         SRAM input diodes; GDS antennas 204.87 worst
+route_8 sign-off       simcoe_bf  sign-off      +0.127    0.000    +0.052    0         0      632,723    OPEN, pending rows only; database of record
+mask_eco_15            mask ECO   sign-off      +0.146    0.000    +0.040    0         0      650,401    FAIL frozen: diode count swept place11111
 =====================  =========  ============  ========  =======  ========  ========  =====  =========  =======================================
 
 Records: eco_1 in runs/simcoe_bf_route_3.rst (ECO stage), the route_3 rows in the same record,
 eco_2 and eco_3 in runs/simcoe_bf_eco_2.rst, the route_4 and route_5 rows, eco_4, simcoe_bf_route_4 and
-simcoe_bf_route_5 in runs/simcoe_bf_route_4.rst, eco_7, eco_8 and eco_9 in runs/simcoe_bf_eco_7.rst, eco_10 in runs/simcoe_bf_eco_10.rst, mask_eco_2 in runs/simcoe_bf_mask_eco_2.rst, make_signoff_1 in runs/make_signoff_1.rst, make_signoff_2 in runs/make_signoff_2.rst, make_signoff_3 in runs/make_signoff_3.rst, liberty_revision_1 in runs/liberty_revision_1.rst, simcoe_bf_place_5, simcoe_bf_route_6, simcoe_bf_cts_3, eco_11, mask_eco_5, eco_12 and mask_eco_6 in their own records, simcoe_bf_place_6, the route_7 rows, eco_13 and eco_14 in runs/simcoe_bf_route_7.rst, mask_eco_7 in runs/simcoe_bf_mask_eco_7.rst, mask_eco_8 and mask_eco_9 in runs/simcoe_bf_mask_eco_8.rst, mask_eco_10 and mask_eco_11 in runs/simcoe_bf_mask_eco_10.rst, mask_eco_12 to mask_eco_14 in runs/simcoe_bf_mask_eco_12.rst, mask_eco_3 and mask_eco_4 in runs/simcoe_bf_mask_eco_3.rst and runs/simcoe_bf_mask_eco_4.rst (mask ECO run 1 in
+simcoe_bf_route_5 in runs/simcoe_bf_route_4.rst, eco_7, eco_8 and eco_9 in runs/simcoe_bf_eco_7.rst, eco_10 in runs/simcoe_bf_eco_10.rst, mask_eco_2 in runs/simcoe_bf_mask_eco_2.rst, make_signoff_1 in runs/make_signoff_1.rst, make_signoff_2 in runs/make_signoff_2.rst, make_signoff_3 in runs/make_signoff_3.rst, liberty_revision_1 in runs/liberty_revision_1.rst, simcoe_bf_place_5, simcoe_bf_route_6, simcoe_bf_cts_3, eco_11, mask_eco_5, eco_12 and mask_eco_6 in their own records, simcoe_bf_place_6, the route_7 rows, eco_13 and eco_14 in runs/simcoe_bf_route_7.rst, mask_eco_7 in runs/simcoe_bf_mask_eco_7.rst, mask_eco_8 and mask_eco_9 in runs/simcoe_bf_mask_eco_8.rst, mask_eco_10 and mask_eco_11 in runs/simcoe_bf_mask_eco_10.rst, mask_eco_12 to mask_eco_14 in runs/simcoe_bf_mask_eco_12.rst, the route_8 rows and mask_eco_15 in runs/simcoe_bf_route_8.rst, mask_eco_16 in runs/simcoe_bf_mask_eco_16.rst, mask_eco_3 and mask_eco_4 in runs/simcoe_bf_mask_eco_3.rst and runs/simcoe_bf_mask_eco_4.rst (mask ECO run 1 in
 runs/simcoe_bf_mask_eco_1.rst). The ECO rows' figures,
 eco_7, eco_9 and eco_10 aside, are the stage's own extraction (reports/5_4_eco.txt to 5_6_eco.txt), not
 sign-off's; the eco_7, eco_9 and eco_10 rows are sign-off's.

@@ -106,8 +106,22 @@ slew 120.09 ps, IR 0.43%, power 42.94 mW, LVS 26 of 26, gate-level simulation 24
 signoff/pending, with the same 48 ports and 194 markers as route run 7. The record group
 failed because the diodes changed two endpoint counts (timed 39,720 to 39,731, excepted
 11,568 to 11,590). They were recorded again with ``signoff run signoff/simcoe_bf.toml --only
-exceptions,constrained,sdc --record -j 4``; the whole run was not repeated against the new
-record, so the chip's last full verdict is the FAIL above, on the record alone.
+exceptions,constrained,sdc --record -j 4``.
+
+The whole run was then repeated against the new record, on the same build (no stage input
+changed), with ``signoff run signoff/simcoe_bf.toml -j 6`` at commit fdfccb7 (build/signoff/simcoe_bf,
+134 min of DRC beside the layout of mask ECO run 16)::
+
+    OPEN  routing      5 of 6 items passed, 1170 s
+            fail top_layer: 48 nets above Metal5: adc_a_data[0] on TopMetal2 at 98.000 1810.000 um, ...
+    OPEN  drc          3 of 4 items passed, 8017 s
+            fail rule/NW.b1: 194 of '5.1.NW.b1 : Min. PWell width between NWell regions ...
+    SIGNOFF OPEN simcoe_bf (not signed off): 29 passed; open: routing, drc; not applicable: frozen, rebuilt, faults
+
+Its figures equal the first run's: setup +0.127 ns (0.126546), hold +0.052 ns (0.051832),
+clock slew 120.09 ps, IR 0.43% (5.11 mV), 42.94 mW, cell area 632,723 um2, 36,568 cells at all
+levels. Routing and DRC are open only on their rows of signoff/pending (the ``tool:`` row on
+the 48 bond-pad pins, retried with signoff 1.6d, same result, and the 194 NW.b1 markers).
 
 Mask ECO run 15
 ---------------
