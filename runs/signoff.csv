@@ -38,17 +38,17 @@ simcoe_bf_eco,bench_lane_latency,7
 simcoe_bf_eco,bench_range_cycles,2139
 simcoe_bf_eco,bench_window_end_ns,939691
 simcoe_bf_eco,bench_window_start_ns,733627
-simcoe_bf_eco,cell_area_um2,650401
+simcoe_bf_eco,cell_area_um2,650424
 simcoe_bf_eco,core_area_um2,2.76623e+06
 simcoe_bf_eco,die_area_um2,5.63398e+06
 simcoe_bf_eco,excepted_endpoints,11868
 simcoe_bf_eco,exceptions,33
-simcoe_bf_eco,hold_slack_ns,0.040382
+simcoe_bf_eco,hold_slack_ns,0.030588
 simcoe_bf_eco,max_delays_ns,7.518
 simcoe_bf_eco,multicycles,6
 simcoe_bf_eco,period_ns,7.518
-simcoe_bf_eco,power_mw,43.0727
-simcoe_bf_eco,setup_slack_ns,0.146018
+simcoe_bf_eco,power_mw,43.0702
+simcoe_bf_eco,setup_slack_ns,0.063662
 simcoe_bf_eco,synth_cells,20195
 simcoe_bf_eco,timed_endpoints,40305
-simcoe_bf_eco,wire_length_um,2.4537e+06
+simcoe_bf_eco,wire_length_um,2.45133e+06
