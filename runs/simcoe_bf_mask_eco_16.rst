@@ -52,3 +52,31 @@ The 22 markers are two nets, each listed on every layer from the one where it pa
 on each of its two gate polygons: 200.25 (from Metal3) on the net of the lane's clock gate that
 the chip and the lane's own GDS show as well, and 200.13 (from Metal2) on a net of the top at
 (1251.7, 1222.4). Mask ECO run 15 had 30 such markers.
+
+Sign-off
+--------
+
+``signoff run signoff/simcoe_bf_eco.toml -j 8 --record --out build/signoff/simcoe_bf_eco`` at
+commit 54d5e7e, started at 06:28 after the pending rows for ``place11111`` were removed. Its
+log was last read at 08:24, during its DRC: every group that had ended by then had passed,
+frozen placement, LVS, gate-level simulation, clocks, slack, mutants and coverage among them,
+except routing, open on the frozen design's ``tool:`` row. Its record group wrote the ECO's rows
+of runs/signoff.csv::
+
+    setup_slack_ns 0.063662   hold_slack_ns 0.030588   power_mw 43.0702
+    cell_area_um2 650424      wire_length_um 2.45133e+06
+
+The machine that held the build was then replaced, and the run's report, its final line and
+the whole build folder went with it. The DRC group's result, the goals (among them the nets
+routed again against the budget of 2,200) and the verdict are not known, and ``make
+ir-sum-eco``, which reads the sign-off's IR report, was not run. The mask ECO is not signed off.
+
+Own checks
+----------
+
+At fdfccb7 on this build, with ``make -o eco-source TARGET THREADS=2``: ``fourstate-eco``,
+``scan-shift-eco`` (6,478 flops, 4,924 cycles), ``scan-en-func-eco``, ``floorplan-check-eco``
+and its bad copy, ``flat-timing-eco``, ``routing-layers-eco`` (469,926 signal shapes, none
+above Metal5), ``drc-wells-eco``, ``idle-power-eco`` (11.09%, 6.6324 of 59.7966 mW) and its
+bad copy, ``clock-report-eco``, ``pad-list-eco`` and ``make -o eco-source handoff`` passed, and
+each bad copy failed.
