@@ -78,6 +78,7 @@ route_8 sign-off       simcoe_bf  sign-off      +0.127    0.000    +0.052    0  
 mask_eco_15            mask ECO   sign-off      +0.146    0.000    +0.040    0         0      650,401    FAIL frozen: diode count swept place11111
 mask_eco_16            mask ECO   ECO           +0.064    0.000    +0.050    --        0      --         diodes not loads in cone copy; keeps place11111
 mask_eco_16 sign-off   mask ECO   sign-off      +0.064    0.000    +0.031    --        --     650,424    record written; verdict lost with the build
+route_8 again          simcoe_bf  sign-off      +0.127    0.000    +0.052    0         --     632,723    built again on a new machine, same; no DRC run
 =====================  =========  ============  ========  =======  ========  ========  =====  =========  =======================================
 
 Records: eco_1 in runs/simcoe_bf_route_3.rst (ECO stage), the route_3 rows in the same record,

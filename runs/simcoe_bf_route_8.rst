@@ -170,3 +170,45 @@ scan-en-func, flat-timing, utilization (53.0%), idle-power-final, ir-sum (0.46%)
 routing-layers (445,802 signal shapes, none above Metal5), drc-wells, antennas-gds-bad,
 lane-fill-test, pad-list and handoff. The ECO's own checks had not run. ``make signoff`` was
 stopped by the end of the session, so it gives no final line.
+
+Rebuilt on a new machine
+------------------------
+
+The machine that held the build was replaced, and its build folder with it. Route run 8 with
+ECO run 15 was built again from an empty build folder at commit 4d12518 (no chip or lane stage
+input changed since fbe4485), with the thread counts of the first build: ``make
+bf_lane-abstract`` and ``make simcoe_bf-chip-gds`` (``THREADS=8 LANE_CORES=8``), the lane's
+sign-off (``-j 6``) and the mask ECO's synthesis beside them. Lane 14:33 to 14:43, chip
+synthesis to clock tree 14:43 to 14:49, global route to 15:00, detailed route to 16:09, ECO
+stage to 18:18, final report to 18:21, GDS, seal ring and fill to 19:17 (beside the mask ECO's
+layout).
+
+Every figure read matches the first build:
+
+* lane: ``signoff run signoff/bf_lane.toml -j 6``: SIGNOFF PASS, 28 passed, setup 0.27901,
+  hold 0.058624.
+* placed top: ``make simcoe_bf-timing TIMING_STAGE=3_place``: func setup +0.052 ns, the figure
+  of route run 7.
+* global route: 370 lane and 1,201 SRAM diodes (1,019 inputs left to tie cells), no overflow,
+  Metal2 17.08%, Metal3 19.42%; detailed route 0 violations at iteration 8, antenna repair 76
+  and 11 diodes.
+* ECO run 15: rounds 1 to 4 add 550, 101, 23 and 4 cells and route 1,087, 202, 53 and 7 nets
+  again; the fourth round ends at func setup +0.127 ns, hold +0.053 ns, shift hold +0.052 ns.
+* sign-off without DRC, mutants and coverage, ``signoff run signoff/simcoe_bf.toml -j 6
+  --only`` every other group (build/signoff/simcoe_bf_nodrc, 24 min)::
+
+    SIGNOFF PARTIAL simcoe_bf (not signed off): 27 passed; open: routing; not run: coverage, mutants, frozen, drc, rebuilt, faults
+
+  setup 0.12655, hold 0.051832, clock slew 120.086 ps, IR 0.42575% (5.109 mV), 42.938 mW,
+  LVS 26 of 26, gate-level simulation 24 of 24, record 21 of 21 against runs/signoff.csv.
+  Routing is open only on its ``tool:`` row. The DRC group was not run on this build.
+* ``make antennas-gds`` on the new 7_chip.gds (43 min, beside the mask ECO's layout)::
+
+    check_antennas_gds: PASS no antenna marker over 220 in .../simcoe_bf/results/7_chip.gds, 32 between 200 and 220
+
+  the same three nets as the first build (204.87 and 200.47 in the top, 200.25 on the lane's
+  clock-gate net); no SRAM input among them.
+
+Mask ECO run 16 was being laid out again on this build (``make simcoe_bf_eco-final THREADS=8
+LANE_CORES=8``, from 18:21) when this section was written; its result and the mask ECO's
+sign-off are not in this record.

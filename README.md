@@ -33,8 +33,9 @@ passes 29 groups, among them setup (+0.127 ns), hold in every mode
 DRC open on their rows of `signoff/pending`: sign-off counts the bond pads'
 pins on TopMetal2 as signal nets above Metal5 (a `tool:` row), and 194
 NW.b1 markers of the release 1.1 floorplan remain. Every check of the
-project's own that ran on it passes (its run record lists them; the
-planted-mutant check `mutant-sram-enable-bad` is not among them), the
+project's own that ran on it passes (its run record lists them; the RTL
+check `mutant-sram-enable-bad`, which reads no layout, passed on its own at
+commit 4d12518), the
 strict GDS antenna check (`make
 antennas-gds`) among them: no marker over 220, three nets between 200 and
 220 (worst 204.87).
@@ -69,7 +70,11 @@ on the lane of that build. The mask ECO's figures are from mask ECO run 16
 TARGET THREADS=2` at commit fdfccb7), and from the record of its sign-off
 at 54d5e7e, whose verdict was not read.
 `make signoff` has not run to its end from a clean checkout since release
-1.1 (runs/make_signoff_3.rst).
+1.1 (runs/make_signoff_3.rst). The build folder that held route run 8 and
+mask ECO run 16 was lost with its machine; route run 8 was built again at
+4d12518 with the same figures and signed off again without its DRC group,
+and mask ECO run 16 was being laid out again when these figures were
+written.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -78,7 +83,7 @@ at 54d5e7e, whose verdict was not read.
 | lane setup and hold with 5% OCV | no violation | +0.279 ns slow, +0.059 ns hold fast | lane sign-off, SIGNOFF PASS |
 | lane static IR drop | at most 1.0% | 0.19% | same run |
 | lane DRC and LVS | clean | clean, with the lane's own metal fill | same run |
-| top placed setup, slow corner | WNS no worse than -0.376 ns | +0.052 ns in func (`make simcoe_bf-place-timing`) | route run 7 |
+| top placed setup, slow corner | WNS no worse than -0.376 ns | +0.052 ns in func (`make simcoe_bf-timing TIMING_STAGE=3_place`) | route run 7, and route run 8 built again at 4d12518 |
 | top setup, func, slow corner, OCV | no violation | +0.127 ns, passes | route run 8 with ECO run 15 sign-off |
 | top hold, every mode and corner | no violation | +0.052 ns, passes (func +0.053 ns); `scan_en` is timed in shift | same run |
 | top static IR drop | at most 2.0% | 0.43% (5.11 mV) with the Metal5 straps over the rows; 0.46% at the lane cells with the lane's own (`make ir-sum`) | same run |
@@ -116,8 +121,12 @@ is route run 7 built again from an empty build folder with an antenna diode
 in front of every SRAM input (flow/simcoe_bf/macro_antennas.tcl: 1,201 SRAM
 diodes, 1,019 inputs left to a tie cell within 20 um, and 370 lane diodes),
 by `make signoff THREADS=8 LANE_CORES=8 SIGNOFF_THREADS=6` started at commit
-fbe4485; no chip stage input has changed since. Every stage and ECO script
-in the tree runs on it; none of the earlier layouts' scripts is kept outside
+fbe4485; no chip stage input has changed since. After the machine that held
+that build was replaced, route run 8 with ECO run 15 was built again from an
+empty build folder at 4d12518 with the same thread counts, and every figure
+read matched the first build, from the diode counts to the sign-off's setup,
+hold, clock slew, IR and power (runs/simcoe_bf_route_8.rst, section on the
+new machine). Every stage and ECO script in the tree runs on it; none of the earlier layouts' scripts is kept outside
 the build.
 
 Closed:
